@@ -1,0 +1,384 @@
+Goldfield-PIMC interface
+========================
+
+This is the view of the block at its ports and registers. The timing of the
+sample streams and the arithmetic behind them are in the specification
+(plan.rst). Stream k of a 128-bit bus is bits 32k+31 to 32k, with I in the
+upper 16 bits. All samples are two's complement.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - description
+   * - core_clk
+     - in
+     - 1
+     -
+     - core clock, 1105.92 MHz
+   * - core_rst_n
+     - in
+     - 1
+     - async
+     - core reset, low active, asserted asynchronously
+   * - fabric_clk
+     - in
+     - 1
+     -
+     - AHB-Lite clock, 491.52 MHz, asynchronous to core_clk
+   * - fabric_rst_n
+     - in
+     - 1
+     - fabric_clk
+     - AHB-Lite HRESETn, released synchronously
+   * - tx_valid
+     - in
+     - 1
+     - core_clk
+     - TX sample strobe
+   * - tx_data
+     - in
+     - 128
+     - core_clk
+     - four TX streams x0 to x3
+   * - rx_valid
+     - in
+     - 1
+     - core_clk
+     - RX sample strobe, asserted with tx_valid
+   * - rx_data
+     - in
+     - 128
+     - core_clk
+     - four RX streams, stream k to branch k
+   * - clean_valid
+     - out
+     - 1
+     - core_clk
+     - cleaned sample strobe, 6 cycles after rx_valid
+   * - clean_data
+     - out
+     - 128
+     - core_clk
+     - four cleaned RX streams
+   * - ahb_hsel, ahb_haddr[11:0], ahb_htrans[1:0], ahb_hwrite, ahb_hsize[2:0], ahb_hwdata[31:0], ahb_hready
+     - in
+     -
+     - fabric_clk
+     - AHB-Lite slave inputs
+   * - ahb_hreadyout, ahb_hresp, ahb_hrdata[31:0]
+     - out
+     -
+     - fabric_clk
+     - AHB-Lite slave outputs
+   * - scan_mode
+     - in
+     - 1
+     - static
+     - 1 in scan shift and capture, 0 in function
+   * - scan_en
+     - in
+     - 1
+     - static
+     - scan shift enable and clock-gate test enable
+   * - scan_in[18:0], scan_out[18:0]
+     - in, out
+     - 19
+     - core_clk or fabric_clk
+     - chain i: 0 and 1 spine core, 2 spine fabric, 3 + 4k + c partition k
+       chain c
+
+Partition ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - core_clk
+     - in
+     - 1
+     - core clock
+   * - core_rst_n
+     - in
+     - 1
+     - core reset from the spine's reset pipeline, low active, synchronous
+   * - scan_en
+     - in
+     - 1
+     - scan shift enable and clock-gate test enable
+   * - scan_in[3:0], scan_out[3:0]
+     - in, out
+     - 4
+     - four core chains
+   * - basis_valid, basis_data[127:0]
+     - in
+     - 129
+     - basis word, 14 cycles after the top's tx_valid
+   * - rx_valid, rx_data[31:0]
+     - in
+     - 33
+     - the branch's RX stream, 1 cycle after the top's rx_valid
+   * - clean_valid, clean_data[31:0]
+     - out
+     - 33
+     - cleaned RX, 3 cycles after rx_valid at the partition port
+   * - cfg_sel, cfg_write, cfg_addr[5:0], cfg_wdata[31:0]
+     - in
+     - 40
+     - register access, one cycle per access
+   * - cfg_rdata[31:0]
+     - out
+     - 32
+     - read data two cycles after cfg_sel, zero otherwise
+
+Every partition input is registered at the pin edge and every output comes
+from a register.
+
+Streams
+-------
+
+A ``tx_valid`` is accepted when it comes at least nine cycles after the
+previously accepted one, and likewise ``rx_valid``. An earlier strobe is
+dropped and sets TX_OVERRUN or RX_OVERRUN. An accepted strobe of one kind
+without an accepted strobe of the other in the same cycle sets ALIGN_ERROR.
+Such an RX sample is still cleaned, with the estimate that the partition holds
+at the time. Such a TX sample still enters the history. ``clean_valid`` is
+asserted exactly 6 cycles after each accepted ``rx_valid``, and never
+otherwise.
+
+With ``tx_valid`` and ``rx_valid`` together every nine cycles, branch k gives
+
+.. math::
+
+   \mathrm{clean}_k(n) = \mathrm{sat}_{16}\big(\mathrm{rx}_k(n) - \mathrm{est}_k(n)\big)
+
+with est as in the specification, and the first sample accepted after reset is
+sample 0.
+
+Register access
+---------------
+
+The AHB-Lite slave decodes a 4 KB window on ``ahb_haddr[11:0]``. A transfer is
+selected when ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` are 1 in its
+address phase. Only word transfers are legal: ``ahb_hsize`` must be 2 and
+``ahb_haddr[1:0]`` must be 0. Page 0 (0x000 to 0x0FF) holds the spine
+registers and page k+1 (0x100 * (k+1)) those of branch k. Pages 5 to 15 are
+unmapped.
+
+Every legal transfer crosses to ``core_clk`` by a four-phase request and
+acknowledge handshake. ``ahb_hreadyout`` stays low in the data phase until the
+acknowledge returns, so transfers complete in bus order, and a write has taken
+effect in the core before the next transfer starts. Read data is returned in
+the last cycle of the data phase.
+
+.. list-table:: Responses
+   :header-rows: 1
+
+   * - case
+     - response
+     - effect
+   * - legal transfer to a register
+     - OKAY after the crossing
+     - read or write
+   * - unmapped page or unmapped offset in a page
+     - OKAY after the crossing
+     - reads zero, write ignored
+   * - read-only field written
+     - OKAY after the crossing
+     - write to that field ignored
+   * - ``ahb_hsize`` not 2, or ``ahb_haddr[1:0]`` not 0
+     - ERROR, two cycles, no crossing
+     - none
+   * - core domain in reset (as seen through its synchronizer)
+     - ERROR, two cycles, no crossing
+     - none
+   * - IDLE or BUSY transfer
+     - OKAY, zero wait states
+     - none
+
+An ERROR response takes two cycles, ``ahb_hresp`` high with
+``ahb_hreadyout`` low, then both high.
+
+Spine registers (page 0)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - bits
+     - access
+     - reset
+     - description
+   * - 0x000
+     - ID
+     - 31:0
+     - RO
+     - 0x50494D43
+     - identification
+   * - 0x004
+     - CONFIG
+     - 7:0
+     - RO
+     - TAPS
+     - memory taps per basis term (M)
+   * - 0x008
+     - BASIS_CTRL
+     - 4:0
+     - RW
+     - 15
+     - BASIS_SHIFT, the basis right shift s
+   * - 0x00C
+     - STATUS
+     - 2:0
+     - RW1C
+     - 0
+     - bit 0 TX_OVERRUN, bit 1 RX_OVERRUN, bit 2 ALIGN_ERROR, sticky, each
+       cleared by writing 1
+
+Branch registers (page k+1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - bits
+     - access
+     - reset
+     - description
+   * - 0x000
+     - CTRL
+     - 0
+     - RW
+     - 0
+     - ADAPT_EN, snapshots are taken while 1
+   * - 0x000
+     - CTRL
+     - 1
+     - WO
+     - 0
+     - CLEAR, writing 1 clears the adaptation, reads 0
+   * - 0x004
+     - DELAY
+     - 8:0
+     - RW
+     - 4
+     - coarse delay D, a write is clamped to 4 to 256
+   * - 0x008
+     - ADAPT
+     - 3:0
+     - RW
+     - 6
+     - L, forgetting factor 1 - 2^-L, a write is clamped to 2 to 8
+   * - 0x008
+     - ADAPT
+     - 11:8
+     - RW
+     - 4
+     - MU_SHIFT, mu = 2^-MU_SHIFT
+   * - 0x00C
+     - DELTA
+     - 14:0
+     - RW
+     - 64
+     - DELTA, initial and least r_kk, a write is clamped to 16 to 32767
+   * - 0x010
+     - STATUS
+     - 15:0
+     - RO
+     - 0
+     - UPDATES, updates completed since reset or a clear, modulo 65536
+   * - 0x014
+     - reserved
+     -
+     -
+     - 0
+     - reads zero, writes ignored
+   * - 0x080 + 8(4m + k)
+     - W_I
+     - 17:0
+     - RO
+     - 0
+     - active weight W_k,m, I, sign-extended to 32 bits
+   * - 0x084 + 8(4m + k)
+     - W_Q
+     - 17:0
+     - RO
+     - 0
+     - active weight W_k,m, Q, sign-extended to 32 bits
+
+Offsets not listed, and weight offsets with m >= M, read zero and ignore
+writes, so a register can later be added in a branch page with no spine change.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - DELAY written while samples flow
+     - taken by the next frame's read, in phase 0, so the regressor holds
+       words of both delays for M-1 frames
+   * - L, MU_SHIFT or DELTA written during an update
+     - the update in progress keeps the values it sampled at its start, the
+       next update takes the new ones
+   * - CLEAR written during an update
+     - the update is abandoned and its weights are never used. R returns to
+       DELTA * I, the weight accumulator and both banks to zero, UPDATES and
+       the frame counter to zero. History and fill are kept
+   * - ADAPT_EN cleared during an update
+     - updates already started complete, no new snapshot is taken
+   * - weight read while the active bank switches
+     - the read returns the bank in force in the cycle of the read, old or
+       new, never a mix of I from one and Q from the other within one word
+   * - STATUS write of 1 in the cycle a flag is set
+     - the flag stays set
+   * - rx_valid without tx_valid
+     - cleaned with the estimate then held, ALIGN_ERROR set, history not
+       advanced
+   * - tx_valid without rx_valid
+     - basis written to history, no cleaned sample, ALIGN_ERROR set
+   * - read and write of the history memory in one cycle
+     - cannot happen in continuous streaming. Otherwise the read keeps its
+       cycle and the write moves one cycle later
+
+Resets seen from the other domain
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - ``fabric_rst_n`` asserted while a transfer is in the crossing
+     - the transfer is abandoned at the bus. A write reaches its register
+       either exactly as issued or not at all, because the held address and
+       data are not reset and stay stable until the core has seen the request
+       withdrawn. The core domain keeps running
+   * - ``core_rst_n`` asserted while a transfer is in the crossing
+     - the transfer ends with ERROR once the bridge sees the core reset. Read
+       data already acknowledged is held stable until the bridge has seen the
+       acknowledge withdrawn, so an OKAY read never returns cleared data
+   * - any transfer while the core is in reset
+     - ERROR, no effect
+   * - ``core_rst_n`` alone
+     - samples, history fill, adaptation and all core registers return to
+       reset. The bridge stays usable and answers ERROR until the core leaves
+       reset
+   * - ``fabric_rst_n`` alone
+     - the datapath and the registers keep running and keep their values

@@ -1,0 +1,377 @@
+Goldfield-PIMC specification
+============================
+
+Goldfield-PIMC cancels passive intermodulation (PIM) in the four receive
+branches of a 4T4R FDD radio unit. The four transmit streams are combined into
+four cross-antenna third-order basis terms. Each receive branch subtracts an
+adaptive estimate of its PIM, formed from a delayed history of those terms. The
+core clock runs at 1105.92 MHz, nine cycles for each 122.88 Msps sample.
+
+The design has two levels. The spine (``pimc_top``) registers the streams,
+forms the basis, bridges AHB-Lite register access and holds four instances
+(``u_branch0`` to ``u_branch3``) of one hardened partition (``pimc_branch``),
+one for each receive branch. Each partition holds two ``fakeram_256x64``
+macros. The port and register view is in the interface description
+(interface.rst), which a testbench can be written from.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - func period
+     - shift period
+     - used by
+   * - core_clk
+     - core_clk
+     - 904.2 ps
+     - 10 ns
+     - datapath, partitions, core side of the bridge
+   * - fabric_clk
+     - fabric_clk
+     - 2034.5 ps
+     - 10 ns
+     - AHB-Lite slave
+
+The two clocks are asynchronous. Setup uncertainty is 27 ps and hold
+uncertainty 8 ps, with 5% on-chip variation derates on cells and nets, early
+and late. Setup is closed at SS (0.63 V, 100 C) with maximum RC. Hold is closed
+at SS and at FF with minimum RC. Both corners use extracted parasitics.
+
+The functional mode (``func``) times both clocks at speed. In the scan shift
+mode (``shift``) ``scan_mode`` and ``scan_en`` are 1 and both clocks run at
+100 MHz from their ports.
+
+Sample frame
+------------
+
+A sample arrives every ninth core cycle. In normal operation ``tx_valid`` and
+``rx_valid`` are asserted together in one cycle for every sample. Cycle
+numbers below count core cycles from the cycle ``T`` in which sample ``n`` is
+on the top-level ports.
+
+.. list-table:: Spine latencies for sample n
+   :header-rows: 1
+
+   * - cycle
+     - event
+   * - T
+     - ``tx_valid``, ``tx_data``, ``rx_valid``, ``rx_data`` at the top ports
+   * - T+1
+     - TX and RX input registers hold sample n. RX is on the partition
+       ``rx_data`` ports.
+   * - T+2
+     - partition RX input register holds rx(n) (partition frame n, phase 0)
+   * - T+3
+     - subtract register holds rx(n) - est(n)
+   * - T+4
+     - partition ``clean_data`` port
+   * - T+5
+     - spine output stage
+   * - T+6
+     - top ``clean_valid`` and ``clean_data``
+   * - T+14
+     - basis word u(n) on the partition ``basis_data`` ports
+   * - T+15
+     - partition basis input register holds u(n) (phase 4 of frame n+1)
+
+The RX latency from ``rx_data`` to ``clean_data`` is therefore 6 cycles,
+against a limit of 9.
+
+Inside a partition, frame n starts in the cycle in which its RX input register
+holds the accepted sample rx(n). That cycle is phase 0, and the phase counts
+the cycles that follow. The partition starts a frame only on ``rx_valid``, so
+the schedule below holds whatever the spacing of samples, as long as it is at
+least nine cycles.
+
+.. list-table:: Partition schedule in frame n (continuous streaming)
+   :header-rows: 1
+
+   * - phase
+     - unit
+     - action
+   * - 0
+     - canceller
+     - subtract register loads rx(n) - est(n) at the end of the phase
+   * - 0
+     - hist_mem
+     - SRAM read of history word n+2-D
+   * - 1
+     - regressor
+     - read word (or zero) enters tap 0, older taps shift
+   * - 1
+     - weight_bank
+     - active bank takes a completed update, if one is waiting
+   * - 1
+     - adaptation
+     - error capture for an update whose snapshot was in frame n-2
+   * - 2
+     - adaptation
+     - tap snapshot in a snapshot frame, update start two frames later
+   * - 2 to 9
+     - fir_engine
+     - multiply-accumulate issue for est(n+2), phase 9 being phase 0 of
+       frame n+1
+   * - 4
+     - hist_mem
+     - basis input register holds u(n-1)
+   * - 5
+     - hist_mem
+     - SRAM write of u(n-1)
+   * - 6 of frame n+1
+     - fir_engine
+     - estimate register loads est(n+2)
+
+Because est(n+2) is loaded at phase 6 of frame n+1, after rx(n+1) has used
+est(n+1) in phase 0, each estimate stays paired with its sample even when a
+gap separates two frames.
+
+Basis generation
+----------------
+
+For each sample the spine forms four third-order cross-antenna terms:
+
+.. math::
+
+   u_k = \mathrm{sat}_{16}\big(\mathrm{rnd}(p_k \cdot \overline{x_{(k+2) \bmod 4}}, s)\big),
+   \qquad
+   p_k = \mathrm{sat}_{16}\big(\mathrm{rnd}(x_k \cdot x_{(k+1) \bmod 4}, 15)\big)
+
+``x_k`` is TX stream k (16-bit I and Q, Q15). Both complex products are exact
+(33-bit components). ``rnd(v, s)`` adds ``2^(s-1)`` for s > 0 and shifts right
+arithmetically by s. ``sat16`` clips to -32768..32767. s is the BASIS_SHIFT
+field of the spine (0 to 31, reset 15). Two pipelined complex multipliers work
+in series, each used four times per frame. Each 16 x 16 real product is split
+over two pipeline stages (the halves of the multiplicand), so that no stage
+holds more than one 18-bit add or half a multiplier. Term k is bits 32k+31 to
+32k of ``basis_data``, with I in the upper half.
+
+History memory and coarse delay
+-------------------------------
+
+Each partition writes every basis word into a 256-word circular buffer. Terms
+0 and 1 are in one ``sram_256x64`` and terms 2 and 3 in the other, at the same
+address. The write pointer ``wptr`` is the address of the next write, and the
+fill count ``fill`` is the number of words written since reset, saturating at
+511. Both are cleared by reset only.
+
+A basis word held in the basis input register in cycle B is written in cycle
+B+1, or in B+2 when B+1 is a read cycle. In continuous streaming the write is
+in phase 5. The read of frame n is in phase 0 at address
+``(wptr + 3 - D) mod 256``. The word read is replaced by zero when
+``D - 3 > fill``, so memory that was never written since reset reaches neither
+the FIR nor the adaptation. The read data is registered in the cycle after the
+read, as tap 0 of the regressor.
+
+With continuous streaming the read of frame n returns u(n+2-D), so
+
+.. math::
+
+   \mathrm{est}(n) = \sum_{m=0}^{M-1} \sum_{k=0}^{3} W_{k,m}\, u_k(n - D - m)
+
+The coarse delay D is the DELAY field, from D_min = 4 to 256. D_min follows
+from the schedule: u(j) is written in phase 5 of frame j+1, and the read of
+frame n must find u(n+2-D) already written in an earlier frame. A change of D
+takes effect at the next read, so for M-1 frames the regressor holds words of
+both delays.
+
+Each SRAM clock is gated inside ``sram_256x64`` to its read and write cycles
+(2 of 9), because the macro's clock power alone, clocked every cycle, is 2.97 mW
+against the 2.5 mW allowed for it in the IR analysis.
+
+Regressor and FIR
+-----------------
+
+The regressor is a shift line of M basis words (taps m = 0 to M-1, tap 0 the
+newest), M being the parameter ``TAPS`` (2 to 4). It shifts once per frame,
+in phase 1.
+
+The FIR forms the estimate from the 4M complex taps and the active weights
+W (18-bit I and Q, Q3.14). It is folded over the frame on ceil(4M/9) complex
+multiply-accumulate units, each a 16 x 18 complex multiply split over three
+stages (half products, product, complex add) and an accumulator. Issue runs
+from phase 2 to at most phase 9. The estimate is
+
+.. math::
+
+   \mathrm{est} = \mathrm{sat}_{16}\big(\mathrm{rnd}(\textstyle\sum W \cdot u, 14)\big)
+
+on I and Q separately, with an exact sum.
+
+Canceller
+---------
+
+The canceller subtracts the estimate from the partition's RX sample. The
+residual ``e = rx - est`` is kept unsaturated (17-bit I and Q) as the
+adaptation error, and ``clean_data = sat16(e)``.
+
+Adaptation
+----------
+
+Schedule
+~~~~~~~~
+
+A frame counter counts accepted RX frames modulo 8 from reset or a clear. The
+eighth frame after reset or a clear, and every eighth frame after it, is a
+snapshot frame if ADAPT_EN is 1 and ``fill >= D + M``. In phase 2 of a
+snapshot frame s the adaptation copies all M taps (the words that est(s+2)
+uses). In phase 1 of frame s+2 it captures e(s+2). Update u starts in phase 2
+of frame s+2 and samples L, MU_SHIFT and DELTA then. It completes exactly
+``C_U`` = 288 cycles later, whatever the frame spacing: from that cycle the
+weight accumulator holds the new W. The active bank takes it at the end of
+phase 1 of the first frame whose phase 1 is at or after completion. In
+continuous streaming that is frame s+35, so the weights of a snapshot in frame
+s are first used by the FIR job of frame s+35 and first reach est(s+37).
+Updates start at least 72 cycles apart.
+
+Algorithm
+~~~~~~~~~
+
+The QR array factors the conjugate basis, so that the raw weights W, which are
+the state, follow the preconditioned LMS step. With ``b_m`` the snapshot's tap
+m and ``x_m = conj(b_m) >>> 5`` on each component (11-bit range):
+
+1. The Givens engine updates the 4 x 4 upper-triangular R (real diagonal) with
+   ``x_0`` and the forgetting factor 1 - 2^-L.
+2. Forward substitution gives ``z_m = R^-H x_m`` for each tap.
+3. The orthogonal step is ``s_m = mu * e * z_m``, with ``mu = 2^-MU_SHIFT``,
+   reduced further by the step normalization below.
+4. Back substitution gives the raw increment ``W_m += R^-1 s_m``.
+
+Holding W rather than orthogonal weights keeps W fixed when R moves under zero
+error.
+
+Givens engine
+~~~~~~~~~~~~~
+
+The QR array has four boundary cells and six internal cells, folded onto three
+CORDIC pipelines: one vectoring and two rotation. Each pipeline is a quadrant
+stage, 16 micro-rotation stages on an 18-bit datapath (one sign decision and
+one 18-bit add per stage) and a gain correction over three add stages. For row
+k, with ``x`` the data row entering it:
+
+1. Forgetting on every entry of row k: ``r' = r - (r >>> (L+1))``, on each
+   component.
+2. phi_k: vectoring of ``x_k`` onto the real axis, giving ``a = gc(X)``.
+3. theta_k: vectoring of ``(r'_kk, a)``, giving
+   ``r_kk = max(sat16(gc(X)), DELTA)``.
+4. For each j > k: rotation of ``x_j`` by phi_k, then rotation of the pairs
+   ``(Re r'_kj, Re x_j)`` and ``(Im r'_kj, Im x_j)`` by theta_k. The first
+   output of each pair is the new ``r_kj``, the second goes to row k+1.
+
+Every output is gain-corrected and saturated to 16 bits before it is stored
+or passed on. A vectoring or rotation pass is:
+
+- quadrant stage: if the first input is negative, both inputs are negated and
+  the quadrant bit is 1;
+- micro-rotation i = 0 to 15, with ``(X, Y)`` the current pair: when
+  ``Y >= 0`` (vectoring) or the stored direction bit is 1 (rotation),
+  ``X + (Y >>> i), Y - (X >>> i)``, otherwise ``X - (Y >>> i), Y + (X >>> i)``;
+- gain correction ``gc(v) = (v>>>1) + (v>>>3) - (v>>>6) - (v>>>9) - (v>>>12)
+  + (v>>>14) + (v>>>16)``.
+
+The constant is 0.6072540 against 1/K = 0.6072529 (K = 1.6467603 after 16
+micro-rotations), so the residual gain g = 1.0000018 and |g - 1| is far below
+2^-(L_max+3) = 2^-11. Angles are never formed as numbers. The vectoring
+pipeline writes each angle's 17 direction bits (quadrant bit and 16
+directions) into an angle store as they are decided, and the rotation
+pipelines read them one stage at a time, one cycle behind, so an angle drives
+as many rotations as its row needs (three for phi_0, six for theta_0).
+
+L ranges from 2 to 8 (L_max = 8). The steady r_kk is about rms(x) * 2^(L/2).
+With the input shift of 5, a full-scale basis (rms 46341 per term) gives r_kk
+of about 23,200 at L_max, inside the 16-bit store, and each CORDIC pass
+(|X|, |Y| <= 32767 in, at most 76,300 inside) stays inside 18 bits. R starts
+at DELTA * I after reset or a clear, and every r_kk is held at or above DELTA,
+so the reciprocals used in substitution stay bounded.
+
+A row takes two CORDIC passes in series, about 41 cycles, so an update reaches
+row 3 about 164 cycles after it starts, and the next update enters row 0 every
+72 cycles. Each row of update u is copied into an R bank for u when it
+completes, with its reciprocal, and the substitutions of update u read only
+that bank, so both substitutions use the one R of update u.
+
+Substitution, step and update arithmetic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The adaptation engine has one complex multiply-accumulate unit at M = 2 and two
+at M = 3 or 4 (18 x 18 real products), and a reciprocal unit. The reciprocal
+unit returns exactly ``floor(2^Q / r_kk)``: it normalizes, takes a table seed,
+runs Newton-Raphson and corrects the last unit, and it is tested against the
+exact quotient for every legal r_kk. Every product is truncated by an
+arithmetic right shift, and every stored result saturates to its width.
+
+Step normalization bounds the step of every tap, including those whose words R
+has not yet absorbed (after reset, a clear, or when R has decayed to DELTA in
+a transmit gap). From the z_m already computed, the engine forms
+``P = sum over m and k of |z_mk|^2`` and shifts mu down by the smallest
+k_n >= 0 for which ``mu * 2^-k_n * P`` is below a bound that allows for the
+update latency.
+
+The formats, Q, the bound and the order of operations are given in the table
+below, and the reference model (``model/``) implements exactly these.
+
+Resets
+------
+
+``fabric_rst_n`` is released synchronously to ``fabric_clk``, as AHB-Lite
+defines HRESETn, and the bridge uses it directly as a synchronous reset. A
+release synchronizer would keep the bridge in reset while the master already
+drives its first transfer.
+
+``core_rst_n`` asserts asynchronously into a two-flop reset synchronizer in
+the spine, the only flops with an asynchronous clear. Its output goes through
+a reset pipeline of equal depth to every core flop: two spine stages (the
+second one copy for the spine and one for each partition, beside its pin
+window), then one more register at each destination (inside each partition,
+behind its ``core_rst_n`` port). Every core flop therefore leaves reset on the
+same edge, and uses the reset synchronously, because ASAP7 scan flops have no
+asynchronous reset. In ``scan_mode`` the synchronizer is bypassed by the port.
+
+Every clock gate is forced open while its local reset is asserted (enable OR
+reset), so gated banks are reset too.
+
+.. list-table:: Reset timing
+   :header-rows: 1
+
+   * - item
+     - value
+   * - first rising ``core_clk`` edge that samples ``core_rst_n`` high
+     - edge 1
+   * - last edge at which core flops are held in reset
+     - edge 5
+   * - first cycle whose ``tx_valid`` and ``rx_valid`` are accepted
+     - the cycle that ends at edge 6
+   * - minimum ``core_rst_n`` low time
+     - 24 ``core_clk`` cycles and 10 ``fabric_clk`` cycles, whichever is longer
+   * - minimum ``fabric_rst_n`` low time
+     - 10 ``fabric_clk`` cycles and 24 ``core_clk`` cycles, whichever is longer
+   * - first AHB-Lite address phase accepted after ``fabric_rst_n``
+     - the first ``fabric_clk`` edge that samples ``fabric_rst_n`` high
+
+The minimum lengths cover the synchronizer and the reset pipeline, one gated
+edge, and the round trip in which the other domain sees a request or an
+acknowledge withdrawn (two synchronizer flops each way and one register at
+each end). What each domain sees when the other is reset alone is in the
+interface description.
+
+Scan and clock gating
+---------------------
+
+Scan is full scan, with the reset synchronizer and the bridge synchronizers
+left out. Chains never mix clock domains, so no lockup latches are needed, and
+no chain ends on a synchronizer's first stage. Each partition has four chains
+(``scan_in[3:0]``, ``scan_out[3:0]``). The spine has two core chains and one
+fabric chain. Every chain has its own top port pair, nineteen in all.
+
+ICG cells behind the ``clk_gate`` wrapper, with ``scan_en`` as test enable,
+gate the regressor, the weight banks, the Givens and adaptation engines outside
+their active windows, the register banks and each SRAM. SRAMs, clock gates and
+synchronizers are used only through the wrappers ``sram_256x64``,
+``clk_gate`` and ``sync_2ff``. The kit's behavioural model of
+``fakeram_256x64`` ORs each write into the old word, so the project's own
+model (``rtl/macros/fakeram_256x64.v``), with plain overwrite, stands as the
+macro's model in every simulation.
