@@ -1,0 +1,33 @@
+# Goldfield-PIMC build
+SHELL := /bin/bash
+PYTHON ?= python3
+NUM_CORES ?= 6
+export NUM_CORES
+
+.PHONY: all vectors model-checks bench lock check-branch check-top early-branch early-top floorplan-check signoff ci
+
+all: vectors bench
+
+vectors:
+	$(PYTHON) model/gen_vectors.py
+
+model-checks:
+	$(PYTHON) model/checks.py
+
+bench:
+	bash tb/run.sh
+
+lock:
+	signoff lock
+
+check-branch:
+	signoff run signoff/pimc_branch.toml --only lock,design,bench,mutants --out build/signoff/ci_branch
+
+check-top:
+	signoff run signoff/pimc_top.toml --only lock,design,bench,mutants --out build/signoff/ci_top
+
+-include flow/flow.mk
+-include flow/top.mk
+
+ci:
+	bash scripts/ci_steps.sh

@@ -1,0 +1,148 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and again later from the requirements and the plan
+alone. Each row is a failing case that was shown on the plan, with its fix and
+the test or run that covers it. Rows R-15 to R-18 come from the second review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 28 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R-1
+     - With orthogonal weights V held as the state and W = R^-1 V, a change of
+       R under zero error moves W (one large snapshot moves r_00 from 16 to
+       16.16 and W_0 from 0.5 to 0.495). The floor was about -22 dB at L = 8
+       against -64 dB with W held.
+     - high
+     - W is the state. The orthogonal step is back-substituted into a raw
+       increment, at the same product count.
+     - model check of the converged floor at L = 8, bench workload
+       cancellation figure
+   * - R-2
+     - Sixteen micro-rotations reach only 99.9 degrees. An input of 1000 at
+       180 degrees vectors to (171.6, 985.2), and 44.5% of uniform-phase
+       inputs fail.
+     - high
+     - a quadrant stage ahead of the micro-rotations in all three pipelines,
+       its bit kept with the direction bits
+     - model sweep of input phase in 1-degree steps, error at most 2 LSB
+   * - R-3
+     - With rotations one cycle behind their vectoring, the eight vectorings
+       of an update could drive only 11 of the 18 rotations that the six
+       internal cells need.
+     - high
+     - an angle store holds each angle's 17 direction bits and the rotations
+       read it as often as the row needs
+     - model schedule check, bit-exact R against a float QR within a few LSB
+   * - R-4
+     - A one-add gain correction gives g = 1.029, so g^2 lambda = 1.055 at
+       L = 8, and r_00 runs from 16,384 to the 18-bit limit in about 80
+       updates.
+     - high
+     - seven signed power-of-two terms over three add stages, g = 1.0000018,
+       R scaled for L_max = 8
+     - model run at constant power for 10 x 2^L updates at L = 2 and 8
+   * - R-5
+     - Nothing cleared the SRAMs, so at D = 256 the first 256 frames read
+       power-up contents into the FIR and the snapshots.
+     - high
+     - fill count with the zero rule, snapshots only once fill >= D + M
+     - bench and gate simulation at D = 256 from random and all-ones starts
+   * - R-6
+     - Closed clock gates kept the synchronous reset from reaching gated
+       banks, so R, W and registers stayed unknown, and an unknown SRAM
+       address corrupted the whole model memory.
+     - high
+     - every clock gate is open while its local reset is asserted, and the
+       minimum core reset covers one gated edge
+     - four-state simulation with reset held at exactly its minimum
+   * - R-7
+     - A release synchronizer on the bridge lost the master's first write with
+       OKAY, and branches leaving reset two cycles after the spine dropped the
+       first RX sample.
+     - high
+     - the bridge uses fabric_rst_n directly, and one reset pipeline of equal
+       depth serves every core flop
+     - bench accesses in the first cycle after each reset
+   * - R-8
+     - A leakage field with reset value 0 read as W -= W >>> 0 would clear the
+       weights, and an arithmetic shift leaks negative weights faster.
+     - medium
+     - s = 0 means no leakage, the leak rounds toward zero
+     - frozen vectors replayed on the ECO netlist, and a +5/-5 weight run
+   * - R-9
+     - The unit table sums to about 30,000 cells at M = 3, and a fixed outline
+       of 82 x 125 um would start at 60.5%.
+     - high
+     - M is set within 2 to 4 from the first synthesis, and the outline is
+       derived from that netlist at 54%
+     - first synthesis cell count, floorplan check in CI
+   * - R-10
+     - An RVT tree of five buffers and a gate takes 275 to 350 ps inside the
+       partition, over the 595 ps cap with the top's 300 ps.
+     - high
+     - LVT clock buffers and gates, clock wire RC of M5
+     - partition tree at most 250 ps at SS, flat insertion script
+   * - R-11
+     - One source point per bump, 50 um apart, read 2.7% drop against the
+       top's share.
+     - medium
+     - bumps at most 50 um apart per rail, each as the points under its pad,
+       split 0.5% partition and 2.0% top
+     - signoff ir at both levels and the script that adds them
+   * - R-12
+     - The SRAM's clock power alone, clocked every cycle, is 2.97 mW against
+       2.5 mW.
+     - medium
+     - each SRAM clock is gated to its two access cycles of nine
+     - signoff power, each SRAM at 2.5 mW
+   * - R-13
+     - The kit's fakeram model ORs writes into the old word, so after the
+       pointer wraps every delay reads stale bits.
+     - medium
+     - the project's own plain-overwrite model is the macro's model
+     - bench past 256 frames at D_min and D = 256
+   * - R-14
+     - About 300 south pins need 28.8 um of edge on M5 at two-track spacing.
+     - low
+     - spine at least 30 um wide, pins on M5 and M7
+     - floorplan check of pin sides and spacing in CI
+   * - R-15
+     - After reset or a transmit gap R holds only the newest word, so an older
+       tap's z can reach 64 with delta = 64 and mu = 1/4, and the estimate
+       jumps by about 1024 times the error when that word recurs.
+     - high
+     - step normalization: mu is shifted down until mu * sum |z|^2 is below a
+       bound
+     - model update_step case, replayed bit-exact by the bench
+   * - R-16
+     - Resetting one domain alone cleared the held address, data or read word
+       while the other domain still used them.
+     - high
+     - the held words are not reset and stay stable until the other side has
+       seen the handshake withdrawn, and each reset's minimum length covers
+       that round trip
+     - bench resets in each cycle of a transfer between clocks
+   * - R-17
+     - Rows of the streaming QR finish about 41 cycles apart while updates
+       start every 72, so back substitution read row 0 of a later update than
+       forward substitution.
+     - high
+     - each completed row of an update is copied into that update's R bank,
+       which both substitutions read
+     - unit test of the adaptation engine against the model, bench workload
+   * - R-18
+     - Port timing counted from the block's own clock arrival hides the
+       difference between the neighbours' 595 ps insertion and a shorter own
+       tree (an input path of 520 ps signs off with 24 ps and fails by 21 ps).
+     - medium
+     - TX and RX inputs are also timed from a virtual clock with 595 ps
+       latency against the propagated arrival, beside the 360 ps budget
+     - top-level timing in func at SS and FF
