@@ -119,7 +119,7 @@ the test or run that covers it. Rows R-15 to R-18 come from the second review.
        tap's z can reach 64 with delta = 64 and mu = 1/4, and the estimate
        jumps by about 1024 times the error when that word recurs.
      - high
-     - step normalization: mu is shifted down until mu * sum |z|^2 is below a
+     - step normalization: mu is shifted down until mu times the sum of the squared z is below a
        bound
      - model update_step case, replayed bit-exact by the bench
    * - R-16

@@ -338,11 +338,17 @@ Requests that meet
      - the update in progress keeps the values it sampled at its start, the
        next update takes the new ones
    * - CLEAR written during an update
-     - the update is abandoned and its weights are never used. R returns to
-       DELTA * I, the weight accumulator and both banks to zero, UPDATES and
-       the frame counter to zero. History and fill are kept
+     - every update in flight, and a snapshot waiting for its error, is
+       abandoned and its weights are never used. R returns to DELTA * I, and
+       the weight accumulator, UPDATES and the frame counter to zero, in the
+       cycle after the write. The active bank is zeroed at the end of phase 1
+       of the next frame, where banks always change, so the FIR job already
+       running keeps the old weights. History and fill are kept
    * - ADAPT_EN cleared during an update
-     - updates already started complete, no new snapshot is taken
+     - updates already started, and a snapshot waiting for its error,
+       complete. No new snapshot is taken
+   * - BASIS_SHIFT written while samples flow
+     - taken by the next TX sample accepted after the write lands
    * - weight read while the active bank switches
      - the read returns the bank in force in the cycle of the read, old or
        new, never a mix of I from one and Q from the other within one word

@@ -136,9 +136,9 @@ For each sample the spine forms four third-order cross-antenna terms:
 
 .. math::
 
-   u_k = \mathrm{sat}_{16}\big(\mathrm{rnd}(p_k \cdot \overline{x_{(k+2) \bmod 4}}, s)\big),
+   u_k = \mathrm{sat}_{16}\big(\mathrm{rnd}(p_k \cdot \overline{x_{(k+2) \mathrm{mod}\ 4}}, s)\big),
    \qquad
-   p_k = \mathrm{sat}_{16}\big(\mathrm{rnd}(x_k \cdot x_{(k+1) \bmod 4}, 15)\big)
+   p_k = \mathrm{sat}_{16}\big(\mathrm{rnd}(x_k \cdot x_{(k+1) \mathrm{mod}\ 4}, 15)\big)
 
 ``x_k`` is TX stream k (16-bit I and Q, Q15). Both complex products are exact
 (33-bit components). ``rnd(v, s)`` adds ``2^(s-1)`` for s > 0 and shifts right
@@ -230,16 +230,17 @@ Updates start at least 72 cycles apart.
 Algorithm
 ~~~~~~~~~
 
-The QR array factors the conjugate basis, so that the raw weights W, which are
-the state, follow the preconditioned LMS step. With ``b_m`` the snapshot's tap
-m and ``x_m = conj(b_m) >>> 5`` on each component (11-bit range):
+The raw weights W are the state, and each update applies a preconditioned
+LMS step to them. With ``b_m`` the snapshot's tap m and
+``x_m = conj(b_m) >>> 5`` on each component:
 
-1. The Givens engine updates the 4 x 4 upper-triangular R (real diagonal) with
-   ``x_0`` and the forgetting factor 1 - 2^-L.
-2. Forward substitution gives ``z_m = R^-H x_m`` for each tap.
+1. The Givens engine updates the stored 4 x 4 upper-triangular array R_s (real
+   diagonal) with ``x_0`` and the forgetting factor 1 - 2^-L, so that
+   ``R_s^H R_s`` follows the sum of ``b b^H``.
+2. Forward substitution solves ``R_s^T z_m = x_m`` for each tap.
 3. The orthogonal step is ``s_m = mu * e * z_m``, with ``mu = 2^-MU_SHIFT``,
    reduced further by the step normalization below.
-4. Back substitution gives the raw increment ``W_m += R^-1 s_m``.
+4. Back substitution solves ``conj(R_s) d_m = s_m``, and ``W_m += d_m``.
 
 Holding W rather than orthogonal weights keeps W fixed when R moves under zero
 error.
@@ -274,7 +275,7 @@ or passed on. A vectoring or rotation pass is:
   + (v>>>14) + (v>>>16)``.
 
 The constant is 0.6072540 against 1/K = 0.6072529 (K = 1.6467603 after 16
-micro-rotations), so the residual gain g = 1.0000018 and |g - 1| is far below
+micro-rotations), so the residual gain g = 1.0000018 and ``|g - 1|`` is far below
 2^-(L_max+3) = 2^-11. Angles are never formed as numbers. The vectoring
 pipeline writes each angle's 17 direction bits (quadrant bit and 16
 directions) into an angle store as they are decided, and the rotation
@@ -284,9 +285,11 @@ as many rotations as its row needs (three for phi_0, six for theta_0).
 L ranges from 2 to 8 (L_max = 8). The steady r_kk is about rms(x) * 2^(L/2).
 With the input shift of 5, a full-scale basis (rms 46341 per term) gives r_kk
 of about 23,200 at L_max, inside the 16-bit store, and each CORDIC pass
-(|X|, |Y| <= 32767 in, at most 76,300 inside) stays inside 18 bits. R starts
+(``|X|`` and ``|Y|`` at most 32767 in, at most 76,300 inside) stays inside 18 bits. R starts
 at DELTA * I after reset or a clear, and every r_kk is held at or above DELTA,
-so the reciprocals used in substitution stay bounded.
+so the reciprocals used in substitution stay bounded. At reset R is
+64 * I, the reset value of DELTA. A later DELTA write changes the floor at once
+and the initial R at the next clear.
 
 A row takes two CORDIC passes in series, about 41 cycles, so an update reaches
 row 3 about 164 cycles after it starts, and the next update enters row 0 every
@@ -299,20 +302,161 @@ Substitution, step and update arithmetic
 
 The adaptation engine has one complex multiply-accumulate unit at M = 2 and two
 at M = 3 or 4 (18 x 18 real products), and a reciprocal unit. The reciprocal
-unit returns exactly ``floor(2^Q / r_kk)``: it normalizes, takes a table seed,
-runs Newton-Raphson and corrects the last unit, and it is tested against the
-exact quotient for every legal r_kk. Every product is truncated by an
-arithmetic right shift, and every stored result saturates to its width.
+unit returns exactly ``rinv_k = floor(2^30 / r_kk)`` (Q = 30): it normalizes,
+takes a table seed, runs Newton-Raphson and corrects the last unit, and it is
+tested against the exact quotient for every r_kk from 16 to 32767. When row k
+completes, the R bank stores with it the bit length ``l_k`` of r_kk (5 to 15)
+and the mantissa ``g_k = rinv_k >>> (15 - l_k)``, which lies in 2^15 to 2^16
+and so enters a multiplier as an 18-bit operand.
 
-Step normalization bounds the step of every tap, including those whose words R
-has not yet absorbed (after reset, a clear, or when R has decayed to DELTA in
-a transmit gap). From the z_m already computed, the engine forms
-``P = sum over m and k of |z_mk|^2`` and shifts mu down by the smallest
-k_n >= 0 for which ``mu * 2^-k_n * P`` is below a bound that allows for the
-update latency.
+The Givens engine is fed ``conj(b)``, so the array it stores satisfies
+``R^H R = sum of b b^H / 1024`` (with forgetting), while the estimate
+``sum W u`` needs the conjugate of that matrix. The R of the algorithm is
+therefore the conjugate of the stored array. Forward substitution solves
+``R_s^T z_m = x_m`` and back substitution ``conj(R_s) d_m = s_m``, with R_s
+the stored array, so each uses the stored entries and only the second
+conjugates them. The other orientation converges to the same weights when the
+four basis terms are uncorrelated, but loses about 25 dB of cancellation when
+the transmit streams share a common component (table below).
 
-The formats, Q, the bound and the order of operations are given in the table
-below, and the reference model (``model/``) implements exactly these.
+.. list-table:: Formats (I and Q alike, all values two's complement)
+   :header-rows: 1
+
+   * - value
+     - width
+     - LSB
+     - formed as
+   * - x_mk
+     - 12 bit (-1024 to 1024)
+     - 1
+     - ``conj(b_mk) >>> 5``
+   * - forward accumulator
+     - 36 bit
+     - 2^-11
+     - ``(x_mk << 11) - sum over i < k of r_ik z_mi``, exact
+   * - forward numerator
+     - 18 bit
+     - 2^(l_k - 11)
+     - ``sat18(accumulator >>> l_k)``
+   * - z_mk
+     - 18 bit (Q6.11)
+     - 2^-11
+     - ``sat18((numerator * g_k) >>> 15)``
+   * - P
+     - 40 bit, unsigned
+     - 2^-22
+     - sum of ``Re(z)^2 + Im(z)^2`` over all m and k, exact
+   * - k_n
+     - 5 bit
+     -
+     - ``max(0, bitlength(P) - 15 - MU_SHIFT)``
+   * - s_mk
+     - 18 bit (Q10.7)
+     - 2^-7
+     - ``sat18(rnd(e * z_mk, 4 + MU_SHIFT + k_n))``, complex product
+   * - back accumulator
+     - 36 bit
+     - 2^-14
+     - ``(s_mk << 7) - sum over j > k of conj(r_kj) d_mj``, exact
+   * - back numerator
+     - 18 bit
+     - 2^(l_k - 14)
+     - ``sat18(rnd(accumulator, l_k))``
+   * - increment d_mk
+     - 18 bit (Q3.14)
+     - 2^-14
+     - ``sat18(rnd(numerator * g_k, 15))``
+   * - W_mk
+     - 18 bit (Q3.14)
+     - 2^-14
+     - ``sat18(W_mk + d_mk)``
+
+Here ``rnd(v, n) = (v + 2^(n-1)) >>> n``, formed by preloading the
+accumulator with the half LSB. Every complex product and every accumulation
+is exact before its single shift, and every multiplier operand is one of x, r,
+z, e, d, a numerator or g_k, all of which are at most 18 bits wide. The
+forward path truncates. The step, the back-substitution numerator and the
+increment are rounded instead, because a truncated increment moves every
+weight by about half an LSB per update, and at small steps the weights
+settle far from the optimum (table below).
+
+The update runs in this order:
+
+#. rows 0 to 3 of R, each with rinv_k, l_k and g_k, as the Givens engine
+   completes them;
+#. z_mk for every tap m as soon as row k is in the bank, with P accumulated
+   as the z values are stored;
+#. k_n once z_m3 of the last tap is stored, then s_mk;
+#. back substitution for each tap, k = 3 down to 0, and the addition of each
+   increment to the weight accumulator.
+
+The bound on P makes the real-valued step satisfy
+``32 * mu * 2^-k_n * P < 1/4``, and the factor 32 * mu * 2^-k_n * P is the
+part of e that the update removes from the estimate of its own snapshot
+sample. Four further updates start before the first of them reaches the error
+(frame s+37 against snapshots every eight frames), so a direction that several
+snapshots share sees a delayed loop with a gain below 1/4, inside its
+stability limit of 2 sin(pi/18) = 0.347. k_n follows P from snapshot to
+snapshot. In the steady state of the runs below it is 0 for 54% of the
+updates at L = 6, MU_SHIFT = 4 and for 98% at L = 8, MU_SHIFT = 4, and the
+peaks of the basis shift the step by up to 4 or 5 more.
+
+With R at DELTA * I after reset, M = 3, DELTA = 64, L = 6, MU_SHIFT = 2, a
+newest tap ``b_0 = (4096, 0, 0, 0)`` and an older tap ``b_1 = (0, 4096, 0,
+0)`` that R has not absorbed, the first update gives P = 19,393,465, k_n = 8,
+and changes the estimate of that sample by 2368 for e = 16384. Without the
+bound the same update saturates W_0,0 and W_1,1, and the estimate of the
+same words (61,107 before saturation) leaves the 16-bit range.
+
+.. list-table:: Cancellation of the PIM (residual PIM below PIM, last quarter
+   of 2,999 updates, TX at -15 dBFS, BASIS_SHIFT 9, PIM 40 dB above the RX
+   noise, D = 5, DELTA = 64)
+   :header-rows: 1
+
+   * - M
+     - L
+     - MU_SHIFT
+     - float
+     - fixed point
+   * - 3
+     - 6
+     - 2 / 3 / 4
+     - 46.6 / 47.6 / 48.6 dB
+     - 46.0 / 46.9 / 48.2 dB
+   * - 3
+     - 8
+     - 2 / 3 / 4
+     - 48.9 / 50.5 / 52.6 dB
+     - 49.3 / 51.0 / 53.9 dB
+   * - 2
+     - 6
+     - 3
+     - 47.8 dB
+     - 47.0 dB
+   * - 4
+     - 6 / 8
+     - 3 / 4
+     - 47.1 / 51.2 dB
+     - 45.4 / 51.9 dB
+   * - 3, correlated TX streams
+     - 6
+     - 3
+     - 46.9 dB
+     - 46.7 dB
+   * - 3, other substitution orientation, correlated TX
+     - 6
+     - 3
+     -
+     - 22.1 dB
+   * - 3, W path truncated instead of rounded
+     - 6 / 6 / 8
+     - 2 / 4 / 4
+     -
+     - 18.5 / 17.1 / 10.7 dB
+
+``model/converge.py`` reproduces the float and fixed-point rows. The float
+reference runs the same algorithm with exact Givens rotations, exact
+substitutions and the same k_n.
 
 Resets
 ------
