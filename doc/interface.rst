@@ -294,7 +294,7 @@ Branch registers (page k+1)
      - 14:0
      - RW
      - 64
-     - DELTA, initial and least r_kk, a write is clamped to 16 to 32767
+     - DELTA, initial and least r_kk, a write is clamped to 16 to 16383
    * - 0x010
      - STATUS
      - 15:0

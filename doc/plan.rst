@@ -232,7 +232,7 @@ Algorithm
 
 The raw weights W are the state, and each update applies a preconditioned
 LMS step to them. With ``b_m`` the snapshot's tap m and
-``x_m = conj(b_m) >>> 5`` on each component:
+``x_m = conj(b_m) >>> 6`` on each component:
 
 1. The Givens engine updates the stored 4 x 4 upper-triangular array R_s (real
    diagonal) with ``x_0`` and the forgetting factor 1 - 2^-L, so that
@@ -240,7 +240,7 @@ LMS step to them. With ``b_m`` the snapshot's tap m and
 2. Forward substitution solves ``R_s^T z_m = x_m`` for each tap.
 3. The orthogonal step is ``s_m = mu * e * z_m``, with ``mu = 2^-MU_SHIFT``,
    reduced further by the step normalization below.
-4. Back substitution solves ``conj(R_s) d_m = s_m``, and ``W_m += d_m``.
+4. Back substitution solves ``conj(R_s) d_m = s_m / 2``, and ``W_m += d_m``.
 
 Holding W rather than orthogonal weights keeps W fixed when R moves under zero
 error.
@@ -249,47 +249,106 @@ Givens engine
 ~~~~~~~~~~~~~
 
 The QR array has four boundary cells and six internal cells, folded onto three
-CORDIC pipelines: one vectoring and two rotation. Each pipeline is a quadrant
-stage, 16 micro-rotation stages on an 18-bit datapath (one sign decision and
-one 18-bit add per stage) and a gain correction over three add stages. For row
-k, with ``x`` the data row entering it:
+CORDIC pipelines: one vectoring and two rotation. Every entry of R and every
+data value passed from one pass to the next is a 15-bit value from -16383 to
+16383 on I and Q, saturated where it is formed. For row k, with ``x`` the data
+row entering it:
 
-1. Forgetting on every entry of row k: ``r' = r - (r >>> (L+1))``, on each
-   component.
-2. phi_k: vectoring of ``x_k`` onto the real axis, giving ``a = gc(X)``.
-3. theta_k: vectoring of ``(r'_kk, a)``, giving
-   ``r_kk = max(sat16(gc(X)), DELTA)``.
+1. Forgetting on every entry of row k, on each component: ``r' = r - f`` with
+   ``f = r >>> (L+1)``, except that f is 1 when r is positive and
+   ``r >>> (L+1)`` is 0.
+2. phi_k: vectoring of ``x_k`` onto the real axis, giving ``a``.
+3. theta_k: vectoring of ``(r'_kk, a)``, giving ``r_kk = max(out, DELTA)``.
 4. For each j > k: rotation of ``x_j`` by phi_k, then rotation of the pairs
    ``(Re r'_kj, Re x_j)`` and ``(Im r'_kj, Im x_j)`` by theta_k. The first
    output of each pair is the new ``r_kj``, the second goes to row k+1.
 
-Every output is gain-corrected and saturated to 16 bits before it is stored
-or passed on. A vectoring or rotation pass is:
+The exception in the forgetting makes every nonzero entry move at least one
+LSB toward zero, so that with zero input r_kk returns to DELTA and r_kj to 0
+instead of stopping just below 2^(L+1). It costs only the carry-in of the
+subtractor, which is cleared in that case.
 
-- quadrant stage: if the first input is negative, both inputs are negated and
-  the quadrant bit is 1;
-- micro-rotation i = 0 to 15, with ``(X, Y)`` the current pair: when
-  ``Y >= 0`` (vectoring) or the stored direction bit is 1 (rotation),
-  ``X + (Y >>> i), Y - (X >>> i)``, otherwise ``X - (Y >>> i), Y + (X >>> i)``;
-- gain correction ``gc(v) = (v>>>1) + (v>>>3) - (v>>>6) - (v>>>9) - (v>>>12)
-  + (v>>>14) + (v>>>16)``.
+A vectoring or rotation pass works on an 18-bit datapath with one guard bit
+and has 20 stages:
 
-The constant is 0.6072540 against 1/K = 0.6072529 (K = 1.6467603 after 16
-micro-rotations), so the residual gain g = 1.0000018 and ``|g - 1|`` is far below
-2^-(L_max+3) = 2^-11. Angles are never formed as numbers. The vectoring
-pipeline writes each angle's 17 direction bits (quadrant bit and 16
-directions) into an angle store as they are decided, and the rotation
-pipelines read them one stage at a time, one cycle behind, so an angle drives
-as many rotations as its row needs (three for phi_0, six for theta_0).
+.. list-table:: CORDIC pass
+   :header-rows: 1
+
+   * - stage
+     - operation
+   * - quadrant
+     - both inputs are sign-extended to 18 bits and shifted left by one. If
+       the first input is negative, both are negated and the quadrant bit
+       is 1.
+   * - micro-rotation i = 0 to 15
+     - with ``(X, Y)`` the current pair, when ``Y >= 0`` (vectoring) or the
+       stored direction bit is 1 (rotation): ``X + h_i(Y), Y - h_i(X)``,
+       otherwise ``X - h_i(Y), Y + h_i(X)``
+   * - gain correction, three stages
+     - ``out = sat(gc(X))`` (vectoring), or ``sat(gc(X))`` and ``sat(gc(Y))``
+       (rotation), with ``sat`` clipping to -16383..16383
+
+The shifted operand is rounded: ``h_0(v) = v`` and
+``h_i(v) = (v + 2^(i-1)) >>> i`` for i = 1 to 15. Bit i-1 of v is fed to the
+carry-in of the stage's adder, inverted when the stage subtracts, so each
+stage is still one sign decision and one 18-bit add. A truncating shift
+would bias every magnitude up by several LSB per pass, and forgetting
+integrates that bias over about 2^(L+1) updates.
+
+The gain correction is
+
+.. math::
+
+   \mathrm{gc}(v) = (39797\,v + 2^{16}) \gg 17,
+   \qquad 39797 = 2^{15} + 2^{13} - 2^{10} - 2^{7} - 2^{4} + 2^{2} + 2^{0}
+
+The seven shifted copies of v and the half-LSB preload are summed exactly on a
+34-bit word, with four adds in the first stage, two in the second and one in
+the third. The single shift by 17 removes the 16 fraction bits of the
+constant and the guard bit. The constant is 39797 / 2^16 = 0.6072540 against
+1/K = 0.6072529 (K = 1.6467603 after 16 micro-rotations), so the residual gain
+g = 1.0000018 and ``|g - 1|`` is far below 2^-(L_max+3) = 2^-11.
+
+Values are limited to 15 bits to make room for the guard bit. Two inputs of
+16383 have a magnitude of 23,170, which the guard bit doubles and the CORDIC
+gain raises to 76,300, inside the 18-bit range. With 16-bit values the same
+growth already fills 18 bits, and the rounding error of the 16 micro-rotations
+then reaches the output LSB directly.
+
+.. list-table:: Accuracy of the pass and of R (``model/checks.py``)
+   :header-rows: 1
+
+   * - property
+     - limit
+     - model
+   * - vectoring magnitude error, input phase in 1-degree steps
+     - 2 LSB
+     - 1.00 LSB
+   * - R after one update against a float Givens update from the same R
+     - 4 LSB
+     - 3.5 LSB
+   * - r_kk under constant input power, L = 2 and 8
+     - 5%
+     - 4.2%
+   * - r_kk and r_kj after 20 x 2^L updates of zero input, L = 2, 6 and 8
+     - DELTA and 0
+     - DELTA and 0
+
+Angles are never formed as numbers. The vectoring pipeline writes each angle's
+17 direction bits (quadrant bit and 16 directions) into an angle store as they
+are decided, and the rotation pipelines read them one stage at a time, one
+cycle behind, so an angle drives as many rotations as its row needs (three for
+phi_0, six for theta_0).
 
 L ranges from 2 to 8 (L_max = 8). The steady r_kk is about rms(x) * 2^(L/2).
-With the input shift of 5, a full-scale basis (rms 46341 per term) gives r_kk
-of about 23,200 at L_max, inside the 16-bit store, and each CORDIC pass
-(``|X|`` and ``|Y|`` at most 32767 in, at most 76,300 inside) stays inside 18 bits. R starts
-at DELTA * I after reset or a clear, and every r_kk is held at or above DELTA,
-so the reciprocals used in substitution stay bounded. At reset R is
-64 * I, the reset value of DELTA. A later DELTA write changes the floor at once
-and the initial R at the next clear.
+With the input shift of 6, a full-scale basis (rms 46341 per term) gives
+``|x|`` of at most 724 and r_kk of about 11,600 at L_max, 3.0 dB below the
+15-bit limit. The model reaches 11,780 with every term at a corner of the
+16-bit range. Because r_kk is a 15-bit value, DELTA must be at most 16383. R
+starts at DELTA * I after reset or a clear, and every r_kk is held at or above
+DELTA, so the reciprocals used in substitution stay bounded. At reset R is 64 *
+I, the reset value of DELTA. A later DELTA write changes the floor at once and
+the initial R at the next clear.
 
 A row takes two CORDIC passes in series, about 41 cycles, so an update reaches
 row 3 about 164 cycles after it starts, and the next update enters row 0 every
@@ -304,16 +363,16 @@ The adaptation engine has one complex multiply-accumulate unit at M = 2 and two
 at M = 3 or 4 (18 x 18 real products), and a reciprocal unit. The reciprocal
 unit returns exactly ``rinv_k = floor(2^30 / r_kk)`` (Q = 30): it normalizes,
 takes a table seed, runs Newton-Raphson and corrects the last unit, and it is
-tested against the exact quotient for every r_kk from 16 to 32767. When row k
-completes, the R bank stores with it the bit length ``l_k`` of r_kk (5 to 15)
+tested against the exact quotient for every r_kk from 16 to 16383. When row k
+completes, the R bank stores with it the bit length ``l_k`` of r_kk (5 to 14)
 and the mantissa ``g_k = rinv_k >>> (15 - l_k)``, which lies in 2^15 to 2^16
 and so enters a multiplier as an 18-bit operand.
 
 The Givens engine is fed ``conj(b)``, so the array it stores satisfies
-``R^H R = sum of b b^H / 1024`` (with forgetting), while the estimate
+``R^H R = sum of b b^H / 4096`` (with forgetting), while the estimate
 ``sum W u`` needs the conjugate of that matrix. The R of the algorithm is
 therefore the conjugate of the stored array. Forward substitution solves
-``R_s^T z_m = x_m`` and back substitution ``conj(R_s) d_m = s_m``, with R_s
+``R_s^T z_m = x_m`` and back substitution ``conj(R_s) d_m = s_m / 2``, with R_s
 the stored array, so each uses the stored entries and only the second
 conjugates them. The other orientation converges to the same weights when the
 four basis terms are uncorrelated, but loses about 25 dB of cancellation when
@@ -327,9 +386,9 @@ the transmit streams share a common component (table below).
      - LSB
      - formed as
    * - x_mk
-     - 12 bit (-1024 to 1024)
+     - 11 bit (-512 to 512)
      - 1
-     - ``conj(b_mk) >>> 5``
+     - ``conj(b_mk) >>> 6``
    * - forward accumulator
      - 36 bit
      - 2^-11
@@ -357,7 +416,7 @@ the transmit streams share a common component (table below).
    * - back accumulator
      - 36 bit
      - 2^-14
-     - ``(s_mk << 7) - sum over j > k of conj(r_kj) d_mj``, exact
+     - ``(s_mk << 6) - sum over j > k of conj(r_kj) d_mj``, exact
    * - back numerator
      - 18 bit
      - 2^(l_k - 14)
@@ -397,16 +456,16 @@ sample. Four further updates start before the first of them reaches the error
 (frame s+37 against snapshots every eight frames), so a direction that several
 snapshots share sees a delayed loop with a gain below 1/4, inside its
 stability limit of 2 sin(pi/18) = 0.347. k_n follows P from snapshot to
-snapshot. In the steady state of the runs below it is 0 for 54% of the
-updates at L = 6, MU_SHIFT = 4 and for 98% at L = 8, MU_SHIFT = 4, and the
+snapshot. In the steady state of the runs below it is 0 for 46% of the
+updates at L = 6, MU_SHIFT = 4 and for 96% at L = 8, MU_SHIFT = 4, and the
 peaks of the basis shift the step by up to 4 or 5 more.
 
 With R at DELTA * I after reset, M = 3, DELTA = 64, L = 6, MU_SHIFT = 2, a
 newest tap ``b_0 = (4096, 0, 0, 0)`` and an older tap ``b_1 = (0, 4096, 0,
-0)`` that R has not absorbed, the first update gives P = 19,393,465, k_n = 8,
-and changes the estimate of that sample by 2368 for e = 16384. Without the
-bound the same update saturates W_0,0 and W_1,1, and the estimate of the
-same words (61,107 before saturation) leaves the 16-bit range.
+0)`` that R has not absorbed, the first update gives P = 6,314,240, k_n = 6,
+and changes the estimate of that sample by 3083 for e = 16384. Without the
+bound the same update saturates W_1,1, and the estimate of the same words
+(56,069 before saturation) leaves the 16-bit range.
 
 .. list-table:: Cancellation of the PIM (residual PIM below PIM, last quarter
    of 2,999 updates, TX at -15 dBFS, BASIS_SHIFT 9, PIM 40 dB above the RX
@@ -422,27 +481,27 @@ same words (61,107 before saturation) leaves the 16-bit range.
      - 6
      - 2 / 3 / 4
      - 46.6 / 47.6 / 48.6 dB
-     - 46.0 / 46.9 / 48.2 dB
+     - 44.9 / 46.1 / 47.1 dB
    * - 3
      - 8
      - 2 / 3 / 4
      - 48.9 / 50.5 / 52.6 dB
-     - 49.3 / 51.0 / 53.9 dB
+     - 48.7 / 49.5 / 51.8 dB
    * - 2
      - 6
      - 3
      - 47.8 dB
-     - 47.0 dB
+     - 46.5 dB
    * - 4
      - 6 / 8
      - 3 / 4
      - 47.1 / 51.2 dB
-     - 45.4 / 51.9 dB
+     - 44.4 / 51.9 dB
    * - 3, correlated TX streams
      - 6
      - 3
      - 46.9 dB
-     - 46.7 dB
+     - 46.1 dB
    * - 3, other substitution orientation, correlated TX
      - 6
      - 3
@@ -454,7 +513,9 @@ same words (61,107 before saturation) leaves the 16-bit range.
      -
      - 18.5 / 17.1 / 10.7 dB
 
-``model/converge.py`` reproduces the float and fixed-point rows. The float
+``model/converge.py`` reproduces the float and fixed-point rows. The last two
+rows were measured with an earlier model whose CORDIC shifts truncated, by
+changing the orientation or the rounding by hand, and were not run again. The float
 reference runs the same algorithm with exact Givens rotations, exact
 substitutions and the same k_n.
 

@@ -1,6 +1,12 @@
 import numpy as np
 
 STAGES = 16
+GUARD = 1
+STORE_MAX = 16383
+INPUT_SHIFT = 6
+BACK_SHIFT = 6
+GAIN = 39797
+GAIN_FRAC = 16
 RECIP_Q = 30
 Z_FRAC = 11
 S_FRAC = 7
@@ -22,6 +28,10 @@ def sat(value, bits):
     return high if value > high else low if value < low else value
 
 
+def sat_store(value):
+    return max(min(value, STORE_MAX), -STORE_MAX)
+
+
 def round_shift(value, shift):
     if shift <= 0:
         return value << -shift
@@ -29,38 +39,48 @@ def round_shift(value, shift):
 
 
 def gain_correct(v):
-    return (v >> 1) + (v >> 3) - (v >> 6) - (v >> 9) - (v >> 12) + (v >> 14) + (v >> 16)
+    return (v * GAIN + (1 << (GAIN_FRAC + GUARD - 1))) >> (GAIN_FRAC + GUARD)
+
+
+def half_shift(v, i):
+    return (v + (1 << (i - 1))) >> i if i else v
+
+
+def micro_rotations(x, y, decide, peak):
+    bits = []
+    for i in range(STAGES):
+        bit = decide(i, y)
+        if bit:
+            x, y = x + half_shift(y, i), y - half_shift(x, i)
+        else:
+            x, y = x - half_shift(y, i), y + half_shift(x, i)
+        bits.append(bit)
+        if peak is not None:
+            peak[0] = max(peak[0], abs(x), abs(y))
+    return x, y, bits
 
 
 def vectoring(x, y, peak=None):
     quadrant = 1 if x < 0 else 0
     if quadrant:
         x, y = -x, -y
-    bits = []
-    for i in range(STAGES):
-        if y >= 0:
-            x, y = x + (y >> i), y - (x >> i)
-            bits.append(1)
-        else:
-            x, y = x - (y >> i), y + (x >> i)
-            bits.append(0)
-        if peak is not None:
-            peak[0] = max(peak[0], abs(x), abs(y))
-    return sat(gain_correct(x), 16), (quadrant, bits)
+    x, y, bits = micro_rotations(x << GUARD, y << GUARD, lambda i, y: 1 if y >= 0 else 0, peak)
+    return sat_store(gain_correct(x)), (quadrant, bits)
 
 
 def rotation(x, y, angle, peak=None):
     quadrant, bits = angle
     if quadrant:
         x, y = -x, -y
-    for i in range(STAGES):
-        if bits[i]:
-            x, y = x + (y >> i), y - (x >> i)
-        else:
-            x, y = x - (y >> i), y + (x >> i)
-        if peak is not None:
-            peak[0] = max(peak[0], abs(x), abs(y))
-    return sat(gain_correct(x), 16), sat(gain_correct(y), 16)
+    x, y, _ = micro_rotations(x << GUARD, y << GUARD, lambda i, y: bits[i], peak)
+    return sat_store(gain_correct(x)), sat_store(gain_correct(y))
+
+
+def forget_entry(r, forget):
+    f = r >> (forget + 1)
+    if f == 0 and r > 0:
+        f = 1
+    return r - f
 
 
 def reset_state(delta, taps):
@@ -75,14 +95,14 @@ def reset_state(delta, taps):
 
 
 def input_row(tap):
-    return [(b_i >> 5, (-b_q) >> 5) for b_i, b_q in tap]
+    return [(b_i >> INPUT_SHIFT, (-b_q) >> INPUT_SHIFT) for b_i, b_q in tap]
 
 
 def givens_update(diag, upper, x, forget, delta, peak=None, log=None):
     diag = list(diag)
     upper = dict(upper)
     for k in range(4):
-        r_kk = diag[k] - (diag[k] >> (forget + 1))
+        r_kk = forget_entry(diag[k], forget)
         a, phi = vectoring(x[k][0], x[k][1], peak)
         r_new, theta = vectoring(r_kk, a, peak)
         diag[k] = max(r_new, delta)
@@ -92,8 +112,8 @@ def givens_update(diag, upper, x, forget, delta, peak=None, log=None):
         passed = list(x)
         for j in range(k + 1, 4):
             r_re, r_im = upper[(k, j)]
-            r_re -= r_re >> (forget + 1)
-            r_im -= r_im >> (forget + 1)
+            r_re = forget_entry(r_re, forget)
+            r_im = forget_entry(r_im, forget)
             x_re, x_im = rotation(x[j][0], x[j][1], phi, peak)
             r_re, x_re = rotation(r_re, x_re, theta, peak)
             r_im, x_im = rotation(r_im, x_im, theta, peak)
@@ -134,8 +154,8 @@ def forward_substitution(upper, scale, x):
 def back_substitution(upper, scale, s):
     d = [None] * 4
     for k in (3, 2, 1, 0):
-        acc_re = s[k][0] << (W_FRAC - S_FRAC)
-        acc_im = s[k][1] << (W_FRAC - S_FRAC)
+        acc_re = s[k][0] << BACK_SHIFT
+        acc_im = s[k][1] << BACK_SHIFT
         for j in range(k + 1, 4):
             r_re, r_im = upper[(k, j)]
             d_re, d_im = d[j]
@@ -216,7 +236,7 @@ def float_givens(r, x, forget, delta):
 
 def adapt_update_float(state, taps, err, params, bound=True):
     taps = np.asarray(taps, dtype=complex)
-    rows = np.conj(taps) / 32.0
+    rows = np.conj(taps) / 2.0 ** INPUT_SHIFT
     r = float_givens(state['r'], rows[0], params['forget'], params['delta'])
     rc = np.conj(r)
     z = [np.linalg.solve(r.T, x) for x in rows]
@@ -225,5 +245,6 @@ def adapt_update_float(state, taps, err, params, bound=True):
     if bound:
         shift_n = step_shift(int(power * 2 ** (2 * Z_FRAC)), params['mu_shift'])
     mu = 2.0 ** -(params['mu_shift'] + shift_n)
-    w = state['w'] + np.array([np.linalg.solve(rc, mu * err * t) for t in z])
+    step = 2.0 ** (BACK_SHIFT + S_FRAC - W_FRAC)
+    w = state['w'] + np.array([np.linalg.solve(rc, mu * step * err * t) for t in z])
     return {'r': r, 'w': w, 'shift_n': shift_n}

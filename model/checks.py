@@ -24,58 +24,102 @@ def check(name, function):
     report(name, ok, detail)
 
 
-def use_gain_terms(count):
-    terms = GAIN_TERMS[:count]
+def signal(value):
+    return value * 2.0 ** (5 - adapt.INPUT_SHIFT)
 
+
+def use_gain_terms(count):
+    adapt.GAIN = sum(sign << (adapt.GAIN_FRAC - shift) for sign, shift in GAIN_TERMS[:count])
+
+
+def use_truncated_gain():
     def gain(v):
-        return sum(sign * (v >> shift) for sign, shift in terms)
+        total = sum(sign * (v >> shift) for sign, shift in GAIN_TERMS)
+        return (total + (1 << (adapt.GUARD - 1))) >> adapt.GUARD if adapt.GUARD else total
     adapt.gain_correct = gain
 
 
-def use_rounded_cordic():
-    def half(v, i):
-        return (v + (1 << (i - 1))) >> i if i else v
+def use_truncated_shifts():
+    adapt.half_shift = lambda v, i: v >> i
 
-    def vectoring(x, y, peak=None):
-        quadrant = 1 if x < 0 else 0
-        if quadrant:
-            x, y = -x, -y
-        bits = []
-        for i in range(adapt.STAGES):
-            bits.append(1 if y >= 0 else 0)
-            if bits[-1]:
-                x, y = x + half(y, i), y - half(x, i)
-            else:
-                x, y = x - half(y, i), y + half(x, i)
-            if peak is not None:
-                peak[0] = max(peak[0], abs(x), abs(y))
-        return adapt.sat(adapt.gain_correct(x), 16), (quadrant, bits)
 
-    def rotation(x, y, angle, peak=None):
-        quadrant, bits = angle
-        if quadrant:
-            x, y = -x, -y
-        for i in range(adapt.STAGES):
-            if bits[i]:
-                x, y = x + half(y, i), y - half(x, i)
-            else:
-                x, y = x - half(y, i), y + half(x, i)
-        return adapt.sat(adapt.gain_correct(x), 16), adapt.sat(adapt.gain_correct(y), 16)
-    adapt.vectoring = vectoring
-    adapt.rotation = rotation
+def use_floor_forgetting():
+    adapt.forget_entry = lambda r, forget: r - (r >> (forget + 1))
+
+
+def use_no_guard():
+    adapt.GUARD = 0
+    adapt.STORE_MAX = 32767
+    adapt.INPUT_SHIFT = 5
+    adapt.BACK_SHIFT = 7
 
 
 def dr2_cordic():
     worst = 0.0
     peak = [0]
-    for magnitude in (64, 300, 1000, 4000, 10000, 23170, 32767):
+    top = adapt.STORE_MAX
+    for magnitude in (64, 300, 1000, 4000, 10000, top * 0.7072, top):
         for degree in range(360):
             x = int(round(magnitude * np.cos(np.radians(degree))))
             y = int(round(magnitude * np.sin(np.radians(degree))))
             out, _ = adapt.vectoring(x, y, peak)
-            worst = max(worst, abs(out - np.hypot(x, y)))
+            worst = max(worst, abs(out - min(np.hypot(x, y), top)))
     ok = worst <= 2.0 and peak[0] < 1 << 17
     return ok, 'largest magnitude error %.2f LSB (limit 2), largest internal value %d' % (worst, peak[0])
+
+
+def zero_input():
+    rng = np.random.default_rng(12)
+    lines = []
+    ok = True
+    for forget in (2, 6, 8):
+        diag = [64] * 4
+        upper = {(k, j): (0, 0) for k in range(4) for j in range(k + 1, 4)}
+        creep = 0
+        for _ in range(10 * 2 ** forget):
+            diag, upper = adapt.givens_update(diag, upper, [(0, 0)] * 4, forget, 64)
+            creep = max(creep, max(diag) - 64)
+        for _ in range(10 * 2 ** forget):
+            x = [tuple(int(v) for v in np.clip(np.round(rng.normal(size=2) * signal(300)), -signal(1024), signal(1024)))
+                 for _ in range(4)]
+            diag, upper = adapt.givens_update(diag, upper, x, forget, 64)
+        trained = max(diag)
+        for _ in range(20 * 2 ** forget):
+            diag, upper = adapt.givens_update(diag, upper, [(0, 0)] * 4, forget, 64)
+        left = max(max(abs(v) for v in pair) for pair in upper.values())
+        ok = ok and creep == 0 and diag == [64] * 4 and left == 0
+        lines.append('L=%d creep %d, r_kk %d then %d, off-diagonal %d' % (forget, creep, trained, max(diag), left))
+    return ok, '; '.join(lines) + ' (DELTA 64, no creep, decay to DELTA and 0)'
+
+
+def headroom():
+    rng = np.random.default_rng(13)
+    peak = [0]
+    largest = [0]
+    saturate = adapt.sat_store
+
+    def watch(value):
+        largest[0] = max(largest[0], abs(value))
+        return saturate(value)
+    adapt.sat_store = watch
+    try:
+        for forget in (2, 8):
+            for common in (False, True):
+                diag = [64] * 4
+                upper = {(k, j): (0, 0) for k in range(4) for j in range(k + 1, 4)}
+                for _ in range(10 * 2 ** forget):
+                    signs = rng.choice([-32768, 32767], size=(1 if common else 4, 2))
+                    tap = [(int(i), int(q)) for i, q in signs] * (4 if common else 1)
+                    diag, upper = adapt.givens_update(diag, upper, adapt.input_row(tap), forget, 64, peak)
+    finally:
+        adapt.sat_store = saturate
+    top = adapt.STORE_MAX
+    for x, y in ((top, top), (top, -top), (-top, top), (-top, -top)):
+        _, angle = adapt.vectoring(x, y, peak)
+        adapt.rotation(x, y, angle, peak)
+    ok = largest[0] < top and peak[0] < 1 << 17
+    return ok, ('full-scale basis, L = 2 and 8: largest pass output %d (limit %d), '
+                'largest internal value %d (limit 131071)' % (largest[0], top - 1, peak[0]))
 
 
 def schedule(updates=2, spacing=72, depth=20):
@@ -175,10 +219,10 @@ def replay_schedule(diag, upper, x, forget, delta, passes, store):
     upper = dict(upper)
     forgotten = {}
     for k in range(4):
-        forgotten[k] = diag[k] - (diag[k] >> (forget + 1))
+        forgotten[k] = adapt.forget_entry(diag[k], forget)
         for j in range(k + 1, 4):
             r_re, r_im = upper[(k, j)]
-            forgotten[(k, j)] = [r_re - (r_re >> (forget + 1)), r_im - (r_im >> (forget + 1))]
+            forgotten[(k, j)] = [adapt.forget_entry(r_re, forget), adapt.forget_entry(r_im, forget)]
     rows = {0: list(x)}
     angles = {}
     rotated = {}
@@ -219,7 +263,8 @@ def dr3_accuracy():
         diag = [64] * 4
         upper = {(k, j): (0, 0) for k in range(4) for j in range(k + 1, 4)}
         for step in range(300):
-            x = [tuple(int(v) for v in np.clip(np.round(rng.normal(size=2) * 300), -1024, 1024)) for _ in range(4)]
+            x = [tuple(int(v) for v in np.clip(np.round(rng.normal(size=2) * signal(300)), -signal(1024), signal(1024)))
+                 for _ in range(4)]
             r = np.zeros((4, 4), dtype=complex)
             for k in range(4):
                 r[k, k] = diag[k]
@@ -243,7 +288,7 @@ def dr4_power():
     ok = True
     for forget in (2, 8):
         factor = 1 - 2.0 ** -(forget + 1)
-        for amplitude in (1000, 300):
+        for amplitude in (signal(1000), signal(300)):
             worst = 0.0
             for k in range(4):
                 diag = [64] * 4
@@ -259,7 +304,7 @@ def dr4_power():
                 ideal = np.sqrt(np.mean(power) / (1 - factor * factor))
                 worst = max(worst, abs(diag[k] / ideal - 1))
             ok = ok and worst <= 0.05
-            lines.append('L=%d |x|=%d %.1f%%' % (forget, amplitude, 100 * worst))
+            lines.append('L=%d |x|=%d %.1f%%' % (forget, round(amplitude), 100 * worst))
     return ok, 'largest r_kk deviation: ' + ', '.join(lines) + ' (limit 5%)'
 
 
@@ -281,12 +326,13 @@ def orthogonal_run(samples, forget, mu_shift):
         err = rx[n] - est
         residual.append(abs(pim[n] - est) ** 2)
         reference.append(abs(pim[n]) ** 2)
-        rows = np.conj(words) / 32.0
+        rows = np.conj(words) / 2.0 ** adapt.INPUT_SHIFT
         r = adapt.float_givens(r, rows[0], forget, 64)
         z = [np.linalg.solve(r.T, x) for x in rows]
         power = sum(np.sum(np.abs(t) ** 2) for t in z)
         shift_n = adapt.step_shift(int(power * 2 ** 22), mu_shift)
-        v = v + np.array([2.0 ** -(mu_shift + shift_n) * err * t for t in z])
+        step = 2.0 ** (adapt.BACK_SHIFT + adapt.S_FRAC - adapt.W_FRAC - mu_shift - shift_n)
+        v = v + np.array([step * err * t for t in z])
         w = np.array([np.linalg.solve(np.conj(r), t) for t in v])
         history.append(w)
     start = len(residual) * 3 // 4
@@ -398,14 +444,26 @@ def frame_check():
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--gain-terms', type=int, default=len(GAIN_TERMS))
-    parser.add_argument('--cordic-round', action='store_true')
+    parser.add_argument('--truncate-shifts', action='store_true')
+    parser.add_argument('--truncate-gain', action='store_true')
+    parser.add_argument('--no-guard', action='store_true')
+    parser.add_argument('--input-shift', type=int)
+    parser.add_argument('--floor-forgetting', action='store_true')
     parser.add_argument('--no-bound', action='store_true')
     parser.add_argument('--quick', action='store_true')
     options = parser.parse_args()
+    if options.no_guard:
+        use_no_guard()
     if options.gain_terms != len(GAIN_TERMS):
         use_gain_terms(options.gain_terms)
-    if options.cordic_round:
-        use_rounded_cordic()
+    if options.truncate_gain:
+        use_truncated_gain()
+    if options.truncate_shifts:
+        use_truncated_shifts()
+    if options.input_shift is not None:
+        adapt.INPUT_SHIFT = options.input_shift
+    if options.floor_forgetting:
+        use_floor_forgetting()
     if options.no_bound:
         adapt.step_shift = lambda power, mu_shift: 0
 
@@ -414,6 +472,8 @@ def main():
     check('DR-3 sched', dr3_schedule)
     check('DR-3 R', dr3_accuracy)
     check('DR-4', dr4_power)
+    check('ZERO', zero_input)
+    check('HEADROOM', headroom)
     check('STEP-BOUND', step_bound)
     check('FRAME', frame_check)
     if not options.quick:

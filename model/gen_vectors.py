@@ -1,11 +1,12 @@
+import argparse
 import os
-import sys
 
 import numpy as np
 
 from pimc_model import Block, basis_words
 
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', 'tests', 'cases')
+output = ROOT
 BRANCH = [0x100, 0x200, 0x300, 0x400]
 CTRL, DELAY, ADAPT, DELTA = 0x000, 0x004, 0x008, 0x00C
 BASIS_CTRL = 0x008
@@ -51,7 +52,7 @@ def stream_word(value):
 
 
 def write_case(name, tx, rx, clean, config, events):
-    folder = os.path.join(ROOT, name)
+    folder = os.path.join(output, name)
     os.makedirs(folder, exist_ok=True)
     with open(os.path.join(folder, 'length.hex'), 'w') as f:
         f.write('%08x\n' % len(tx))
@@ -178,9 +179,17 @@ def mid_stream():
 
 
 def main():
+    global output
     cases = {'workload': workload, 'dmin': dmin, 'd256': d256, 'update_step': update_step, 'events': mid_stream}
-    names = sys.argv[1:] or list(cases)
-    for name in names:
+    parser = argparse.ArgumentParser()
+    parser.add_argument('names', nargs='*', metavar='NAME')
+    parser.add_argument('--output', default=ROOT)
+    options = parser.parse_args()
+    unknown = [name for name in options.names if name not in cases]
+    if unknown:
+        parser.error('unknown case %s, choose from %s' % (' '.join(unknown), ' '.join(cases)))
+    output = options.output
+    for name in options.names or list(cases):
         cases[name]()
 
 

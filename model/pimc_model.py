@@ -79,7 +79,7 @@ class Branch:
             self.forget = min(max(data & 0xF, 2), 8)
             self.mu_shift = (data >> 8) & 0xF
         elif offset == 0x00C:
-            self.delta = min(max(data & 0x7FFF, 16), 32767)
+            self.delta = min(max(data & 0x7FFF, 16), 16383)
 
     def frame(self, n, rx, word):
         cycle = 9 * n
