@@ -347,14 +347,22 @@ With the input shift of 6, a full-scale basis (rms 46341 per term) gives
 16-bit range. Because r_kk is a 15-bit value, DELTA must be at most 16383. R
 starts at DELTA * I after reset or a clear, and every r_kk is held at or above
 DELTA, so the reciprocals used in substitution stay bounded. At reset R is 64 *
-I, the reset value of DELTA. A later DELTA write changes the floor at once and
-the initial R at the next clear.
+I, the reset value of DELTA. A DELTA write takes effect in updates that start
+after it, and as the initial R at the next clear.
 
-A row takes two CORDIC passes in series, about 41 cycles, so an update reaches
-row 3 about 164 cycles after it starts, and the next update enters row 0 every
-72 cycles. Each row of update u is copied into an R bank for u when it
+An update enters row 0 on the first cycle after its start whose number is a
+multiple of 4, and its rows issue 45 cycles apart, so row k always issues its
+vectoring in cycles congruent to k and its rotations in cycles congruent to
+k+1 modulo 4. Two updates started at least 72 cycles apart, at any spacing,
+therefore never meet on a pipeline, in the angle store or in the forgetting
+unit. Row 3 completes about 170 cycles after entry while the next update
+enters row 0 72 or more cycles later, so the rows of successive updates
+interleave. Each row of update u is copied into an R bank for u when it
 completes, with its reciprocal, and the substitutions of update u read only
-that bank, so both substitutions use the one R of update u.
+that bank, so both use the one R of update u. Four R banks are needed,
+because update u reads its bank until 283 cycles after its start while update
+u+3 can write row 0 from 258 cycles. Four snapshot banks hold x_m of the
+updates in flight.
 
 Substitution, step and update arithmetic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -439,15 +447,13 @@ increment are rounded instead, because a truncated increment moves every
 weight by about half an LSB per update, and at small steps the weights
 settle far from the optimum (table below).
 
-The update runs in this order:
-
-#. rows 0 to 3 of R, each with rinv_k, l_k and g_k, as the Givens engine
-   completes them;
-#. z_mk for every tap m as soon as row k is in the bank, with P accumulated
-   as the z values are stored;
-#. k_n once z_m3 of the last tap is stored, then s_mk;
-#. back substitution for each tap, k = 3 down to 0, and the addition of each
-   increment to the weight accumulator.
+The multiply-accumulate work of an update runs in two windows, each shorter
+than 72 cycles, so that the windows of successive updates never overlap. The
+first, 148 to 202 cycles after row 0 entry on even cycles, forms z_mk for
+every tap and accumulates P. The second, from 213 cycles on odd cycles, forms
+k_n, the steps s_mk and the back substitution, k = 3 down to 0. All
+increments are added to the weight accumulator in one cycle, 287 cycles after
+the start, and the accumulator shows the new W from cycle 288.
 
 The bound on P makes the real-valued step satisfy
 ``32 * mu * 2^-k_n * P < 1/4``, and the factor 32 * mu * 2^-k_n * P is the
