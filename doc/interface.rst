@@ -163,7 +163,10 @@ With ``tx_valid`` and ``rx_valid`` together every nine cycles, branch k gives
    \mathrm{clean}_k(n) = \mathrm{sat}_{16}\big(\mathrm{rx}_k(n) - \mathrm{est}_k(n)\big)
 
 with est as in the specification, and the first sample accepted after reset is
-sample 0.
+sample 0. est(0) and est(1) are zero. After a gap of 15 or more cycles the
+history read, which follows the write pointer, returns a newer word than in
+continuous streaming, so the relation above holds from the M-th frame after
+the gap.
 
 Register access
 ---------------
@@ -322,6 +325,8 @@ Branch registers (page k+1)
 
 Offsets not listed, and weight offsets with m >= M, read zero and ignore
 writes, so a register can later be added in a branch page with no spine change.
+Clamps act on the field's own bits (writing 0x204 to DELAY gives 4). W_I and
+W_Q read zero from a CLEAR on, while the FIR finishes its job on the old bank.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~

@@ -3,7 +3,7 @@ import os
 
 import numpy as np
 
-from pimc_model import Block, basis_words
+from pimc_model import TAPS, Block, basis_words
 
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', 'tests', 'cases')
 output = ROOT
@@ -88,7 +88,7 @@ def adapt_word(forget, mu_shift):
 
 
 def run_case(name, tx, rx, pim, config, events, tail):
-    clean, error, est = Block(3).run(tx, rx, config, events)
+    clean, error, est = Block().run(tx, rx, config, events)
     write_case(name, tx, rx, clean, config, events)
     if pim is not None:
         report(name, rx, clean, est, pim, tail)
@@ -101,7 +101,7 @@ def workload():
     tx = transmit(rng, samples)
     u = basis_words(tx, 9)
     delays = [5, 7, 10, 13]
-    weights = [channel_weights(rng, 3) for _ in range(4)]
+    weights = [channel_weights(rng, TAPS) for _ in range(4)]
     rx, pim = receive(rng, u, weights, [fixed_delay(d) for d in delays], 40.0)
     config = [(0x008, 9)]
     for k in range(4):
@@ -115,7 +115,7 @@ def dmin():
     samples = 400
     tx = transmit(rng, samples)
     u = basis_words(tx, 9)
-    weights = [channel_weights(rng, 3) for _ in range(4)]
+    weights = [channel_weights(rng, TAPS) for _ in range(4)]
     rx, pim = receive(rng, u, weights, [fixed_delay(4)] * 4, 40.0)
     config = [(0x008, 9)]
     for k in range(4):
@@ -128,7 +128,7 @@ def d256():
     samples = 700
     tx = transmit(rng, samples)
     u = basis_words(tx, 9)
-    weights = [channel_weights(rng, 3) for _ in range(4)]
+    weights = [channel_weights(rng, TAPS) for _ in range(4)]
     rx, pim = receive(rng, u, weights, [fixed_delay(256)] * 4, 40.0)
     config = [(0x008, 9)]
     for k in range(4):
@@ -158,7 +158,7 @@ def mid_stream():
     samples = 1400
     tx = transmit(rng, samples)
     u = basis_words(tx, 9)
-    weights = [channel_weights(rng, 3) for _ in range(4)]
+    weights = [channel_weights(rng, TAPS) for _ in range(4)]
     delays = [lambda n: 6 if n < 600 else 9, fixed_delay(8), lambda n: 5 if n < 612 else 11, fixed_delay(6)]
     rx, pim = receive(rng, u, weights, delays, 40.0)
     config = [(0x008, 9)]

@@ -2,6 +2,9 @@ import numpy as np
 
 import adapt
 
+# memory taps per basis term, the partition's TAPS parameter
+TAPS = 2
+
 DEPTH = 256
 FILL_MAX = 511
 
@@ -120,7 +123,7 @@ class Branch:
 
 
 class Block:
-    def __init__(self, taps=3):
+    def __init__(self, taps=TAPS):
         self.taps = taps
         self.basis_shift = 15
         self.branches = [Branch(taps) for _ in range(4)]
