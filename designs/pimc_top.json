@@ -1,0 +1,110 @@
+{
+  "top": "pimc_top",
+  "files": [
+    "rtl/adapt_engine.sv",
+    "rtl/ahb_bridge.sv",
+    "rtl/angle_store.sv",
+    "rtl/basis_gen.sv",
+    "rtl/branch_regs.sv",
+    "rtl/canceller.sv",
+    "rtl/carry_save_tree.sv",
+    "rtl/cfg_bus.sv",
+    "rtl/clk_gate.sv",
+    "rtl/complex_mac.sv",
+    "rtl/complex_mult.sv",
+    "rtl/cordic_rotate.sv",
+    "rtl/cordic_vector.sv",
+    "rtl/fir_engine.sv",
+    "rtl/frame_ctrl.sv",
+    "rtl/gain_correct.sv",
+    "rtl/givens_engine.sv",
+    "rtl/hist_mem.sv",
+    "rtl/micro_rotation.sv",
+    "rtl/pimc_branch.sv",
+    "rtl/pimc_top.sv",
+    "rtl/r_bank.sv",
+    "rtl/real_mult.sv",
+    "rtl/recip_unit.sv",
+    "rtl/regressor.sv",
+    "rtl/reset_ctrl.sv",
+    "rtl/sample_accept.sv",
+    "rtl/snapshot_bank.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/stream_pipe.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/top_regs.sv",
+    "rtl/weight_bank.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.9042,
+      "target_ns": 0.9042
+    },
+    {
+      "port": "fabric_clk",
+      "period_ns": 2.0345,
+      "target_ns": 2.0345
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "fabric_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "pimc_tb",
+    "files": [
+      "tb/pimc_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=dmin +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=d256 +verilator+rand+reset+1",
+      "+test=update_step",
+      "+test=events",
+      "+test=regs",
+      "+test=stream_errors",
+      "+test=core_reset +seed=3",
+      "+test=core_reset +seed=8",
+      "+test=fabric_reset +seed=4",
+      "+test=fabric_reset +seed=9",
+      "+test=both_resets +seed=5 +verilator+rand+reset+2 +verilator+seed+5"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/pimc_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "pimc_branch"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/pimc_top/config.mk",
+    "sdc": [
+      "constraints/pimc_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_rx_latency_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
