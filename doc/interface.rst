@@ -212,6 +212,25 @@ the last cycle of the data phase.
 An ERROR response takes two cycles, ``ahb_hresp`` high with
 ``ahb_hreadyout`` low, then both high.
 
+.. list-table:: Access latency, counted from the first ``fabric_clk`` edge of
+   the data phase
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - write, until a branch register holds the new value
+     - 7 to 8 core cycles (up to 9 with a late synchronizer resolution)
+   * - read, until ``ahb_hrdata`` is sampled by the master
+     - 7 fabric cycles (up to 9)
+   * - data phase of an isolated read or write
+     - 7 fabric cycles
+   * - transfer issued right behind a write
+     - 8 to 9 fabric cycles
+
+``cfg_sel`` and ``cfg_write`` are high for one cycle per access, while
+``cfg_addr`` and ``cfg_wdata`` are loaded at the start of the access and held.
+``ahb_hrdata`` is zero outside the last data-phase cycle of a read.
+
 Spine registers (page 0)
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
