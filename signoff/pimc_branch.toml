@@ -23,3 +23,23 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
+
+# port budgets: every partition port is registered at the pin edge, so each side gets 40% of the
+# period, counted from the mean clock arrival; to be revised once from flat timing
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.3617]
+output_ns = [0.0, 0.3617]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.5
+against = "mean"
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.5
+against = "mean"

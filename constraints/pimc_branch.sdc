@@ -1,0 +1,90 @@
+# units: ps and fF
+source /opt/signoff/sdc.tcl
+
+# mode
+# func and shift come from the sign-off run or from a preset branch_mode. Without either, the flow
+# times the func clock with scan_en left free, so that shift paths get hold repair too.
+if {![info exists branch_mode]} {
+  set branch_mode flow
+  if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
+    set branch_mode $::env(SIGNOFF_MODE)
+  }
+}
+if {$branch_mode ni {func shift flow}} {
+  error "pimc_branch.sdc: unknown mode $branch_mode"
+}
+
+# core_clk
+if {$branch_mode eq "shift"} {
+  set core_period 10000.0
+} else {
+  set core_period 904.2
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup 27 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# fakeram_256x64 has a typical view only, so its delays carry 10% each way
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+
+# scan enable
+if {$branch_mode eq "func"} {
+  # scan_en is held low in function, so shift paths and clock-gate test enables are out of func timing
+  set_case_analysis 0 [get_ports scan_en]
+} elseif {$branch_mode eq "shift"} {
+  # scan_en is held high while shifting, so capture paths through D are out of shift timing
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# port electrical
+# the load is one spine register or buffer input (about 0.6 fF) behind up to 20 um of M4 or M6
+# at 0.19 fF/um, so 4.5 fF
+set_load 4.5 [all_outputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+
+# port budgets
+# every port is registered at the pin edge on both sides, so each side gets 40% of the period
+# (3 ns while shifting) from the mean clock arrival
+if {$branch_mode eq "shift"} {
+  set port_budget 3000.0
+} else {
+  set port_budget [expr {0.4 * $core_period}]
+}
+set outside [at_mean_arrival core_clk]
+
+proc budget_ports {outside budget inputs outputs} {
+  if {[llength $inputs]} {
+    set_input_delay {*}$outside -max $budget [get_ports $inputs]
+    set_input_delay {*}$outside -min 0 [get_ports $inputs]
+  }
+  if {[llength $outputs]} {
+    set_output_delay {*}$outside -max $budget [get_ports $outputs]
+    set_output_delay {*}$outside -min 0 [get_ports $outputs]
+  }
+}
+
+# reset
+budget_ports $outside $port_budget {core_rst_n} {}
+
+# basis and rx streams, clean stream
+budget_ports $outside $port_budget {basis_valid basis_data[*] rx_valid rx_data[*]} {clean_valid clean_data[*]}
+
+# register access
+budget_ports $outside $port_budget {cfg_sel cfg_write cfg_addr[*] cfg_wdata[*]} {cfg_rdata[*]}
+
+# scan
+budget_ports $outside $port_budget {scan_en scan_in[*]} {scan_out[*]}
+
+if {$branch_mode eq "flow"} {
+  # scan_en changes only between shift and capture, with slow shift cycles on either side, so in
+  # the flow its fanout tree gets ten func cycles instead of one
+  set_multicycle_path -setup 10 -from [get_ports scan_en]
+  set_multicycle_path -hold 9 -from [get_ports scan_en]
+}

@@ -1,0 +1,56 @@
+PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+
+BRANCH_CONFIG := $(PROJECT_ROOT)/flow/pimc_branch/config.mk
+BRANCH_WORK ?= $(PROJECT_ROOT)/build/flow
+BRANCH_CORES ?= 6
+BRANCH_RESULTS = $(BRANCH_WORK)/results/asap7/pimc_branch/base
+
+# the platform sets DONT_USE_CELLS over the design's, so it goes on the command line. DFFHQx4 has
+# no scan twin, and clock gates come from the RTL only.
+BRANCH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7_75t_*
+
+BRANCH_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(BRANCH_CONFIG) WORK_HOME=$(BRANCH_WORK) PROJECT_ROOT=$(PROJECT_ROOT) \
+	NUM_CORES=$(BRANCH_CORES) DONT_USE_CELLS="$(BRANCH_DONT_USE)"
+
+.PHONY: branch-synth branch-floorplan branch-place branch-cts branch-route branch-check branch-image \
+	branch-timing branch-placed-odb
+
+branch-synth:
+	$(BRANCH_MAKE) synth
+
+branch-floorplan: branch-synth
+	$(BRANCH_MAKE) floorplan
+
+# CI stops after global placement, which is stitched and judged by check_floorplan.py
+branch-place: branch-floorplan
+	$(BRANCH_MAKE) 3_3_place_gp
+
+branch-cts: branch-place
+	$(BRANCH_MAKE) cts
+
+branch-route: branch-cts
+	$(BRANCH_MAKE) route
+
+branch-check: branch-place
+	python3 $(PROJECT_ROOT)/scripts/check_floorplan.py \
+		--floorplan $(BRANCH_RESULTS)/2_1_floorplan.odb \
+		--placed $(BRANCH_RESULTS)/3_3_place_gp.odb \
+		--config $(BRANCH_CONFIG) --flow-mk $(PROJECT_ROOT)/flow/flow.mk
+
+branch-placed-odb:
+	@echo $(BRANCH_RESULTS)/3_3_place_gp.odb
+
+BRANCH_DUMP = $(BRANCH_WORK)/reports/asap7/pimc_branch/base/3_3_place_gp.dump
+
+branch-image: branch-place
+	mkdir -p $(PROJECT_ROOT)/runs
+	DUMP_ODB=$(BRANCH_RESULTS)/3_3_place_gp.odb DUMP_OUT=$(BRANCH_DUMP) \
+		openroad -no_init -no_splash -exit $(PROJECT_ROOT)/flow/common/dump_layout.tcl
+	python3 $(PROJECT_ROOT)/flow/common/place_image.py $(BRANCH_DUMP) $(PROJECT_ROOT)/runs/pimc_branch_place.png
+
+# timing of the placed database at both corners, worst paths by unit
+branch-timing:
+	$(BRANCH_MAKE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/report_timing.tcl \
+		REPORT_ODB=3_3_place_gp.odb REPORT_SDC=2_floorplan.sdc RUN_LOG_NAME_STEM=3_3_timing
