@@ -170,9 +170,9 @@ def mid_stream():
         (600, BRANCH[0] + DELAY, 9),
         (604, BRANCH[1] + CTRL, 3),
         (612, BRANCH[2] + DELAY, 11),
-        (612, BRANCH[2] + CTRL, 3),
+        (616, BRANCH[2] + CTRL, 3),
         (620, BRANCH[3] + DELTA, 200),
-        (620, BRANCH[3] + CTRL, 3),
+        (626, BRANCH[3] + CTRL, 3),
         (1102, BRANCH[3] + CTRL, 0),
     ]
     run_case('events', tx, rx, pim, config, events, 300)

@@ -1,0 +1,74 @@
+# Goldfield-PIMC
+
+Goldfield-PIMC is a passive-intermodulation canceller for the four receive
+branches of a 4T4R FDD radio unit, implemented in ASAP7 at 1105.92 MHz. The
+spine (`pimc_top`) forms four cross-antenna third-order basis terms from the
+transmit streams and bridges AHB-Lite register access. Four copies of one
+hardened partition (`pimc_branch`), one per receive branch, keep a delayed
+history of the basis in two SRAMs, estimate the branch's PIM with a folded FIR
+and subtract it, and adapt the FIR weights by a streaming Givens QR array on
+CORDIC pipelines with preconditioned LMS. Each branch cleans one sample every
+9 core cycles (122.88 Msps).
+
+![pimc_branch after global placement](runs/pimc_branch_place.png)
+
+The partition after global placement: adaptation engine west, SRAM column,
+datapath east beside the pin edge.
+
+## Status
+
+The design is not signed off. The RTL, reference model, testbench and the
+flow through global placement of the partition are in place. Clock trees,
+routing, GDS and the full sign-off run have not been run yet. Open items stand
+in `signoff/pending` and `tb/pending` with their figures.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| clean sample interval | 9 cycles | 9 cycles | bench workload, `signoff run --only bench` |
+| RX latency, rx_data to clean_data | at most 9 cycles | 6 cycles | bench workload |
+| converged cancellation (workload case) | none | see runs/ | bench workload |
+| partition cells (synthesized) | 78,000 (1.5 x 52,000) | 103,509 | runs/first_synthesis.rst |
+| partition starting utilization | 54% | 54.15% | runs/pimc_branch_place.rst |
+| partition setup WNS at SS, placed | within about 45 ps | -253.3 ps | runs/pimc_branch_place.rst |
+| setup and hold, all modes, SS and FF, extracted | met | not run | |
+| insertion delay, top port to every sink | at most 595 ps | not run | |
+| SLVT share of cells | at most 32% | 0% (RVT and LVT only) | runs/pimc_branch_place.rst |
+| channel between partitions | at most 12 um | not run | |
+| static IR drop per rail | at most 2.5% | not run | |
+
+## Required tools
+
+- `signoff`, the installed sign-off command, which judges every level
+  (`signoff help`). Only its SIGNOFF PASS counts as signed off.
+- OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, the PDK in
+  `$PDK_ROOT`, Yosys with its built-in `read_slang`, OpenROAD, Verilator,
+  Icarus Verilog, KLayout, GNU make, Python 3 with numpy.
+
+## Use
+
+| command | what it does |
+|---|---|
+| `bash .ci/run` | the test command: installs what it needs, then `make ci` |
+| `make ci` | sign-off lock, design, bench and mutants at both levels, model checks, vector check, partition flow through global placement, early sign-off of both levels, floorplan check |
+| `make vectors` | regenerates tests/cases from the reference model |
+| `make model-checks` | the reference model's design-review checks |
+| `make bench` | every testbench run on the RTL, outside the sign-off tool |
+| `make branch-place`, `make top-place` | the flow of each level through global placement |
+
+`build/` holds every result and is not committed. It may be a link to a
+folder elsewhere.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| doc/ | specification (plan.rst), interface, design review |
+| rtl/ | SystemVerilog, one module per file; rtl/macros holds the SRAM's model |
+| model/ | bit-exact Python reference model, vector generator, model checks |
+| tb/ | self-checking top-level testbench |
+| tests/ | vector cases (tests/cases) and unit tests (tests/unit) |
+| constraints/ | SDC of each level, both modes |
+| flow/ | flow settings and Tcl and Python scripts of each level |
+| signoff/ | sign-off configurations, locked limits, pending items |
+| scripts/ | the project's own checks and CI steps |
+| runs/ | run table, run records and pictures |
