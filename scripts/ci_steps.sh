@@ -31,6 +31,7 @@ step branch_function signoff run signoff/pimc_branch.toml --only lock,design,ben
 step top_function signoff run signoff/pimc_top.toml --only lock,design,bench,mutants --out build/signoff/ci_top
 step branch_place make branch-place
 step branch_early signoff run signoff/pimc_branch.toml --early "$(make -s branch-placed-odb)" --out build/signoff/ci_branch_early
+step top_synth make top-synth
 step top_early signoff run signoff/pimc_top.toml --early "$(make -s top-early-input)" --out build/signoff/ci_top_early
 step floorplan_check python3 scripts/check_floorplan.py
 

@@ -1,0 +1,12 @@
+source $::env(LAYER_PARASITICS_FILE)
+
+# the tree runs on M5, not at the platform's 51 ohm/um clock estimate
+set_wire_rc -clock -layer M5
+
+# port budgets against the built tree, then the repair that the stage skipped
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose

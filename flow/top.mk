@@ -1,0 +1,52 @@
+TOP_MK_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+TOP_ROOT ?= $(abspath $(TOP_MK_DIR)/..)
+FLOW_HOME ?= /opt/orfs/flow
+
+TOP_CONFIG := $(TOP_ROOT)/flow/pimc_top/config.mk
+TOP_WORK ?= $(TOP_ROOT)/build/flow
+TOP_CORES ?= 4
+TOP_RESULTS = $(TOP_WORK)/results/asap7/pimc_top/base
+TOP_PLAN = $(TOP_WORK)/objects/asap7/pimc_top/base/plan
+TOP_BRANCH_VIEWS ?= $(TOP_WORK)/results/asap7/pimc_branch/base
+
+# the platform sets DONT_USE_CELLS over the design's, so it goes on the command line. DFFHQx4 has
+# no scan twin, and clock gates come from the RTL only.
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7_75t_*
+
+TOP_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) BRANCH_RESULTS=$(TOP_BRANCH_VIEWS) \
+	NUM_CORES=$(TOP_CORES) DONT_USE_CELLS="$(TOP_DONT_USE)"
+
+.PHONY: top-synth top-plan top-floorplan top-place top-image top-early-input
+
+# the netlist alone, which needs no partition views
+top-synth:
+	$(TOP_MAKE) $(TOP_RESULTS)/1_2_yosys.v
+
+# what CI's early sign-off reads at this level
+top-early-input:
+	@echo $(TOP_RESULTS)/1_2_yosys.v
+
+# die, partitions, channels, pins and grid geometry, from the partition's abstract and the spine's area
+top-plan: top-synth
+	python3 $(TOP_ROOT)/flow/pimc_top/floorplan.py \
+		--branch-lef $(TOP_BRANCH_VIEWS)/pimc_branch.lef \
+		--synth-stat $(TOP_WORK)/reports/asap7/pimc_top/base/synth_stat.txt \
+		--netlist $(TOP_RESULTS)/1_2_yosys.v \
+		--out $(TOP_PLAN)
+
+# ORFS does not see the plan, so a floorplan older than it is removed first
+top-floorplan: top-plan
+	if [ $(TOP_PLAN)/floorplan.tcl -nt $(TOP_RESULTS)/2_1_floorplan.odb ]; then $(TOP_MAKE) clean_floorplan; fi
+	$(TOP_MAKE) floorplan
+
+top-place: top-floorplan
+	$(TOP_MAKE) place
+	$(TOP_MAKE) run RUN_SCRIPT=$(TOP_ROOT)/flow/pimc_top/report_place.tcl RUN_LOG_NAME_STEM=3_place_report
+
+top-image: top-place
+	mkdir -p $(TOP_ROOT)/runs
+	DUMP_ODB=$(TOP_RESULTS)/3_place.odb DUMP_OUT=$(TOP_WORK)/reports/asap7/pimc_top/base/3_place.dump \
+		openroad -no_init -no_splash -exit $(TOP_ROOT)/flow/common/dump_layout.tcl
+	python3 $(TOP_ROOT)/flow/common/place_image.py $(TOP_WORK)/reports/asap7/pimc_top/base/3_place.dump \
+		$(TOP_ROOT)/runs/pimc_top_place.png
