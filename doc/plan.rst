@@ -586,3 +586,145 @@ synchronizers are used only through the wrappers ``sram_256x64``,
 ``fakeram_256x64`` ORs each write into the old word, so the project's own
 model (``rtl/macros/fakeram_256x64.v``), with plain overwrite, stands as the
 macro's model in every simulation.
+
+Size and floorplan
+------------------
+
+The size parameter is TAPS (M), the number of memory taps per basis term,
+legal from 2 to 4. The first synthesis counted 143,630 cells in the partition
+at M = 3 and 103,509 at M = 2 (run record ``runs/first_synthesis.rst``), both
+far above the estimate of 26,000, so M is 2, the legal value nearest to it.
+Throughput does not depend on M. At M = 2 the FIR has one complex
+multiply-accumulate unit and the adaptation engine one. The spine counts
+14,579 cells.
+
+.. list-table:: Cells at M = 2, from the first synthesis
+   :header-rows: 1
+
+   * - unit
+     - cells
+   * - givens_engine (three CORDIC pipelines, angle store)
+     - 37,600
+   * - adapt_engine (substitution, step, schedule, weight accumulator)
+     - 20,200
+   * - complex MAC of the adaptation engine
+     - 10,500
+   * - r_bank, recip_unit, snapshot_bank
+     - 8,700, 7,600, 4,800
+   * - fir_engine
+     - 9,900
+   * - hist_mem, regressor, weight_bank, canceller, branch_regs, frame_ctrl
+     - 4,100
+   * - pimc_branch
+     - 103,509 (14,100 um2, of which the SRAMs 1,380 um2)
+
+The partition outline is derived from the synthesized netlist, with every flop
+counted as its scan flop, at a starting utilization of 54%, where utilization
+is standard-cell area plus macro area over core area. It gives a core of
+165.5 x 168.5 um. In the R0 orientation the partition has three bands. The
+east band, beside the pin edge, holds the port registers, canceller, FIR,
+regressor, weight bank and register bank. The SRAM column holds both SRAMs,
+flush with the north and south edges, their pins facing east (MY) toward the
+FIR. The west band holds the Givens engine with its three CORDIC pipelines and
+the adaptation engine. The SRAM read into the FIR stays east and the
+vectoring-to-rotation handoff stays west. Partition pins are on M4 and M6 along
+the east edge, grouped by interface, with the clock pin at the middle of the
+edge.
+
+.. list-table:: Top floorplan
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 385.3 x 345.6 um
+   * - u_branch0 and u_branch1
+     - west of the spine, south and north, R0
+   * - u_branch2 and u_branch3
+     - east of the spine, south and north, MY
+   * - spine
+     - 52.3 um wide
+   * - channel between the two partitions of one side
+     - 4.1 um, blocked to cells
+   * - south die pins, within the spine's span on M5 and M7
+     - core_clk, core_rst_n, tx_*, rx_*, scan_* (300 pins)
+   * - north die pins, within the spine's span on M5 and M7
+     - fabric_clk, fabric_rst_n, ahb_*, clean_* (217 pins)
+
+The spine must be at least 30 um wide, because 300 south pins need 28.8 um
+of edge on M5 and M7 at two-track spacing. Its width of 52.3 um is set by the
+area of basis generation, the TX stage and the sample strobes, which are
+placed in the spine's south half beside the TX pins. ahb_bridge and cfg_bus
+sit at the north end, and the basis and clean stream stages beside each
+partition's pin window. Each partition's origin is on a 0.192 um grid, so
+that its pins land on the top's M4 and M6 tracks in both orientations.
+
+Clocks and insertion
+--------------------
+
+``core_clk`` enters at the spine's south end. The top's tree runs up the spine
+and splits to the four partition clock pins at equal length. Insertion from
+the ``core_clk`` port to every flop and SRAM clock pin is at most 595 ps,
+split as at most 300 ps to the partition clock pins and 250 ps inside the
+partition, which leaves 45 ps. The split holds only with LVT clock buffers and
+clock gates and the clock wire RC of M5, because an RVT tree of five buffers
+and a gate takes 275 to 350 ps inside the partition alone. The flow therefore
+builds trees of BUFx12 LVT buffers, swaps every clock gate to its LVT cell and
+estimates clock wires on M5. Spine registers that exchange data with a
+partition are balanced to the partition's internal arrival within 30 ps, so
+boundary hold closes without a longer tree. ``fabric_clk`` has a small tree at
+the north end.
+
+Power
+-----
+
+The partition's grid has M1 and M2 followpins, vertical M5 and horizontal M6
+straps and supply pins on M6. M5 straps across each SRAM join its M4 supply
+pins. The top has vertical M7 straps (0.544 um every 5.4 um, alternating
+rails) over the whole die, which land on the partitions' M6 straps in either
+orientation, and an M8 and M9 mesh (1.6 um straps, 21.6 um per rail). M8 and
+M9 carry power only. The static drop limit of 2.5% per rail is split as 0.5%
+inside the partition and 2.0% from the top's sources to the partition pins,
+because the drops of the two levels add. The top is fed at modeled bumps at
+most 50 um apart for each rail, each given as the source points on the M9
+straps under its pad. Each SRAM is taken at 2.5 mW in total, its Liberty power
+plus an added macro power, an estimate because the SRAM views are abstract.
+
+Timing budgets and port loads
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port group
+     - func budget
+     - shift budget
+   * - top tx_*, rx_* inputs
+     - 360 ps of 904.2
+     - 3 ns of 10
+   * - top clean_* outputs
+     - 450 ps of 904.2
+     - 3 ns of 10
+   * - top ahb_* and fabric_rst_n
+     - 1015 ps of 2034.5
+     - 3 ns of 10
+   * - partition inputs and outputs
+     - 361.7 ps (40%) of 904.2
+     - 3 ns of 10
+
+Minimum delays are 0, counted from the mean clock arrival at the registers.
+Partition ports are registered at the pin edge, so each side starts with 40%
+of the period; these budgets are revised once from flat timing. TX and RX are
+also timed from a virtual clock with the front-end neighbours' 595 ps
+insertion against the block's propagated arrival, so that a tree shorter than
+the neighbours' cannot hide a loss at the input.
+
+Every input is driven by a BUFx4 RVT cell, a mid-size driver such as a
+neighbour's output stage. A top output sees 7.4 fF, the input of such a
+buffer (0.51 fF at SS) behind 40 um of M5 at 0.172 fF/um. A partition output
+sees 4.5 fF, one spine register or buffer input (about 0.6 fF) behind up to
+20 um of M4 or M6 at 0.19 fF/um.
+
+RVT is the base flavour. LVT serves the clock tree and clock gates and the
+paths that timing repair selects. SLVT is not used so far and must stay under
+32% of cells.
