@@ -40,15 +40,21 @@ module r_bank (
   );
 
   // one bank per update slot, rows written as the Givens engine completes them
+  // fields are written at constant offsets, because a variable part-select write
+  // becomes a negative-offset shift in the Yosys netlist that Verilator misreads
   always_ff @(posedge bank_clk) begin
-    if (length_write) begin
-      length[length_slot][4 * length_row +: 4] <= length_value;
+    for (int row = 0; row < 4; row++) begin
+      if (length_write && length_row == 2'(row)) begin
+        length[length_slot][4 * row +: 4] <= length_value;
+      end
+      if (mantissa_write && mantissa_row == 2'(row)) begin
+        mantissa[mantissa_slot][17 * row +: 17] <= mantissa_value;
+      end
     end
-    if (mantissa_write) begin
-      mantissa[mantissa_slot][17 * mantissa_row +: 17] <= mantissa_value;
-    end
-    if (cross_write) begin
-      upper[cross_slot][32 * cross_index +: 32] <= cross_value;
+    for (int index = 0; index < 6; index++) begin
+      if (cross_write && cross_index == 3'(index)) begin
+        upper[cross_slot][32 * index +: 32] <= cross_value;
+      end
     end
   end
 
