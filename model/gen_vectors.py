@@ -118,8 +118,10 @@ def dmin():
     weights = [channel_weights(rng, TAPS) for _ in range(4)]
     rx, pim = receive(rng, u, weights, [fixed_delay(4)] * 4, 40.0)
     config = [(0x008, 9)]
+    # floors of each branch differ in every DELTA bit that the others set
+    deltas = [64, 0x0810, 0x07BF, 16]
     for k in range(4):
-        config += [(BRANCH[k] + ADAPT, adapt_word(6, 2)), (BRANCH[k] + CTRL, 1)]
+        config += [(BRANCH[k] + ADAPT, adapt_word(6, 2)), (BRANCH[k] + DELTA, deltas[k]), (BRANCH[k] + CTRL, 1)]
     run_case('dmin', tx, rx, pim, config, [], 100)
 
 
