@@ -17,23 +17,30 @@ datapath east beside the pin edge.
 
 ## Status
 
-The design is not signed off. The RTL, reference model, testbench and the
-flow through global placement of the partition are in place. Clock trees,
-routing, GDS and the full sign-off run have not been run yet. Open items stand
-in `signoff/pending` and `tb/pending` with their figures.
+The design is not signed off. The specification, the bit-exact reference
+model, the RTL at full size (TAPS = 2), the self-checking testbench and the flow
+through placement of both levels are in place. The bench passes every run on
+the RTL at both levels, and the mutation check passes at both levels. Placed
+timing misses in the partition's adaptation engine. Clock trees, routing, GDS
+and the full sign-off run have not been run yet. Open items stand in
+`signoff/pending` with their figures, and the surviving mutants are listed in
+`tb/README.rst`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clean sample interval | 9 cycles | 9 cycles | bench workload, `signoff run --only bench` |
-| RX latency, rx_data to clean_data | at most 9 cycles | 6 cycles | bench workload |
-| converged cancellation (workload case) | none | see runs/ | bench workload |
-| partition cells (synthesized) | 78,000 (1.5 x 52,000) | 103,509 | runs/first_synthesis.rst |
+| clean sample interval | 9 cycles | 9 cycles | `signoff run --only bench`, workload run |
+| RX latency, rx_data to clean_data | at most 9 cycles | 6 cycles | same |
+| converged cancellation, workload case (rx over clean) | none | 34.9 dB (bench), 32.5 to 38.9 dB per branch (model) | same; tests/cases/README.rst |
+| mutants caught, all / control | 85% / 70% | pass at both levels (26 of 30 at the partition) | `signoff run --only mutants` |
+| partition cells (synthesized) | 78,000 (1.5 x 52,000) | 103,509, open | runs/first_synthesis.rst |
+| spine cells (synthesized) | 42,000 (1.5 x 28,000) | 14,579 | runs/pimc_top_place.rst |
 | partition starting utilization | 54% | 54.15% | runs/pimc_branch_place.rst |
-| partition setup WNS at SS, placed | within about 45 ps | -253.3 ps | runs/pimc_branch_place.rst |
+| partition setup WNS at SS, placed | within about 45 ps | -253.3 ps, open | runs/pimc_branch_place.rst |
+| spine setup WNS at SS, placed | within about 45 ps | -14.3 ps between spine registers, -49.1 ps on the radio-referenced RX input | runs/pimc_top_place.rst |
 | setup and hold, all modes, SS and FF, extracted | met | not run | |
 | insertion delay, top port to every sink | at most 595 ps | not run | |
 | SLVT share of cells | at most 32% | 0% (RVT and LVT only) | runs/pimc_branch_place.rst |
-| channel between partitions | at most 12 um | not run | |
+| channel between partitions | at most 12 um | 4.1 um | runs/pimc_top_place.rst |
 | static IR drop per rail | at most 2.5% | not run | |
 
 ## Required tools
