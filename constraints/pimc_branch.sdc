@@ -10,7 +10,9 @@ if {![info exists branch_mode]} {
     set branch_mode $::env(SIGNOFF_MODE)
   }
 }
-if {$branch_mode ni {func shift flow}} {
+# view is the flow mode without input drivers and without the scan_en multicycle, for the timing
+# models of the routed partition, because a model counts an input's driver into every arc
+if {$branch_mode ni {func shift flow view}} {
   error "pimc_branch.sdc: unknown mode $branch_mode"
 }
 
@@ -47,7 +49,9 @@ if {$branch_mode eq "func"} {
 # the load is one spine register or buffer input (about 0.6 fF) behind up to 20 um of M4 or M6
 # at 0.19 fF/um, so 4.5 fF
 set_load 4.5 [all_outputs]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+if {$branch_mode ne "view"} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 
 # port budgets
 # every port is registered at the pin edge on both sides, so each side gets 40% of the period

@@ -73,10 +73,10 @@
     ],
     "plusargs": [
       "+test=workload",
-      "+test=dmin +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=d256 +verilator+rand+reset+1",
+      "+test=dmin +start_offset=1 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=d256 +start_offset=2 +verilator+rand+reset+1",
       "+test=update_step",
-      "+test=events",
+      "+test=events +start_offset=3",
       "+test=regs",
       "+test=stream_errors",
       "+test=core_reset +seed=3",

@@ -24,7 +24,7 @@ the test or run that covers it. Rows R-15 to R-18 come from the second review.
      - W is the state. The orthogonal step is back-substituted into a raw
        increment, at the same product count.
      - model check of the converged floor at L = 8, bench workload
-       cancellation figure
+       cancellation figure (branches 0 and 1 at L = 8)
    * - R-2
      - Sixteen micro-rotations reach only 99.9 degrees. An input of 1000 at
        180 degrees vectors to (171.6, 985.2), and 44.5% of uniform-phase

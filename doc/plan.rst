@@ -303,8 +303,12 @@ The gain correction is
    \qquad 39797 = 2^{15} + 2^{13} - 2^{10} - 2^{7} - 2^{4} + 2^{2} + 2^{0}
 
 The seven shifted copies of v and the half-LSB preload are summed exactly on a
-34-bit word, with four adds in the first stage, two in the second and one in
-the third. The single shift by 17 removes the 16 fraction bits of the
+34-bit word. The first stage compresses the eight rows to a sum and a carry
+word in four levels of full adders, with no carry chain. The second adds the
+low 17 bits and, side by side, both versions of the upper 17 bits (with and
+without a carry in). The third selects the upper half by the low carry and
+saturates. The three subtracted copies enter inverted, and their three ones
+are part of the preload. The single shift by 17 removes the 16 fraction bits of the
 constant and the guard bit. The constant is 39797 / 2^16 = 0.6072540 against
 1/K = 0.6072529 (K = 1.6467603 after 16 micro-rotations), so the residual gain
 g = 1.0000018 and ``|g - 1|`` is far below 2^-(L_max+3) = 2^-11.
@@ -375,6 +379,14 @@ tested against the exact quotient for every r_kk from 16 to 16383. When row k
 completes, the R bank stores with it the bit length ``l_k`` of r_kk (5 to 14)
 and the mantissa ``g_k = rinv_k >>> (15 - l_k)``, which lies in 2^15 to 2^16
 and so enters a multiplier as an 18-bit operand.
+
+A complex MAC forms its four real products as radix-4 Booth rows, split into
+two halves that are each compressed to a sum and a carry word in the first
+stage. The second stage compresses the two products of each component and its
+addend, and the third adds sum and carry, with the upper 18 bits added for
+either carry out of the lower 19 bits and selected after. The sum is out
+three cycles after the operands, and no stage holds a longer carry chain than
+one 19-bit add.
 
 The Givens engine is fed ``conj(b)``, so the array it stores satisfies
 ``R^H R = sum of b b^H / 4096`` (with forgetting), while the estimate

@@ -14,7 +14,7 @@ BRANCH_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makef
 	DESIGN_CONFIG=$(BRANCH_CONFIG) WORK_HOME=$(BRANCH_WORK) PROJECT_ROOT=$(PROJECT_ROOT) \
 	NUM_CORES=$(BRANCH_CORES) DONT_USE_CELLS="$(BRANCH_DONT_USE)"
 
-.PHONY: branch-synth branch-floorplan branch-place branch-cts branch-route branch-check branch-image \
+.PHONY: branch-synth branch-floorplan branch-place branch-cts branch-route branch-final branch-views branch-check branch-image \
 	branch-timing branch-placed-odb
 
 branch-synth:
@@ -54,3 +54,13 @@ branch-image: branch-place
 branch-timing:
 	$(BRANCH_MAKE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/report_timing.tcl \
 		REPORT_ODB=3_3_place_gp.odb REPORT_SDC=2_floorplan.sdc RUN_LOG_NAME_STEM=3_3_timing
+
+branch-final: branch-route
+	$(BRANCH_MAKE) finish
+
+# timing models at each corner in a session of its own, and the abstract
+branch-views: branch-final
+	for corner in slow typical fast; do \
+		$(BRANCH_MAKE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/pimc_branch/views.tcl VIEW_CORNER=$$corner \
+			RUN_LOG_NAME_STEM=7_views_$$corner || exit 1; \
+	done

@@ -104,8 +104,9 @@ def workload():
     weights = [channel_weights(rng, TAPS) for _ in range(4)]
     rx, pim = receive(rng, u, weights, [fixed_delay(d) for d in delays], 40.0)
     config = [(0x008, 9)]
+    forgets = [8, 8, 6, 4]
     for k in range(4):
-        config += [(BRANCH[k] + DELAY, delays[k]), (BRANCH[k] + ADAPT, adapt_word(6, 2 if k < 2 else 3)),
+        config += [(BRANCH[k] + DELAY, delays[k]), (BRANCH[k] + ADAPT, adapt_word(forgets[k], 2 if k < 2 else 3)),
                    (BRANCH[k] + CTRL, 1)]
     run_case('workload', tx, rx, pim, config, [], 500)
 
@@ -120,8 +121,9 @@ def dmin():
     config = [(0x008, 9)]
     # floors of each branch differ in every DELTA bit that the others set
     deltas = [64, 0x0810, 0x07BF, 16]
+    forgets = [8, 5, 3, 2]
     for k in range(4):
-        config += [(BRANCH[k] + ADAPT, adapt_word(6, 2)), (BRANCH[k] + DELTA, deltas[k]), (BRANCH[k] + CTRL, 1)]
+        config += [(BRANCH[k] + ADAPT, adapt_word(forgets[k], 2)), (BRANCH[k] + DELTA, deltas[k]), (BRANCH[k] + CTRL, 1)]
     run_case('dmin', tx, rx, pim, config, [], 100)
 
 
@@ -134,7 +136,7 @@ def d256():
     rx, pim = receive(rng, u, weights, [fixed_delay(256)] * 4, 40.0)
     config = [(0x008, 9)]
     for k in range(4):
-        config += [(BRANCH[k] + DELAY, 256), (BRANCH[k] + ADAPT, adapt_word(6, 2 + (k & 1))), (BRANCH[k] + CTRL, 1)]
+        config += [(BRANCH[k] + DELAY, 256), (BRANCH[k] + ADAPT, adapt_word(2 + 2 * k, 2 + (k & 1))), (BRANCH[k] + CTRL, 1)]
     run_case('d256', tx, rx, pim, config, [], 100)
 
 

@@ -123,13 +123,10 @@ module adapt_engine #(
   endfunction
 
   function automatic logic signed [17:0] sat18(input logic signed [36:0] value);
-    if (value > 37'sd131071) begin
-      return 18'sd131071;
-    end else if (value < -37'sd131072) begin
-      return -18'sd131072;
-    end else begin
+    if (value[36:17] == {20{value[36]}}) begin
       return value[17:0];
     end
+    return value[36] ? -18'sd131072 : 18'sd131071;
   endfunction
 
   function automatic logic [3:0] bit_length(input logic [15:0] value);
@@ -141,6 +138,24 @@ module adapt_engine #(
       end
     end
     return length;
+  endfunction
+
+  // full-adder row: sum and carry of three rows
+  function automatic logic [79:0] compress(input logic [39:0] a, input logic [39:0] b, input logic [39:0] c);
+    logic [39:0] carry;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return {a ^ b ^ c, carry};
+  endfunction
+
+  function automatic logic [79:0] reduce_power(input logic [39:0] rows [0:7]);
+    logic [39:0] sum [0:5];
+    logic [39:0] carry [0:5];
+    {sum[0], carry[0]} = compress(rows[0], rows[1], rows[2]);
+    {sum[1], carry[1]} = compress(rows[3], rows[4], rows[5]);
+    {sum[2], carry[2]} = compress(sum[0], carry[0], sum[1]);
+    {sum[3], carry[3]} = compress(carry[1], rows[6], rows[7]);
+    {sum[4], carry[4]} = compress(sum[2], carry[2], sum[3]);
+    return compress(sum[4], carry[4], carry[3]);
   endfunction
 
   // update slots
@@ -155,6 +170,7 @@ module adapt_engine #(
   logic signed [16:0] error_re [0:3];
   logic signed [16:0] error_im [0:3];
   logic [3:0] finishing;
+  logic finish_next;
   logic finish;
 
   // Givens engine and banks
@@ -194,8 +210,14 @@ module adapt_engine #(
   logic [6:0] back_count;
   logic [1:0] back_slot;
   logic [1:0] back_next_slot;
+  logic forward_arm;
+  logic back_arm;
+  logic [1:0] forward_arm_slot;
+  logic [1:0] back_arm_slot;
   logic forward_trigger;
   logic back_trigger;
+  logic [1:0] forward_trigger_slot;
+  logic [1:0] back_trigger_slot;
   logic forward_next_active;
   logic [6:0] forward_next_count;
   logic back_next_active;
@@ -204,30 +226,59 @@ module adapt_engine #(
   logic back_issue;
   op_t next_op;
   op_t issue_op;
-  op_t stage_op [1:6];
+  op_t stage_op [1:4];
 
   logic mac_clk;
   logic weight_clk;
 
+  // operand selects, decoded a cycle ahead and kept one-hot
+  logic [5:0] next_forward_upper;
+  logic [5:0] next_back_upper;
+  logic next_error;
+  logic [3:0] next_forward_mantissa;
+  logic [3:0] next_back_mantissa;
+  logic [7:0] next_z;
+  logic [7:0] next_d;
+  logic [1:0] next_forward_n;
+  logic [1:0] next_back_n;
+  logic [3:0] next_pair;
+  logic [5:0] select_forward_upper;
+  logic [5:0] select_back_upper;
+  logic select_error;
+  logic [3:0] select_forward_mantissa;
+  logic [3:0] select_back_mantissa;
+  logic [7:0] select_z;
+  logic [7:0] select_d;
+  logic [1:0] select_forward_n;
+  logic [1:0] select_back_n;
+  logic [3:0] select_pair;
+
   // issue operands shared by every unit
-  logic [2:0] issue_index;
   logic signed [17:0] issue_a_re;
   logic signed [17:0] issue_a_im;
   logic signed [17:0] issue_mantissa;
-  logic issue_subtract_real;
-  logic issue_subtract_imag;
+  logic [3:0] issue_negate;
+  logic issue_round;
+  logic [4:0] issue_round_bit;
 
   // step size
-  logic [38:0] power_pair_sum [0:UNITS-1];
+  logic [39:0] power_rows [0:7];
+  logic [39:0] power_sum;
+  logic [39:0] power_carry;
+  logic [20:0] power_low;
+  logic [19:0] power_high_sum;
+  logic [19:0] power_high_carry;
+  logic [20:0] power_high_total;
   logic [39:0] power_total;
   logic [5:0] power_length;
   logic [4:0] step_shift;
-  logic [4:0] step_part_shift;
-  logic [3:0] forward_shift;
-  logic [3:0] back_shift;
+  logic [4:0] next_shift;
+  logic [4:0] result_shift;
+  logic [14:0] result_mask;
   logic signed [17:0] weight_step_re [0:LANES-1][0:3];
   logic signed [17:0] weight_step_im [0:LANES-1][0:3];
-  logic [37:0] lane_power [0:LANES-1];
+  logic [36:0] lane_power_re [0:LANES-1];
+  logic [36:0] lane_power_im [0:LANES-1];
 
   // row 0 data for the Givens engine, entry j as 16-bit I and Q
   logic [127:0] givens_row;
@@ -289,7 +340,23 @@ module adapt_engine #(
     end
   end
 
-  assign finish = |finishing;
+  // the weight update is decoded a cycle ahead, since it selects every weight register
+  always_comb begin
+    finish_next = 1'b0;
+    for (int s = 0; s < 4; s++) begin
+      if (live[s] && age[s] == 9'(FINISH - 1)) begin
+        finish_next = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      finish <= 1'b0;
+    end else begin
+      finish <= finish_next;
+    end
+  end
 
   givens_engine u_givens (
     .clk          (clk),
@@ -396,21 +463,40 @@ module adapt_engine #(
   // The forward window issues on even cycles from t0 and the back window on
   // odd ones. Each window spans less than 72 cycles and t0 is a multiple of
   // four, so no two updates ever meet in a unit, whatever their spacing.
+  // Each window start is decoded a cycle early and registered, because the slot it selects
+  // drives every read port of the R and snapshot banks.
   always_comb begin
-    forward_trigger = 1'b0;
-    back_trigger = 1'b0;
-    forward_next_slot = forward_slot;
-    back_next_slot = back_slot;
+    forward_arm = 1'b0;
+    back_arm = 1'b0;
+    forward_arm_slot = forward_trigger_slot;
+    back_arm_slot = back_trigger_slot;
     for (int s = 0; s < 4; s++) begin
-      if (live[s] && entered[s] && qr_age[s] == 8'(FORWARD_BEGIN - 1)) begin
-        forward_trigger = 1'b1;
-        forward_next_slot = 2'(s);
+      if (live[s] && entered[s] && qr_age[s] == 8'(FORWARD_BEGIN - 2)) begin
+        forward_arm = 1'b1;
+        forward_arm_slot = 2'(s);
       end
-      if (live[s] && entered[s] && qr_age[s] == 8'(BACK_BEGIN - 1)) begin
-        back_trigger = 1'b1;
-        back_next_slot = 2'(s);
+      if (live[s] && entered[s] && qr_age[s] == 8'(BACK_BEGIN - 2)) begin
+        back_arm = 1'b1;
+        back_arm_slot = 2'(s);
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      forward_trigger <= 1'b0;
+      back_trigger <= 1'b0;
+    end else begin
+      forward_trigger <= forward_arm;
+      back_trigger <= back_arm;
+    end
+    forward_trigger_slot <= forward_arm_slot;
+    back_trigger_slot <= back_arm_slot;
+  end
+
+  always_comb begin
+    forward_next_slot = forward_trigger ? forward_trigger_slot : forward_slot;
+    back_next_slot = back_trigger ? back_trigger_slot : back_slot;
     forward_next_active = forward_trigger || (forward_active && forward_count != 7'(FORWARD_LAST));
     forward_next_count = forward_count;
     if (forward_trigger) begin
@@ -480,53 +566,146 @@ module adapt_engine #(
 
   always_ff @(posedge mac_clk) begin
     if (rst || clear) begin
-      for (int j = 1; j <= 6; j++) begin
+      for (int j = 1; j <= 4; j++) begin
         stage_op[j] <= make_op(OP_NONE, 2'd0, 2'd0, 1'b0, 1'b0, 1'b0);
       end
     end else begin
       stage_op[1] <= issue_op;
-      for (int j = 2; j <= 6; j++) begin
+      for (int j = 2; j <= 4; j++) begin
         stage_op[j] <= stage_op[j - 1];
       end
     end
   end
 
-  // common operands: R entry or error, and the mantissa
   always_comb begin
-    issue_index = issue_op.back ? upper_index(issue_op.row, issue_op.column) : upper_index(issue_op.column, issue_op.row);
-    issue_a_re = 18'($signed(forward_upper[32 * issue_index + 16 +: 16]));
-    issue_a_im = 18'($signed(forward_upper[32 * issue_index +: 16]));
-    if (issue_op.back) begin
-      issue_a_re = 18'($signed(back_upper[32 * issue_index + 16 +: 16]));
-      issue_a_im = 18'($signed(back_upper[32 * issue_index +: 16]));
-    end
-    if (issue_op.kind == OP_STEP) begin
-      issue_a_re = 18'(error_re[back_slot]);
-      issue_a_im = 18'(error_im[back_slot]);
-    end
-    if (issue_op.back) begin
-      issue_mantissa = 18'(back_mantissa[17 * issue_op.row +: 17]);
-    end else begin
-      issue_mantissa = 18'(forward_mantissa[17 * issue_op.row +: 17]);
-    end
-    issue_subtract_real = (issue_op.kind == OP_MAC && !issue_op.back) || issue_op.kind == OP_STEP;
-    issue_subtract_imag = issue_op.kind == OP_MAC && issue_op.back;
+    next_forward_upper = 6'd0;
+    next_back_upper = 6'd0;
+    next_error = 1'b0;
+    next_forward_mantissa = 4'd0;
+    next_back_mantissa = 4'd0;
+    next_z = 8'd0;
+    next_d = 8'd0;
+    next_forward_n = 2'd0;
+    next_back_n = 2'd0;
+    next_pair = 4'd0;
+    case (next_op.kind)
+      OP_MAC: begin
+        if (next_op.back) begin
+          next_back_upper[upper_index(next_op.row, next_op.column)] = 1'b1;
+          next_d[{next_op.lane, next_op.column}] = !next_op.load;
+        end else begin
+          next_forward_upper[upper_index(next_op.column, next_op.row)] = 1'b1;
+          next_z[{next_op.lane, next_op.column}] = !next_op.load;
+        end
+      end
+      OP_STEP: begin
+        next_error = 1'b1;
+        next_z[{next_op.lane, next_op.row}] = 1'b1;
+      end
+      OP_SCALE: begin
+        if (next_op.back) begin
+          next_back_mantissa[next_op.row] = 1'b1;
+          next_back_n[next_op.lane] = 1'b1;
+        end else begin
+          next_forward_mantissa[next_op.row] = 1'b1;
+          next_forward_n[next_op.lane] = 1'b1;
+        end
+      end
+      OP_POWER: begin
+        next_pair[{next_op.lane, next_op.column[0]}] = 1'b1;
+      end
+      default: begin
+      end
+    endcase
   end
 
-  // shift amounts registered a stage ahead of their barrel shifters
+  always_ff @(posedge clk) begin
+    select_forward_upper <= next_forward_upper;
+    select_back_upper <= next_back_upper;
+    select_error <= next_error;
+    select_forward_mantissa <= next_forward_mantissa;
+    select_back_mantissa <= next_back_mantissa;
+    select_z <= next_z;
+    select_d <= next_d;
+    select_forward_n <= next_forward_n;
+    select_back_n <= next_back_n;
+    select_pair <= next_pair;
+  end
+
+  // common operands: R entry or error, and the mantissa, zero when not selected
+  always_comb begin
+    issue_a_re = 18'd0;
+    issue_a_im = 18'd0;
+    issue_mantissa = 18'd0;
+    for (int e = 0; e < 6; e++) begin
+      issue_a_re = issue_a_re | ({18{select_forward_upper[e]}} & 18'($signed(forward_upper[32 * e + 16 +: 16])));
+      issue_a_im = issue_a_im | ({18{select_forward_upper[e]}} & 18'($signed(forward_upper[32 * e +: 16])));
+      issue_a_re = issue_a_re | ({18{select_back_upper[e]}} & 18'($signed(back_upper[32 * e + 16 +: 16])));
+      issue_a_im = issue_a_im | ({18{select_back_upper[e]}} & 18'($signed(back_upper[32 * e +: 16])));
+    end
+    issue_a_re = issue_a_re | ({18{select_error}} & 18'(error_re[back_slot]));
+    issue_a_im = issue_a_im | ({18{select_error}} & 18'(error_im[back_slot]));
+    for (int k = 0; k < 4; k++) begin
+      issue_mantissa = issue_mantissa | ({18{select_forward_mantissa[k]}} & 18'(forward_mantissa[17 * k +: 17]));
+      issue_mantissa = issue_mantissa | ({18{select_back_mantissa[k]}} & 18'(back_mantissa[17 * k +: 17]));
+    end
+  end
+
+  // The half LSB that rounds the step, the back numerator and the increment enters the
+  // multiplier as one more row, so none of them needs an add after the product.
+  always_comb begin
+    issue_negate = 4'b0000;
+    issue_round = 1'b0;
+    issue_round_bit = 5'd14;
+    case (issue_op.kind)
+      OP_MAC: begin
+        issue_negate = issue_op.back ? 4'b0111 : 4'b1101;
+        issue_round = issue_op.back && issue_op.first;
+        issue_round_bit = 5'(back_length[4 * issue_op.row +: 4] - 4'd1);
+      end
+      OP_STEP: begin
+        issue_negate = 4'b0010;
+        issue_round = 1'b1;
+        issue_round_bit = step_shift - 5'd1;
+      end
+      OP_SCALE: begin
+        issue_round = issue_op.back;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // shift of the numerator or step that stage 4 forms
+  always_comb begin
+    if (stage_op[3].kind == OP_STEP) begin
+      next_shift = step_shift;
+    end else if (stage_op[3].back) begin
+      next_shift = 5'(back_length[4 * stage_op[3].row +: 4]);
+    end else begin
+      next_shift = 5'(forward_length[4 * stage_op[3].row +: 4]);
+    end
+  end
+
+  // The bits of the result that must equal its sign for the shifted value to fit in 18 bits
+  // are marked here, so stage 4 checks for overflow beside its shifter instead of after it.
   always_ff @(posedge mac_clk) begin
-    forward_shift <= forward_length[4 * stage_op[4].row +: 4];
-    back_shift <= back_length[4 * stage_op[4].row +: 4] - 4'd1;
-    step_part_shift <= step_shift - 5'd1;
+    result_shift <= next_shift;
+    for (int b = 21; b < 36; b++) begin
+      result_mask[b-21] <= 6'(b) >= 6'(next_shift) + 6'd17;
+    end
   end
 
   // multiply-accumulate units
   for (genvar u = 0; u < UNITS; u++) begin : g_unit
     logic signed [17:0] first_x [0:3];
     logic signed [17:0] second_y [0:3];
-    logic signed [35:0] product [0:3];
+    logic [36:0] real_addend;
+    logic [36:0] imag_addend;
     logic signed [36:0] real_sum;
     logic signed [36:0] imag_sum;
+    logic signed [17:0] real_scaled;
+    logic signed [17:0] imag_scaled;
 
     logic signed [17:0] z_re [0:1][0:3];
     logic signed [17:0] z_im [0:1][0:3];
@@ -534,7 +713,8 @@ module adapt_engine #(
     logic signed [17:0] forward_n_im [0:1];
     logic signed [36:0] forward_acc_re [0:1];
     logic signed [36:0] forward_acc_im [0:1];
-    logic [37:0] power [0:1];
+    logic [36:0] power_re [0:1];
+    logic [36:0] power_im [0:1];
 
     logic signed [17:0] s_re [0:1][0:3];
     logic signed [17:0] s_im [0:1][0:3];
@@ -545,20 +725,13 @@ module adapt_engine #(
     logic signed [36:0] back_acc_re [0:1];
     logic signed [36:0] back_acc_im [0:1];
 
-    logic signed [36:0] step_part_re;
-    logic signed [36:0] step_part_im;
-    logic signed [36:0] back_part_re;
-    logic signed [36:0] back_part_im;
-    logic [37:0] power_pair;
+    logic signed [36:0] result_re;
+    logic signed [36:0] result_im;
+    logic over_re;
+    logic over_im;
+    logic signed [17:0] shifted_re;
+    logic signed [17:0] shifted_im;
 
-    logic signed [36:0] forward_base_re;
-    logic signed [36:0] forward_base_im;
-    logic signed [36:0] back_base_re;
-    logic signed [36:0] back_base_im;
-    logic signed [36:0] prior_re;
-    logic signed [36:0] prior_im;
-
-    logic lane;
     logic signed [17:0] b_re;
     logic signed [17:0] b_im;
     logic signed [17:0] n_re;
@@ -570,86 +743,48 @@ module adapt_engine #(
     logic signed [36:0] lane_base_re [0:1];
     logic signed [36:0] lane_base_im [0:1];
 
-    // operand select
-    assign lane = issue_op.lane;
-
+    // operand select, one-hot, so the selected terms are simply ORed
     always_comb begin
-      b_re = z_re[lane][issue_op.column];
-      b_im = z_im[lane][issue_op.column];
-      if (issue_op.back) begin
-        b_re = d_re[lane][issue_op.column];
-        b_im = d_im[lane][issue_op.column];
-      end
-      if (issue_op.kind == OP_STEP) begin
-        b_re = z_re[lane][issue_op.row];
-        b_im = z_im[lane][issue_op.row];
-      end
-      if (issue_op.load) begin
-        b_re = 18'sd0;
-        b_im = 18'sd0;
-      end
-      n_re = issue_op.back ? back_n_re[lane] : forward_n_re[lane];
-      n_im = issue_op.back ? back_n_im[lane] : forward_n_im[lane];
-      pair_a_re = z_re[lane][{issue_op.column[0], 1'b0}];
-      pair_a_im = z_im[lane][{issue_op.column[0], 1'b0}];
-      pair_b_re = z_re[lane][{issue_op.column[0], 1'b1}];
-      pair_b_im = z_im[lane][{issue_op.column[0], 1'b1}];
-
-      first_x[0] = issue_a_re;
-      second_y[0] = b_re;
-      first_x[1] = issue_a_im;
-      second_y[1] = b_im;
-      first_x[2] = issue_a_re;
-      second_y[2] = b_im;
-      first_x[3] = issue_a_im;
-      second_y[3] = b_re;
-      if (issue_op.kind == OP_SCALE) begin
-        first_x[0] = issue_mantissa;
-        second_y[0] = n_re;
-        first_x[1] = issue_mantissa;
-        second_y[1] = n_im;
-      end
-      if (issue_op.kind == OP_POWER) begin
-        first_x[0] = pair_a_re;
-        second_y[0] = pair_a_re;
-        first_x[1] = pair_a_im;
-        second_y[1] = pair_a_im;
-        first_x[2] = pair_b_re;
-        second_y[2] = pair_b_re;
-        first_x[3] = pair_b_im;
-        second_y[3] = pair_b_im;
-      end
-    end
-
-    complex_mac u_mac (
-      .clk           (mac_clk),
-      .first_x       (first_x),
-      .second_y      (second_y),
-      .subtract_real (issue_subtract_real),
-      .subtract_imag (issue_subtract_imag),
-      .product       (product),
-      .real_sum      (real_sum),
-      .imag_sum      (imag_sum)
-    );
-
-    // scaled results, from the products
-    always_ff @(posedge mac_clk) begin
-      if (stage_op[3].kind == OP_SCALE) begin
-        if (stage_op[3].back) begin
-          d_re[stage_op[3].lane][stage_op[3].row] <= sat18((37'(product[0]) + 37'sd16384) >>> 15);
-          d_im[stage_op[3].lane][stage_op[3].row] <= sat18((37'(product[1]) + 37'sd16384) >>> 15);
-        end else begin
-          z_re[stage_op[3].lane][stage_op[3].row] <= sat18(37'(product[0]) >>> 15);
-          z_im[stage_op[3].lane][stage_op[3].row] <= sat18(37'(product[1]) >>> 15);
+      b_re = 18'sd0;
+      b_im = 18'sd0;
+      pair_a_re = 18'sd0;
+      pair_a_im = 18'sd0;
+      pair_b_re = 18'sd0;
+      pair_b_im = 18'sd0;
+      for (int l = 0; l < 2; l++) begin
+        for (int k = 0; k < 4; k++) begin
+          b_re = b_re | ({18{select_z[4 * l + k]}} & z_re[l][k]) | ({18{select_d[4 * l + k]}} & d_re[l][k]);
+          b_im = b_im | ({18{select_z[4 * l + k]}} & z_im[l][k]) | ({18{select_d[4 * l + k]}} & d_im[l][k]);
+        end
+        for (int c = 0; c < 2; c++) begin
+          pair_a_re = pair_a_re | ({18{select_pair[2 * l + c]}} & z_re[l][2 * c]);
+          pair_a_im = pair_a_im | ({18{select_pair[2 * l + c]}} & z_im[l][2 * c]);
+          pair_b_re = pair_b_re | ({18{select_pair[2 * l + c]}} & z_re[l][2 * c + 1]);
+          pair_b_im = pair_b_im | ({18{select_pair[2 * l + c]}} & z_im[l][2 * c + 1]);
         end
       end
+      n_re = ({18{select_forward_n[0]}} & forward_n_re[0]) | ({18{select_forward_n[1]}} & forward_n_re[1]) |
+             ({18{select_back_n[0]}} & back_n_re[0]) | ({18{select_back_n[1]}} & back_n_re[1]);
+      n_im = ({18{select_forward_n[0]}} & forward_n_im[0]) | ({18{select_forward_n[1]}} & forward_n_im[1]) |
+             ({18{select_back_n[0]}} & back_n_im[0]) | ({18{select_back_n[1]}} & back_n_im[1]);
     end
 
-    // accumulation
+    // products re*re, im*im, re*im and im*re of a MAC or step, the mantissa times n for a scale,
+    // and the four squares of a power pair
+    assign first_x[0] = issue_a_re | issue_mantissa | pair_a_re;
+    assign second_y[0] = b_re | n_re | pair_a_re;
+    assign first_x[1] = issue_a_im | pair_a_im;
+    assign second_y[1] = b_im | pair_a_im;
+    assign first_x[2] = issue_a_re | issue_mantissa | pair_b_re;
+    assign second_y[2] = b_im | n_im | pair_b_re;
+    assign first_x[3] = issue_a_im | pair_b_im;
+    assign second_y[3] = b_re | pair_b_im;
+
+    // accumulator or group base, one stage after issue
     for (genvar l = 0; l < 2; l++) begin : g_base
       if (2 * u + l < TAPS) begin : g_tap
-        assign lane_base_re[l] = 37'($signed(forward_taps[96 * (2 * u + l) + 24 * stage_op[3].row + 12 +: 12])) <<< 11;
-        assign lane_base_im[l] = 37'($signed(forward_taps[96 * (2 * u + l) + 24 * stage_op[3].row +: 12])) <<< 11;
+        assign lane_base_re[l] = 37'($signed(forward_taps[96 * (2 * u + l) + 24 * stage_op[1].row + 12 +: 12])) <<< 11;
+        assign lane_base_im[l] = 37'($signed(forward_taps[96 * (2 * u + l) + 24 * stage_op[1].row +: 12])) <<< 11;
       end else begin : g_empty
         assign lane_base_re[l] = 37'sd0;
         assign lane_base_im[l] = 37'sd0;
@@ -657,67 +792,111 @@ module adapt_engine #(
     end
 
     always_comb begin
-      forward_base_re = lane_base_re[stage_op[3].lane];
-      forward_base_im = lane_base_im[stage_op[3].lane];
-      back_base_re = 37'(s_re[stage_op[3].lane][stage_op[3].row]) <<< 6;
-      back_base_im = 37'(s_im[stage_op[3].lane][stage_op[3].row]) <<< 6;
+      real_addend = 37'd0;
+      imag_addend = 37'd0;
+      case (stage_op[1].kind)
+        OP_MAC: begin
+          if (stage_op[1].back) begin
+            if (stage_op[1].first) begin
+              real_addend = 37'(s_re[stage_op[1].lane][stage_op[1].row]) <<< 6;
+              imag_addend = 37'(s_im[stage_op[1].lane][stage_op[1].row]) <<< 6;
+            end else begin
+              real_addend = back_acc_re[stage_op[1].lane];
+              imag_addend = back_acc_im[stage_op[1].lane];
+            end
+          end else begin
+            if (stage_op[1].first) begin
+              real_addend = lane_base_re[stage_op[1].lane];
+              imag_addend = lane_base_im[stage_op[1].lane];
+            end else begin
+              real_addend = forward_acc_re[stage_op[1].lane];
+              imag_addend = forward_acc_im[stage_op[1].lane];
+            end
+          end
+        end
+        OP_POWER: begin
+          if (!stage_op[1].first) begin
+            real_addend = power_re[stage_op[1].lane];
+            imag_addend = power_im[stage_op[1].lane];
+          end
+        end
+        default: begin
+        end
+      endcase
     end
 
-    // accumulator or group base, picked a stage ahead of the subtraction
+    complex_mac u_mac (
+      .clk         (mac_clk),
+      .first_x     (first_x),
+      .second_y    (second_y),
+      .negate      (issue_negate),
+      .round       (issue_round),
+      .round_bit   (issue_round_bit),
+      .real_addend (real_addend),
+      .imag_addend (imag_addend),
+      .real_sum    (real_sum),
+      .imag_sum    (imag_sum),
+      .real_scaled (real_scaled),
+      .imag_scaled (imag_scaled)
+    );
+
+    // results of the final add
     always_ff @(posedge mac_clk) begin
-      if (stage_op[3].first) begin
-        prior_re <= stage_op[3].back ? back_base_re : forward_base_re;
-        prior_im <= stage_op[3].back ? back_base_im : forward_base_im;
-      end else begin
-        prior_re <= stage_op[3].back ? back_acc_re[stage_op[3].lane] : forward_acc_re[stage_op[3].lane];
-        prior_im <= stage_op[3].back ? back_acc_im[stage_op[3].lane] : forward_acc_im[stage_op[3].lane];
-      end
+      case (stage_op[3].kind)
+        OP_MAC: begin
+          if (stage_op[3].back) begin
+            back_acc_re[stage_op[3].lane] <= real_sum;
+            back_acc_im[stage_op[3].lane] <= imag_sum;
+          end else begin
+            forward_acc_re[stage_op[3].lane] <= real_sum;
+            forward_acc_im[stage_op[3].lane] <= imag_sum;
+          end
+        end
+        OP_SCALE: begin
+          if (stage_op[3].back) begin
+            d_re[stage_op[3].lane][stage_op[3].row] <= real_scaled;
+            d_im[stage_op[3].lane][stage_op[3].row] <= imag_scaled;
+          end else begin
+            z_re[stage_op[3].lane][stage_op[3].row] <= real_scaled;
+            z_im[stage_op[3].lane][stage_op[3].row] <= imag_scaled;
+          end
+        end
+        OP_POWER: begin
+          power_re[stage_op[3].lane] <= real_sum;
+          power_im[stage_op[3].lane] <= imag_sum;
+        end
+        default: begin
+        end
+      endcase
+      result_re <= real_sum;
+      result_im <= imag_sum;
     end
 
-    always_ff @(posedge mac_clk) begin
-      if (stage_op[4].kind == OP_MAC && !stage_op[4].back) begin
-        forward_acc_re[stage_op[4].lane] <= prior_re - real_sum;
-        forward_acc_im[stage_op[4].lane] <= prior_im - imag_sum;
-      end
-      if (stage_op[4].kind == OP_MAC && stage_op[4].back) begin
-        back_acc_re[stage_op[4].lane] <= prior_re - real_sum;
-        back_acc_im[stage_op[4].lane] <= prior_im - imag_sum;
-      end
-      step_part_re <= real_sum >>> step_part_shift;
-      step_part_im <= imag_sum >>> step_part_shift;
-      power_pair <= 38'(real_sum) + 38'(imag_sum);
-    end
+    // numerators and the step, shifted and saturated
+    assign over_re = |((result_re[35:21] ^ {15{result_re[36]}}) & result_mask);
+    assign over_im = |((result_im[35:21] ^ {15{result_im[36]}}) & result_mask);
+    assign shifted_re = over_re ? (result_re[36] ? -18'sd131072 : 18'sd131071) : 18'(result_re >>> result_shift);
+    assign shifted_im = over_im ? (result_im[36] ? -18'sd131072 : 18'sd131071) : 18'(result_im >>> result_shift);
 
-    // normalization ahead of each scale, and the step rounding
     always_ff @(posedge mac_clk) begin
-      if (stage_op[5].kind == OP_MAC && !stage_op[5].back && stage_op[5].last) begin
-        forward_n_re[stage_op[5].lane] <= sat18(forward_acc_re[stage_op[5].lane] >>> forward_shift);
-        forward_n_im[stage_op[5].lane] <= sat18(forward_acc_im[stage_op[5].lane] >>> forward_shift);
-      end
-      back_part_re <= back_acc_re[stage_op[5].lane] >>> back_shift;
-      back_part_im <= back_acc_im[stage_op[5].lane] >>> back_shift;
-      if (stage_op[5].kind == OP_STEP) begin
-        s_re[stage_op[5].lane][stage_op[5].row] <= sat18((step_part_re + 37'sd1) >>> 1);
-        s_im[stage_op[5].lane][stage_op[5].row] <= sat18((step_part_im + 37'sd1) >>> 1);
-      end
-      if (stage_op[5].kind == OP_POWER) begin
-        if (stage_op[5].first) begin
-          power[stage_op[5].lane] <= power_pair;
+      if (stage_op[4].kind == OP_MAC && stage_op[4].last) begin
+        if (stage_op[4].back) begin
+          back_n_re[stage_op[4].lane] <= shifted_re;
+          back_n_im[stage_op[4].lane] <= shifted_im;
         end else begin
-          power[stage_op[5].lane] <= power[stage_op[5].lane] + power_pair;
+          forward_n_re[stage_op[4].lane] <= shifted_re;
+          forward_n_im[stage_op[4].lane] <= shifted_im;
         end
       end
-    end
-
-    always_ff @(posedge mac_clk) begin
-      if (stage_op[6].kind == OP_MAC && stage_op[6].back && stage_op[6].last) begin
-        back_n_re[stage_op[6].lane] <= sat18((back_part_re + 37'sd1) >>> 1);
-        back_n_im[stage_op[6].lane] <= sat18((back_part_im + 37'sd1) >>> 1);
+      if (stage_op[4].kind == OP_STEP) begin
+        s_re[stage_op[4].lane][stage_op[4].row] <= shifted_re;
+        s_im[stage_op[4].lane][stage_op[4].row] <= shifted_im;
       end
     end
 
     for (genvar l = 0; l < 2; l++) begin : g_lane
-      assign lane_power[2 * u + l] = power[l];
+      assign lane_power_re[2 * u + l] = power_re[l];
+      assign lane_power_im[2 * u + l] = power_im[l];
       for (genvar k = 0; k < 4; k++) begin : g_row
         assign weight_step_re[2 * u + l][k] = d_re[l][k];
         assign weight_step_im[2 * u + l][k] = d_im[l][k];
@@ -725,15 +904,31 @@ module adapt_engine #(
     end
   end
 
-  // step shift from the total power
+  // step shift from the total power, lane parts reduced to sum and carry, then added in halves
+  always_comb begin
+    for (int r = 0; r < 8; r++) begin
+      power_rows[r] = 40'd0;
+    end
+    for (int l = 0; l < LANES; l++) begin
+      power_rows[2 * l] = 40'(lane_power_re[l]);
+      power_rows[2 * l + 1] = 40'(lane_power_im[l]);
+    end
+  end
+
+  // the carry of the low half enters the high add as its carry-in
+  assign power_high_total = {power_high_sum, power_low[20]} + {power_high_carry, power_low[20]};
+
   always_ff @(posedge mac_clk) begin
+    if (forward_count == 7'd59) begin
+      {power_sum, power_carry} <= reduce_power(power_rows);
+    end
     if (forward_count == 7'd60) begin
-      for (int u = 0; u < UNITS; u++) begin
-        power_pair_sum[u] <= 39'(lane_power[2 * u]) + 39'(lane_power[2 * u + 1]);
-      end
+      power_low <= {1'b0, power_sum[19:0]} + {1'b0, power_carry[19:0]};
+      power_high_sum <= power_sum[39:20];
+      power_high_carry <= power_carry[39:20];
     end
     if (forward_count == 7'd61) begin
-      power_total <= 40'(power_pair_sum[0]) + ((UNITS > 1) ? 40'(power_pair_sum[UNITS-1]) : 40'd0);
+      power_total <= {power_high_total[20:1], power_low[19:0]};
     end
     if (forward_count == 7'd62) begin
       power_length <= 6'd0;

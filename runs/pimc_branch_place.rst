@@ -1,15 +1,64 @@
 pimc_branch through global placement
 ====================================
 
-The partition was built with ``make -f flow/flow.mk branch-place`` (6 threads) on the
-partition RTL of commit 05ee445 (TAPS = 2), then judged with ``branch-check``, ``branch-timing``
-and ``signoff run signoff/pimc_branch.toml --early`` on ``3_3_place_gp.odb``. The picture
+The partition was built with ``make branch-place`` (6 threads) on the partition RTL with the
+adaptation engine's multiply-accumulate, reciprocal and gain-correction stages in carry-save form
+(TAPS = 2), then judged with ``branch-check``, ``branch-timing`` and ``signoff run
+signoff/pimc_branch.toml --early`` on ``3_3_place_gp.odb``. The picture
 ``pimc_branch_place.png`` shows the placed cells, one colour for each unit: the adaptation
 engine (red) fills the west band, and the FIR engine (green), regressor, history memory,
 weight bank, register bank and canceller are east of the SRAM column and in its channel.
 
+Carry-save rework
+-----------------
+
+The first placement (below, "before") failed by 253.3 ps, every failing endpoint in the adaptation
+engine. Each real product of ``complex_mac`` is now formed as radix-4 Booth rows compressed to a
+sum and a carry word in two halves, the two products and the addend are compressed in the next
+stage, and the final add is split into a lower 19-bit add and two versions of the upper 18 bits.
+The reciprocal's Newton-Raphson products and the CORDIC gain correction take the same form. The
+unit benches in ``tests/unit/adapt`` match the model bit for bit before and after, and the
+top-level bench passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - before
+     - after
+   * - cells after synthesis
+     - 103,509
+     - 97,722 (13,669 um2 at the floorplan, SRAMs included)
+   * - outline at 54% utilization
+     - 165.456 x 168.480 um
+     - 163.296 x 166.320 um (53.97%)
+   * - scan flops
+     - 11,920, four chains of 2,980
+     - 12,264, four chains of 3,066
+   * - cells after global placement
+     - 102,957
+     - 96,305 (53.1% with taps)
+   * - setup at SS, WNS / TNS
+     - -253.3 ps / -19,864 ps
+     - +18.2 ps / 0
+   * - hold at SS and FF, before the tree
+     - -3.9 and -8.1 ps
+     - -3.4 and -7.8 ps
+   * - global placement time
+     - 17 min
+     - 14 min
+
+The worst endpoints after the rework are CORDIC micro-rotation registers, which were never in
+the failing list and hold one 18-bit add each::
+
+    u_adapt/u_givens/u_first/stage_y[3][16]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)  845.56  827.38   18.17 (MET)
+    u_adapt/u_givens/u_second/stage_y[2][14]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)  834.83  812.38   22.45 (MET)
+
+First placement
+---------------
+
 Results
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -73,7 +122,7 @@ An earlier build, on the RTL before 05ee445 (TAPS = 3), had 130,790 cells after 
 engine across the east band, so the east band is now a region during global placement.
 
 Early sign-off
---------------
+~~~~~~~~~~~~~~
 
 The early run fails only ``sdc``, on 8 items: the configuration has no ``[[timing.port]]``, so
 no port's delay, driver or load has a limit to meet. With one entry for each mode (func:
@@ -82,9 +131,9 @@ no port's delay, driver or load has a limit to meet. With one entry for each mod
 exceptions, constrained and sdc passed.
 
 Open
-----
+~~~~
 
-- The cell count is twice the limit of 52,000.
+- The cell count (97,722) is 1.9 times the limit of 52,000.
 - The clock tree, its 250 ps insertion budget at SS, timing repair and routing have not been run
   on the partition. ``branch-cts`` and ``branch-route`` run the flow's stages with the SDC read
   again after the tree.

@@ -31,6 +31,15 @@ Runs
      - not run
      - not run
      - 14,102 um2 synthesized, core 165.5 x 168.5 um
+   * - pimc_branch_place, carry-save adaptation engine (TAPS 2)
+     - pimc_branch
+     - global placement
+     - +18.2 ps
+     - 0
+     - -3.4 ps SS, -7.8 ps FF (before the tree)
+     - not run
+     - not run
+     - 13,669 um2 at the floorplan, core 163.3 x 166.3 um
    * - pimc_top_place
      - pimc_top
      - placement

@@ -393,6 +393,7 @@
   task automatic run_case(input string name);
     logic [31:0] data;
     int expected;
+    int start_offset;
     real cancel_bench;
     real cancel_model;
     load_case(name);
@@ -412,8 +413,13 @@
     case_pos = 0;
     case_checked = 0;
     stream_from_case = 1'b1;
+    // the first sample's cycle modulo 4 decides whether an update enters row 0 at once or waits
+    // for its entry slot, so runs choose it
+    if (!$value$plusargs("start_offset=%d", start_offset)) begin
+      start_offset = 0;
+    end
     @(negedge core_clk);
-    case_edge0 = core_edge + 3;
+    case_edge0 = core_edge + 3 + start_offset;
     stream_start(case_edge0, 9);
     poll_on = (event_count == 0);
     events_done = 1'b0;

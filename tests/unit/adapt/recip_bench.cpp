@@ -19,6 +19,9 @@ int main(int argc, char** argv) {
     dut->clk = 0;
   }
   dut->rst = 0;
+  // the R bank schedule relies on the result 18 cycles after the divisor
+  const long latency = 18;
+  long first_out = -1;
   long checked = 0;
   long misses = 0;
   int next = 16;
@@ -32,6 +35,9 @@ int main(int argc, char** argv) {
       dut->in_valid = 0;
     }
     dut->eval();
+    if (dut->out_valid && first_out < 0) {
+      first_out = cycle;
+    }
     if (dut->out_valid) {
       int divisor = 16 + (int)checked;
       uint64_t want = (1ull << q) / (uint64_t)divisor;
@@ -45,6 +51,10 @@ int main(int argc, char** argv) {
     dut->clk = 1;
     dut->eval();
     dut->clk = 0;
+  }
+  if (first_out != latency) {
+    printf("recip Q=%d: first result %ld cycles after its divisor, %ld expected\n", q, first_out, latency);
+    misses++;
   }
   printf("recip Q=%d: %ld divisors checked, %ld misses\n", q, checked, misses);
   delete dut;
