@@ -21,10 +21,10 @@ lock:
 	signoff lock
 
 check-branch:
-	signoff run signoff/pimc_branch.toml --only lock,design,bench,mutants --out build/signoff/ci_branch
+	signoff run signoff/pimc_branch.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_branch
 
 check-top:
-	signoff run signoff/pimc_top.toml --only lock,design,bench,mutants --out build/signoff/ci_top
+	signoff run signoff/pimc_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_top
 
 -include flow/flow.mk
 -include flow/top.mk

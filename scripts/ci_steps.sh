@@ -39,8 +39,8 @@ place_pid=$!
 step lock signoff lock
 step model_checks python3 model/checks.py
 step vectors_stable bash scripts/check_vectors_stable.sh
-step branch_function signoff run signoff/pimc_branch.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci_branch
-step top_function signoff run signoff/pimc_top.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci_top
+step branch_function signoff run signoff/pimc_branch.toml --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/ci_branch
+step top_function signoff run signoff/pimc_top.toml --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/ci_top
 step top_synth make top-synth
 step top_early signoff run signoff/pimc_top.toml --early "$(make -s top-early-input)" --out build/signoff/ci_top_early
 
