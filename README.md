@@ -19,27 +19,28 @@ datapath east beside the pin edge.
 
 The design is not signed off. The specification, the bit-exact reference
 model, the RTL at full size (TAPS = 2), the self-checking testbench and the flow
-through placement of both levels are in place. The bench passes every run on
-the RTL at both levels, and the mutation check passes at both levels. Placed
-timing misses in the partition's adaptation engine. Clock trees, routing, GDS
-and the full sign-off run have not been run yet. Open items stand in
-`signoff/pending` with their figures, and the surviving mutants are listed in
-`tb/README.rst`.
+through placement of both levels are in place, and the partition is being taken
+through its clock tree and routing. The bench passes every run on the RTL at
+both levels, and the mutation and coverage checks pass at both levels. The
+top level has not been built on the routed partition, and the full sign-off run
+has not been made at either level. Open items stand in `signoff/pending` with
+their figures, and the surviving mutants are listed in `tb/README.rst`.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | clean sample interval | 9 cycles | 9 cycles | `signoff run --only bench`, workload run |
 | RX latency, rx_data to clean_data | at most 9 cycles | 6 cycles | same |
-| converged cancellation, workload case (rx over clean) | none | 34.9 dB (bench), 32.5 to 38.9 dB per branch (model) | same; tests/cases/README.rst |
-| mutants caught, all / control | 85% / 70% | pass at both levels (26 of 30 at the partition) | `signoff run --only mutants` |
-| partition cells (synthesized) | 78,000 (1.5 x 52,000) | 103,509, open | runs/first_synthesis.rst |
+| converged cancellation, workload case (rx over clean) | none | 34.8 dB (bench), 32.5 to 38.8 dB per branch (model) | same; tests/cases/README.rst |
+| mutants caught, all / control | 85% / 70% | pass at both levels (26 of 30 at the partition) | `signoff run --only mutants`, CI of b7f9554 |
+| RTL coverage, lines / branches | 90% / 90% | 100% / 99.8% at the partition, pass at the top | `signoff run --only coverage`, CI of b7f9554 |
+| partition cells (synthesized) | 78,000 (1.5 x 52,000) | 97,722, open | runs/pimc_branch_place.rst |
 | spine cells (synthesized) | 42,000 (1.5 x 28,000) | 14,579 | runs/pimc_top_place.rst |
-| partition starting utilization | 54% | 54.15% | runs/pimc_branch_place.rst |
-| partition setup WNS at SS, placed | within about 45 ps | -253.3 ps, open | runs/pimc_branch_place.rst |
-| spine setup WNS at SS, placed | within about 45 ps | -14.3 ps between spine registers, -49.1 ps on the radio-referenced RX input | runs/pimc_top_place.rst |
+| partition starting utilization | 54% | 53.97% | runs/pimc_branch_place.rst |
+| partition setup WNS at SS, placed | within about 45 ps | +18.2 ps | runs/pimc_branch_place.rst, fd70344 |
+| spine setup WNS at SS, placed | within about 45 ps | -14.3 ps between spine registers, -49.1 ps on the radio-referenced RX input before the tree | runs/pimc_top_place.rst |
 | setup and hold, all modes, SS and FF, extracted | met | not run | |
 | insertion delay, top port to every sink | at most 595 ps | not run | |
-| SLVT share of cells | at most 32% | 0% (RVT and LVT only) | runs/pimc_branch_place.rst |
+| SLVT share of cells | at most 32% | 0% (RVT and LVT only) after placement | scripts/check_slvt.py on the placed databases |
 | channel between partitions | at most 12 um | 4.1 um | runs/pimc_top_place.rst |
 | static IR drop per rail | at most 2.5% | not run | |
 
@@ -56,11 +57,12 @@ and the full sign-off run have not been run yet. Open items stand in
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: installs what it needs, then `make ci` |
-| `make ci` | sign-off lock, design, bench and mutants at both levels, model checks, vector check, partition flow through global placement, early sign-off of both levels, floorplan check |
+| `make ci` | sign-off lock, design, bench, mutants and coverage at both levels, model checks, vector check, partition flow through global placement, early sign-off of both levels, floorplan check |
 | `make vectors` | regenerates tests/cases from the reference model |
 | `make model-checks` | the reference model's design-review checks |
 | `make bench` | every testbench run on the RTL, outside the sign-off tool |
 | `make branch-place`, `make top-place` | the flow of each level through global placement |
+| `make branch-views` | the partition through its clock tree, routing, GDS and the timing model of each corner |
 
 `build/` holds every result and is not committed. It may be a link to a
 folder elsewhere.
