@@ -1,6 +1,48 @@
 pimc_top through placement
 ==========================
 
+On the routed partition
+-----------------------
+
+The top was placed again with ``make top-place`` (4 threads) on the routed partition's abstract
+and its timing models of each corner, written one corner a session from ``6_final`` (partition
+at commit fd70344, ``runs/pimc_branch_route.rst``). The top's own clocks are still ideal, with
+the tree estimate, so hold figures wait for the top's tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - on the placed-partition abstract (below)
+     - on the routed partition
+   * - die
+     - 385.344 x 345.600 um
+     - 381.672 x 341.280 um
+   * - partition outline
+     - 165.456 x 168.480 um
+     - 163.296 x 166.320 um
+   * - spine, channel
+     - 52.3 um, 4.1 um
+     - 52.9 um, 4.2 um
+   * - setup WNS at SS, whole top
+     - -415.0 ps (partition pins without a tree)
+     - +20.8 ps (radio-referenced RX valid into its clock gate)
+   * - setup WNS at SS, spine to spine
+     - -14.3 ps
+     - +26.2 ps (basis multiplier carry-save stage)
+   * - radio-referenced RX inputs
+     - -49.1 ps
+     - +20.8 ps
+   * - hold WNS at SS, whole top and spine only
+     - not kept, +5.4 ps
+     - -13.7 ps and +3.9 ps, before the tree
+
+The earlier RX input figure was read against a partition abstract without a clock tree. The
+change between the two placements was not traced path by path.
+
+First placement
+---------------
+
 The top was synthesized with ``make top-synth`` and placed with
 ``make top-image`` (4 threads). The four partitions are abstracts written from
 the partition's global placement (``ABSTRACT_SOURCE = 3_3_place_gp``, one
