@@ -50,3 +50,11 @@ top-image: top-place
 		openroad -no_init -no_splash -exit $(TOP_ROOT)/flow/common/dump_layout.tcl
 	python3 $(TOP_ROOT)/flow/common/place_image.py $(TOP_WORK)/reports/asap7/pimc_top/base/3_place.dump \
 		$(TOP_ROOT)/runs/pimc_top_place.png
+
+.PHONY: top-cts top-route
+
+top-cts: top-place
+	$(TOP_MAKE) cts
+
+top-route: top-cts
+	$(TOP_MAKE) route

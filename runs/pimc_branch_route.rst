@@ -56,3 +56,48 @@ tree must fix, because the top's 595 ps insertion cap leaves the partition no mo
 Sign-off
 --------
 
+``signoff run signoff/pimc_branch.toml --only
+lock,placement,macros,grid,routing,antenna,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,power,ir``
+took 15 minutes at 8 threads. Design, bench, mutants and coverage ran in CI on the same RTL.
+Gate simulation, equivalence, crossings, DRC and LVS were not run on this database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - placement, macros, grid, routing, parasitics, corners
+     - pass (0 router markers, 431 mm of signal wire)
+   * - slack, func and shift, SS, TT and FF, extracted
+     - pass, 36 of 36 items; setup +21.5 ps, hold +3.5 ps
+   * - clocks, sdc, constrained, exceptions
+     - pass
+   * - power (workload, TT)
+     - pass, 37.0 mW, with each SRAM at its Liberty's 0.73 mW
+   * - electrical
+     - fail: 25 pins over the 320 ps slew limit at SS (up to 339.8 ps, all in the
+       regressor), and ``scan_out[0]``, ``[2]`` and ``[3]`` driven by a flop with no buffer
+   * - ir
+     - fail: VDD 0.795% against the partition's 0.5% share (5.57 mV, at a leaf clock
+       buffer at 137.4, 44.0 um), VSS within it
+
+The report lines::
+
+    FAIL  electrical   6 of 13 items passed, 224 s
+            fail slew/func/SS: 25 pins over; worst u_regressor/_0813_/B 0.3398 ns (at most 0.32)
+            fail port_buffers: 3 ports meet logic with no buffer or pad between: scan_out[0], scan_out[2], scan_out[3]
+    PASS  slack        36 of 36 items passed, 226 s
+    FAIL  ir           1 of 2 items passed, 868 s
+            fail drop/VDD: 0.79543 % (at most 0.5), 5.57 mV at clkbuf_leaf_4_core_clk (137.376, 44.01)
+
+The SRAMs were then given their added power (1.77 mW each, so that each is at 2.5 mW), which
+raises the drop further. Each miss stands in ``signoff/pending``.
+
+Next
+----
+
+- A clock tree within 250 ps: the ungated register tree and the gated branches need one
+  balanced trunk, in LVT, on M5.
+- The regressor's slew misses and the scan-out buffers, as a scripted ECO on this database or
+  in the flow's repair.
+- A denser M5 and M6 grid in the east band, where the drop peaks, or more supply pins on M6.

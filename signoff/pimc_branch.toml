@@ -43,3 +43,7 @@ output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.5
 against = "mean"
+
+# each SRAM is taken at 2.5 mW in total: its Liberty power in the workload (0.73 mW) plus this
+[power]
+macro_mw.fakeram_256x64 = 1.77
