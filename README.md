@@ -10,20 +10,22 @@ and subtract it, and adapt the FIR weights by a streaming Givens QR array on
 CORDIC pipelines with preconditioned LMS. Each branch cleans one sample every
 9 core cycles (122.88 Msps).
 
-![pimc_branch after global placement](runs/pimc_branch_place.png)
+![pimc_branch after routing](runs/pimc_branch_route.png)
 
-The partition after global placement: adaptation engine west, SRAM column,
-datapath east beside the pin edge.
+The routed partition: adaptation engine west, SRAM column, datapath east
+beside the pin edge.
 
 ## Status
 
 The design is not signed off. The specification, the bit-exact reference
 model, the RTL at full size (TAPS = 2), the self-checking testbench and the flow
-through placement of both levels are in place, and the partition is being taken
-through its clock tree and routing. The bench passes every run on the RTL at
-both levels, and the mutation and coverage checks pass at both levels. The
-top level has not been built on the routed partition, and the full sign-off run
-has not been made at either level. Open items stand in `signoff/pending` with
+through placement of both levels are in place, and the partition is routed to
+GDS with a timing model of each corner. The bench passes every run on the RTL
+at both levels, and the mutation and coverage checks pass at both levels. On
+the routed partition, sign-off passes slack in both modes at every corner and
+fails the electrical and IR-drop checks. The top level is placed on the routed
+partition's views; its tree, routing and GDS, the full sign-off run at either
+level and flat timing have not been run. Open items stand in `signoff/pending` with
 their figures, and the surviving mutants are listed in `tb/README.rst`.
 
 | target | limit | measured | run |
@@ -38,11 +40,15 @@ their figures, and the surviving mutants are listed in `tb/README.rst`.
 | partition starting utilization | 54% | 53.97% | runs/pimc_branch_place.rst |
 | partition setup WNS at SS, placed | within about 45 ps | +18.2 ps | runs/pimc_branch_place.rst, fd70344 |
 | spine setup WNS at SS, placed | within about 45 ps | -14.3 ps between spine registers, -49.1 ps on the radio-referenced RX input before the tree | runs/pimc_top_place.rst |
-| setup and hold, all modes, SS and FF, extracted | met | not run | |
+| partition setup and hold, func and shift, SS/TT/FF, extracted | met | met: setup +21.5 ps, hold +3.5 ps | runs/pimc_branch_route.rst, signoff slack |
+| partition electrical (slew, ports) | met | 25 slew pins up to 339.8 ps over 320 ps, 3 scan-out ports without a buffer, open | runs/pimc_branch_route.rst |
+| partition clock latency (plan share) | at most 250 ps | 364.7 ps, open | runs/pimc_branch_route.rst |
+| top setup WNS at SS, placed on the routed partition | within about 45 ps | +20.8 ps (ideal top clocks) | runs/pimc_top_place.rst |
+| setup and hold flat, all modes, SS and FF, extracted | met | not run | |
 | insertion delay, top port to every sink | at most 595 ps | not run | |
 | SLVT share of cells | at most 32% | 0% (RVT and LVT only) after placement | scripts/check_slvt.py on the placed databases |
 | channel between partitions | at most 12 um | 4.1 um | runs/pimc_top_place.rst |
-| static IR drop per rail | at most 2.5% | not run | |
+| static IR drop per rail | at most 2.5% (0.5% partition, 2.0% top) | partition VDD 0.795% with SRAMs at Liberty power, open; top not run | runs/pimc_branch_route.rst |
 
 ## Required tools
 
@@ -63,6 +69,7 @@ their figures, and the surviving mutants are listed in `tb/README.rst`.
 | `make bench` | every testbench run on the RTL, outside the sign-off tool |
 | `make branch-place`, `make top-place` | the flow of each level through global placement |
 | `make branch-views` | the partition through its clock tree, routing, GDS and the timing model of each corner |
+| `scripts/flat_timing/run.py`, `scripts/check_slvt.py`, `scripts/check_ir_sum.py`, `scripts/reset_xcheck/run.py`, `scripts/scan_shift/run.py` | the project's own checks of what sign-off does not measure (scripts/README.rst) |
 
 `build/` holds every result and is not committed. It may be a link to a
 folder elsewhere.
