@@ -48,10 +48,10 @@ sinks) and balanced them only coarsely. The flow's final report reads::
     -127.42 target latency u_adapt/u_givens/u_datapath_gate/u_icg/CLK ^
 
 so the latest flop is clocked about 365 ps after the clock pin at SS, against the plan's
-250 ps inside the partition, and the skew is about 264 ps. The slow branch is the ungated
-register tree of the Givens engine, behind a long root. This is the main item that the next
-tree must fix, because the top's 595 ps insertion cap leaves the partition no more than
-250 ps.
+250 ps inside the partition, and the skew is about 264 ps. The latest sink is a register of
+the Givens engine's row sequencer and the earliest a clock gate's clock pin. The branches in
+between were not traced yet. This is the main item that the next tree must fix, because the
+top's 595 ps insertion cap leaves the partition no more than 250 ps.
 
 Sign-off
 --------
