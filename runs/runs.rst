@@ -49,3 +49,30 @@ Runs
      - not run
      - not run
      - die 385.3 x 345.6 um
+   * - pimc_branch_route
+     - pimc_branch
+     - GDS and timing models
+     - +21.5 ps (signoff, extracted)
+     - 0
+     - +3.5 ps (signoff, all corners)
+     - 0 (global route)
+     - 0 router markers; signoff DRC not run
+     - 13,381 um2 of cells, 101,074 cells
+   * - pimc_top_place, on the routed partition
+     - pimc_top
+     - placement
+     - +20.8 ps (ideal top clocks)
+     - 0
+     - -13.7 ps before the tree
+     - not run
+     - not run
+     - die 381.7 x 341.3 um
+   * - pimc_top_cts
+     - pimc_top
+     - clock tree and repair
+     - +1.1 ps (flow)
+     - not kept
+     - +10.0 ps after 2,794 hold buffers
+     - not run
+     - not run
+     - die 381.7 x 341.3 um
