@@ -90,8 +90,10 @@ The report lines::
     FAIL  ir           1 of 2 items passed, 868 s
             fail drop/VDD: 0.79543 % (at most 0.5), 5.57 mV at clkbuf_leaf_4_core_clk (137.376, 44.01)
 
-The SRAMs were then given their added power (1.77 mW each, so that each is at 2.5 mW), which
-raises the drop further. Each miss stands in ``signoff/pending``.
+The SRAMs were then given their added power (1.77 mW each, so that each is at 2.5 mW), and
+``--only lock,power,ir`` was run again (``build/signoff/branch_ir2``): power 40.6 mW, and the
+VDD drop read 0.79543% at the same buffer, unchanged to five digits. Each miss stands in
+``signoff/pending``.
 
 Next
 ----

@@ -48,7 +48,7 @@ their figures, and the surviving mutants are listed in `tb/README.rst`.
 | insertion delay, top port to every sink | at most 595 ps | not run | |
 | SLVT share of cells | at most 32% | 0% (RVT and LVT only) after placement | scripts/check_slvt.py on the placed databases |
 | channel between partitions | at most 12 um | 4.1 um | runs/pimc_top_place.rst |
-| static IR drop per rail | at most 2.5% (0.5% partition, 2.0% top) | partition VDD 0.795% with SRAMs at Liberty power, open; top not run | runs/pimc_branch_route.rst |
+| static IR drop per rail | at most 2.5% (0.5% partition, 2.0% top) | partition VDD 0.795% with each SRAM at 2.5 mW, open; top not run | runs/pimc_branch_route.rst |
 
 ## Required tools
 
