@@ -194,9 +194,37 @@ proc scan_prune {net} {
   }
 }
 
+# a buffer between a chain's last flop and its output port, next to the port inside the core. The
+# port buffers of the global placement stage are gone with the tie that the RTL left on the port.
+proc scan_port_buffer {block bterm master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "scan: no cell $master_name"
+  }
+  set net [$bterm getNet]
+  set name "[regsub -all {[][]} [$bterm getName] {}]_buffer"
+  set inst [odb::dbInst_create $block $master $name]
+  set out [odb::dbNet_create $block "${name}_out"]
+  $bterm disconnect
+  $bterm connect $out
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $out
+
+  set pin [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  global_connect
+  return $inst
+}
+
 # chains: {clock_port scan_in_port scan_out_port} each; the chains of one clock share its flops in
-# stripes from north to south, of equal length
-proc scan_stitch {chains {column 5.0}} {
+# stripes from north to south, of equal length. Each output port gets a buffer of out_buffer, if named.
+proc scan_stitch {chains {column 5.0} {out_buffer ""}} {
   set block [ord::get_db_block]
   set column [expr {int($column * [$block getDbUnitsPerMicron])}]
 
@@ -256,6 +284,9 @@ proc scan_stitch {chains {column 5.0}} {
           scan_prune $old
         }
         $bterm connect $net
+      }
+      if {$out_buffer ne ""} {
+        scan_port_buffer $block $bterm $out_buffer
       }
       utl::info FLW 904 "scan: chain $in_port to $out_port, [llength $order] flops on $clock"
       incr index

@@ -14,8 +14,10 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# SRAMs: M5 straps across each macro join its M4 rails to the M6 straps
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x64 -halo {2.0 2.0 2.0 2.0}
+# SRAMs: M5 straps across each macro join its M4 rails to the M6 straps. The core straps stop
+# 0.5 um from each macro: with 2 um, the row rail that runs along the halo's edge met no strap
+# over the macro's whole width and dropped 5.6 mV at its middle.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x64 -halo {0.5 0.5 0.5 0.5}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

@@ -27,6 +27,26 @@ set_propagated_clock [all_clocks]
 
 # the model carries the tree's insertion, not a source latency
 set_clock_latency -source 0 [all_clocks]
+
+# clock arrival at every register and SRAM clock pin, for the top's tree: it delays the spine's
+# registers to the partition's mean arrival. The model itself gives only the earliest and latest.
+set arrivals {}
+foreach pin [all_registers -clock_pins] {
+  lappend arrivals [get_property $pin arrival_max_rise]
+}
+if {[llength $arrivals] == 0} {
+  error "views.tcl: no register clock pins found"
+}
+set total 0.0
+foreach arrival $arrivals {
+  set total [expr {$total + $arrival}]
+}
+set arrivals [lsort -real $arrivals]
+set clock_file [open $::env(RESULTS_DIR)/pimc_branch_$corner.clock w]
+puts $clock_file "# core_clk arrival at the register and SRAM clock pins, ps, $corner, view mode"
+puts $clock_file [format "count %d\nmean %.2f\nmin %.2f\nmax %.2f" [llength $arrivals] \
+  [expr {$total / [llength $arrivals]}] [lindex $arrivals 0] [lindex $arrivals end]]
+close $clock_file
 write_timing_model -library_name pimc_branch_$corner $::env(RESULTS_DIR)/pimc_branch_$corner.lib
 
 if {$corner eq "slow"} {
