@@ -58,3 +58,9 @@ top-cts: top-place
 
 top-route: top-cts
 	$(TOP_MAKE) route
+
+# signoff's bump model of the top's supply, from the final database's M9 straps
+.PHONY: top-bumps
+top-bumps:
+	BUMP_ODB=$(TOP_RESULTS)/6_final.odb BUMP_OUT=$(TOP_ROOT)/signoff/pimc_top_bumps.toml \
+		openroad -no_init -no_splash -exit $(TOP_ROOT)/scripts/bump_sources/bump_sources.tcl

@@ -1,4 +1,4 @@
-include = "signoff/pimc_top.limits.toml"
+include = ["signoff/pimc_top.limits.toml", "signoff/pimc_top_bumps.toml"]
 design = "designs/pimc_top.json"
 
 [files]

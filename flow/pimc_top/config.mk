@@ -61,4 +61,6 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_ROOT)/flow/pimc_top/global_place_done.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 10
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(TOP_ROOT)/flow/pimc_top/cts_detach.tcl
 export POST_CTS_TCL = $(TOP_ROOT)/flow/pimc_top/post_cts.tcl
+export PRE_FINAL_REPORT_TCL = $(TOP_ROOT)/flow/pimc_top/final_report.tcl
