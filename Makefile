@@ -31,3 +31,9 @@ check-top:
 
 ci:
 	bash scripts/ci_steps.sh
+
+# both levels from their sources to GDS, the bump model from the top's final grid, then signoff run
+# on each level and the own checks (scripts/signoff_all.sh)
+signoff: branch-views
+	$(MAKE) top-final top-bumps
+	bash scripts/signoff_all.sh

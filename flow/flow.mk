@@ -17,10 +17,25 @@ BRANCH_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makef
 .PHONY: branch-synth branch-floorplan branch-place branch-cts branch-route branch-final branch-views branch-check branch-image \
 	branch-timing branch-placed-odb
 
+# Content stamps of each group's inputs (flow/common/stage_stamp.py): the flow's make compares dates
+# only, so a changed input cleans the stages that read it before they run again.
+STAGE_STAMP = python3 $(PROJECT_ROOT)/flow/common/stage_stamp.py
+BRANCH_STAMPS = $(BRANCH_WORK)/stamps/pimc_branch
+BRANCH_SYNTH_INPUTS = $(PROJECT_ROOT)/rtl $(PROJECT_ROOT)/constraints/pimc_branch.sdc $(BRANCH_CONFIG) \
+	$(PROJECT_ROOT)/flow/common/rtl_files.py $(PROJECT_ROOT)/flow/flow.mk
+BRANCH_FLOW_INPUTS = $(PROJECT_ROOT)/flow/pimc_branch $(PROJECT_ROOT)/flow/common \
+	$(PROJECT_ROOT)/constraints/pimc_branch.sdc $(PROJECT_ROOT)/flow/flow.mk
+
 branch-synth:
+	$(STAGE_STAMP) --stamp $(BRANCH_STAMPS).synth --inputs $(BRANCH_SYNTH_INPUTS) || \
+		{ $(BRANCH_MAKE) clean_all && $(STAGE_STAMP) --stamp $(BRANCH_STAMPS).synth --inputs $(BRANCH_SYNTH_INPUTS) --record; }
 	$(BRANCH_MAKE) synth
 
 branch-floorplan: branch-synth
+	$(STAGE_STAMP) --stamp $(BRANCH_STAMPS).flow --inputs $(BRANCH_FLOW_INPUTS) || \
+		{ $(BRANCH_MAKE) clean_floorplan clean_place clean_cts clean_route clean_finish && \
+		rm -f $(BRANCH_RESULTS)/pimc_branch.lef $(BRANCH_RESULTS)/pimc_branch_*.lib $(BRANCH_RESULTS)/pimc_branch_*.clock && \
+		$(STAGE_STAMP) --stamp $(BRANCH_STAMPS).flow --inputs $(BRANCH_FLOW_INPUTS) --record; }
 	$(BRANCH_MAKE) floorplan
 
 # CI stops after global placement, which is stitched and judged by check_floorplan.py

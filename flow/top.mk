@@ -20,7 +20,19 @@ TOP_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile
 .PHONY: top-synth top-plan top-floorplan top-place top-image top-early-input
 
 # the netlist alone, which needs no partition views
+# content stamps, as flow/flow.mk: the partition's views are inputs of every stage after synthesis
+TOP_STAGE_STAMP = python3 $(TOP_ROOT)/flow/common/stage_stamp.py
+TOP_STAMPS = $(TOP_WORK)/stamps/pimc_top
+TOP_SYNTH_INPUTS = $(TOP_ROOT)/rtl $(TOP_ROOT)/constraints/pimc_top.sdc $(TOP_CONFIG) \
+	$(TOP_ROOT)/flow/pimc_top/spine_rtl.py $(TOP_ROOT)/flow/top.mk
+TOP_FLOW_INPUTS = $(TOP_ROOT)/flow/pimc_top $(TOP_ROOT)/flow/common $(TOP_ROOT)/constraints/pimc_top.sdc \
+	$(TOP_ROOT)/flow/top.mk $(TOP_BRANCH_VIEWS)/pimc_branch.lef $(TOP_BRANCH_VIEWS)/pimc_branch_slow.lib \
+	$(TOP_BRANCH_VIEWS)/pimc_branch_typical.lib $(TOP_BRANCH_VIEWS)/pimc_branch_fast.lib \
+	$(TOP_BRANCH_VIEWS)/pimc_branch_slow.clock
+
 top-synth:
+	$(TOP_STAGE_STAMP) --stamp $(TOP_STAMPS).synth --inputs $(TOP_SYNTH_INPUTS) || \
+		{ $(TOP_MAKE) clean_all && $(TOP_STAGE_STAMP) --stamp $(TOP_STAMPS).synth --inputs $(TOP_SYNTH_INPUTS) --record; }
 	$(TOP_MAKE) $(TOP_RESULTS)/1_2_yosys.v
 
 # what CI's early sign-off reads at this level
@@ -37,6 +49,9 @@ top-plan: top-synth
 
 # ORFS does not see the plan, so a floorplan older than it is removed first
 top-floorplan: top-plan
+	$(TOP_STAGE_STAMP) --stamp $(TOP_STAMPS).flow --inputs $(TOP_FLOW_INPUTS) || \
+		{ $(TOP_MAKE) clean_floorplan clean_place clean_cts clean_route clean_finish && \
+		$(TOP_STAGE_STAMP) --stamp $(TOP_STAMPS).flow --inputs $(TOP_FLOW_INPUTS) --record; }
 	if [ $(TOP_PLAN)/floorplan.tcl -nt $(TOP_RESULTS)/2_1_floorplan.odb ]; then $(TOP_MAKE) clean_floorplan; fi
 	$(TOP_MAKE) floorplan
 
@@ -58,6 +73,10 @@ top-cts: top-place
 
 top-route: top-cts
 	$(TOP_MAKE) route
+
+.PHONY: top-final
+top-final: top-route
+	$(TOP_MAKE) finish
 
 # signoff's bump model of the top's supply, from the final database's M9 straps
 .PHONY: top-bumps

@@ -1,0 +1,40 @@
+#!/usr/bin/env bash
+# Sign-off of both levels on their final databases: signoff run on each, then the own checks of
+# scripts/README.rst. Every step runs; the script fails when any step fails. A signoff verdict of
+# OPEN (every failure listed in signoff/pending) counts as a pass of that step, FAIL or ERROR not.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=${SIGNOFF_OUT:-build/signoff}
+logs=$out/logs
+mkdir -p "$logs"
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  "$@" >"$logs/$name.log" 2>&1
+  local status=$?
+  if [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $name ($((SECONDS - start)) s), see $logs/$name.log"
+  fi
+  tail -n 2 "$logs/$name.log" | sed 's/^/    /'
+}
+
+step signoff_pimc_branch signoff run signoff/pimc_branch.toml --out "$out/pimc_branch"
+step signoff_pimc_top signoff run signoff/pimc_top.toml --out "$out/pimc_top"
+step ir_sum python3 scripts/check_ir_sum.py "$out/pimc_branch/report.json" "$out/pimc_top/report.json"
+step flat_timing python3 scripts/flat_timing/run.py
+step slvt python3 scripts/check_slvt.py
+step floorplan python3 scripts/check_floorplan.py
+step scan_shift python3 scripts/scan_shift/run.py
+step reset_xcheck python3 scripts/reset_xcheck/run.py
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
