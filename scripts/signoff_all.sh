@@ -6,6 +6,11 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 out=${SIGNOFF_OUT:-build/signoff}
+# SIGNOFF_RECORD=1 renews runs/signoff.csv with this run's figures, after a change that moves them
+record=()
+if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
+  record=(--record)
+fi
 logs=$out/logs
 mkdir -p "$logs"
 passed=0
@@ -27,10 +32,17 @@ step() {
   tail -n 2 "$logs/$name.log" | sed 's/^/    /'
 }
 
-step signoff_pimc_branch signoff run signoff/pimc_branch.toml --out "$out/pimc_branch"
-step signoff_pimc_top signoff run signoff/pimc_top.toml --out "$out/pimc_top"
+step signoff_pimc_branch signoff run signoff/pimc_branch.toml "${record[@]}" --out "$out/pimc_branch"
+step signoff_pimc_top signoff run signoff/pimc_top.toml "${record[@]}" --out "$out/pimc_top"
 step ir_sum python3 scripts/check_ir_sum.py "$out/pimc_branch/report.json" "$out/pimc_top/report.json"
-step flat_timing python3 scripts/flat_timing/run.py
+# flat timing on the netlists and the per-corner extraction that signoff run wrote for each level
+for corner in slow fast; do
+  rc=$([ "$corner" = slow ] && echo SS || echo FF)
+  step "flat_timing_$corner" python3 scripts/flat_timing/run.py --corners "$corner" \
+    --branch-netlist "$out/pimc_branch/layout/final.v" --top-netlist "$out/pimc_top/layout/final.v" \
+    --branch-spef "$out/pimc_branch/parasitics/$rc.spef" --top-spef "$out/pimc_top/parasitics/$rc.spef" \
+    --out "build/own_checks/flat_timing_$corner"
+done
 step slvt python3 scripts/check_slvt.py
 step floorplan python3 scripts/check_floorplan.py
 step scan_shift python3 scripts/scan_shift/run.py

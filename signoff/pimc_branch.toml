@@ -18,6 +18,13 @@ sdc = ["constraints/pimc_branch.sdc"]
 name = "shift"
 sdc = ["constraints/pimc_branch.sdc"]
 
+# the partition's widest register field is DELTA, bits 14:0 (doc/interface.rst, register map), so
+# write data bits 31:15 of the shared 32-bit register bus reach no register here
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no partition register field lies above bit 14 of the register bus"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
