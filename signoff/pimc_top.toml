@@ -24,6 +24,47 @@ sdc = ["constraints/pimc_top.sdc"]
 name = "shift"
 sdc = ["constraints/pimc_top.sdc"]
 
+# AHB-Lite: a transfer is NONSEQ or SEQ, both with HTRANS[1] set; IDLE and BUSY have it clear, so the
+# bridge reads HTRANS[1] alone
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "HTRANS[1] alone tells a transfer (NONSEQ, SEQ) from IDLE and BUSY"
+
+# bridge handshake: req crosses into core_clk, ack and core_active back into fabric_clk, each
+# through a sync_2ff
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.req", "u_bridge.ack", "u_bridge.core_active"]
+reason = "four-phase request and acknowledge of the register bridge, and the core's ready flag"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+reason = "core_rst_n asserts asynchronously and is released through the reset synchronizer"
+
+# the access held in the fabric domain is sampled by the core only after the synchronized request
+# starts the access, and stays unchanged until the acknowledge has come back
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.access_addr", "u_bridge.access_write", "u_bridge.access_wdata"]
+reason = "held address, direction and write data, taken by the core on access_start, which follows from req_seen"
+
+# the read word is loaded in the core domain before ack rises, and read_done, which selects it onto
+# HRDATA, follows from the synchronized ack
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.rdata_hold"]
+reason = "read word held from before ack, driven onto HRDATA by read_done, which follows from ack_seen"
+
+# scan_in reaches only the SI pins of scan flops, which take D while scan_en is 0 in func; the shift
+# mode times these ports against core_clk
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan data, selected only while shifting"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
