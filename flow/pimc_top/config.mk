@@ -27,6 +27,8 @@ export BRANCH_LEF ?= $(BRANCH_RESULTS)/pimc_branch.lef
 export BRANCH_LIB_SLOW ?= $(BRANCH_RESULTS)/pimc_branch_slow.lib
 export BRANCH_LIB_FAST ?= $(BRANCH_RESULTS)/pimc_branch_fast.lib
 export ADDITIONAL_LEFS = $(BRANCH_LEF)
+# the partition's own layout goes into the top's GDS
+export ADDITIONAL_GDS = $(BRANCH_RESULTS)/6_final.gds
 
 # synthesis needs the partition only as a black box, so the netlist can be made before its views
 # exist. Every later stage reads the views through the lists above and below, and stops without them.
