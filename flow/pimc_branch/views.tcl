@@ -28,8 +28,15 @@ set_propagated_clock [all_clocks]
 # the model carries the tree's insertion, not a source latency
 set_clock_latency -source 0 [all_clocks]
 
-# clock arrival at every register and SRAM clock pin, for the top's tree: it delays the spine's
+write_timing_model -library_name pimc_branch_$corner $::env(RESULTS_DIR)/pimc_branch_$corner.lib
+
+# Clock arrival at every register and SRAM clock pin, for the top's tree: it delays the spine's
 # registers to the partition's mean arrival. The model itself gives only the earliest and latest.
+# The top's trunk ends in a BUFx24 that drives two partition pins over 26 um, which gives the pin a
+# transition of about 45 ps at SS (placement estimate of the top). At an ideal edge the mean was
+# 305.9 ps, 37 ps under the 342.8 ps that flat timing of the first routed top showed behind the
+# trunk. Read after the model is written, so that the model keeps the ideal edge.
+set_input_transition 45 [get_ports core_clk]
 set arrivals {}
 foreach pin [all_registers -clock_pins] {
   lappend arrivals [get_property $pin arrival_max_rise]
@@ -43,11 +50,10 @@ foreach arrival $arrivals {
 }
 set arrivals [lsort -real $arrivals]
 set clock_file [open $::env(RESULTS_DIR)/pimc_branch_$corner.clock w]
-puts $clock_file "# core_clk arrival at the register and SRAM clock pins, ps, $corner, view mode"
+puts $clock_file "# core_clk arrival at the register and SRAM clock pins, ps, $corner, view mode, 45 ps pin transition"
 puts $clock_file [format "count %d\nmean %.2f\nmin %.2f\nmax %.2f" [llength $arrivals] \
   [expr {$total / [llength $arrivals]}] [lindex $arrivals 0] [lindex $arrivals end]]
 close $clock_file
-write_timing_model -library_name pimc_branch_$corner $::env(RESULTS_DIR)/pimc_branch_$corner.lib
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/pimc_branch.lef
