@@ -65,4 +65,5 @@ export HOLD_SLACK_MARGIN = 10
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_ROOT)/flow/pimc_top/cts_detach.tcl
 export POST_CTS_TCL = $(TOP_ROOT)/flow/pimc_top/post_cts.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_ROOT)/flow/pimc_top/grt_balance.tcl
 export PRE_FINAL_REPORT_TCL = $(TOP_ROOT)/flow/pimc_top/final_report.tcl

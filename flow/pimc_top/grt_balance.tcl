@@ -1,0 +1,114 @@
+# Top clock balance, read again after global routing.
+#
+# flow/pimc_top/clock_balance.tcl balanced the spine against the partitions' trunk with placement
+# parasitics, which take every clock wire at the M5 estimate. On the first routed top the partition
+# pins came 168.9 ps after core_clk (extracted) against 249 ps estimated, so the spine's registers
+# stood about 60 ps late. Here the arrivals are read with global-routing parasitics, and delay
+# stages are taken from the late side's chain, or added ahead of the early side, until the spine's
+# mean lies within half a stage of the trunk's arrival plus the partition's mean. Hold and setup
+# are then repaired again.
+
+source $::env(TOP_ROOT)/flow/pimc_top/clock_balance_procs.tcl
+set ::balance_parasitics -global_routing
+set ::top_partition_clock_pins [balance_partitions]
+set_propagated_clock [all_clocks]
+
+set ::grt_block [ord::get_db_block]
+set ::grt_root_net [[$::grt_block findBTerm core_clk] getNet]
+set grt_partition_mean [dict get [balance_read_clock_file \
+  [file join $::env(BRANCH_RESULTS) pimc_branch_slow.clock]] mean]
+
+# the first stage of a side on the port's net, and whether a delay stage may be taken from there
+proc grt_head {side} {
+  set pattern [expr {$side eq "spine" ? "spine_clkbuf_delay_*" : "trunk_clkbuf_delay_*"}]
+  set first [expr {$side eq "spine" ? "" : "partition_clkbuf_root"}]
+  foreach iterm [$::grt_root_net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set name [[$iterm getInst] getName]
+    if {[string match $pattern $name] || $name eq $first} {
+      return [$iterm getInst]
+    }
+  }
+  utl::error FLW 942 "clock: no $side stage on core_clk's net"
+}
+
+proc grt_removable {head} {
+  set out [[$head findITerm Y] getNet]
+  return [expr {[string match "*_clkbuf_delay_*" [$head getName]] && [$out getName] ne "spine_clk_delayed"}]
+}
+
+proc grt_add {side index} {
+  set head [grt_head $side]
+  set net [balance_net ${side}_clk_grt_delay_$index]
+  set input [$head findITerm A]
+  $input disconnect
+  $input connect $net
+  set location [$head getLocation]
+  balance_buffer ${side}_clkbuf_delay_grt_$index [lindex $location 0] [lindex $location 1] $::grt_root_net $net
+}
+
+proc grt_remove {side} {
+  set head [grt_head $side]
+  if {![grt_removable $head]} {
+    return 0
+  }
+  set out [[$head findITerm Y] getNet]
+  odb::dbInst_destroy $head
+  foreach iterm [$out getITerms] {
+    $iterm disconnect
+    $iterm connect $::grt_root_net
+  }
+  odb::dbNet_destroy $out
+  return 1
+}
+
+# The top routes globally in seconds, so every round routes it whole: an incremental round left the
+# parasitics in a state that the resizer refused (EST-0104).
+proc grt_route {} {
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+}
+
+lassign [balance_state $grt_partition_mean] spine_mean target arrivals spine_count
+utl::info FLW 943 [format "clock after global route: trunk %s ps, spine mean %.1f ps, target %.1f ps" \
+  [join [lmap a $arrivals {format %.1f $a}] /] $spine_mean $target]
+set stage_ps 24.0
+set changed 0
+for {set round 0} {$round < 6} {incr round} {
+  set change [expr {round(($target - $spine_mean) / $stage_ps)}]
+  if {$change == 0} {
+    break
+  }
+  set done 0
+  for {set i 0} {$i < abs($change)} {incr i} {
+    # spine early: a trunk delay stage out, else a spine stage in; spine late: the reverse
+    set late [expr {$change > 0 ? "trunk" : "spine"}]
+    set early [expr {$change > 0 ? "spine" : "trunk"}]
+    if {![grt_remove $late]} {
+      grt_add $early [incr changed]
+    }
+    incr done
+  }
+  detailed_placement
+  grt_route
+  set previous [expr {$target - $spine_mean}]
+  lassign [balance_state $grt_partition_mean] spine_mean target arrivals
+  set moved [expr {abs($previous - ($target - $spine_mean))}]
+  if {$moved > 1.0} {
+    set stage_ps [expr {$moved / $done}]
+  }
+  utl::info FLW 944 [format "clock after global route: %d stages moved, spine mean %.1f ps, target %.1f ps, %.1f ps a stage" \
+    $done $spine_mean $target $stage_ps]
+}
+utl::info FLW 945 [format "clock after global route: balanced, spine mean %.1f ps, partition pins %s ps, partition mean behind them %.1f ps" \
+  $spine_mean [join [lmap a $arrivals {format %.1f $a}] /] $grt_partition_mean]
+
+if {$round > 0} {
+  estimate_parasitics -global_routing
+  repair_timing_helper
+  detailed_placement
+  grt_route
+  estimate_parasitics -global_routing
+}
+write_guides $::env(RESULTS_DIR)/route.guide
