@@ -6,7 +6,7 @@ set_propagated_clock [all_clocks]
 
 # leaf nets whose clock-pin slew at SS is over 55 ps (placement estimate) are split in two, so that
 # the extracted slew at the typical corner stays under the sign-off limit of 60 ps
-source $::env(BRANCH_DIR)/clock_leaf_split.tcl
+source $::env(PROJECT_ROOT)/flow/common/clock_leaf_split.tcl
 ::clock_leaf_split 55.0 3
 
 estimate_parasitics -placement

@@ -61,7 +61,13 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_ROOT)/flow/pimc_top/global_place_done.tcl
 
 # clock tree and repair
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
-export HOLD_SLACK_MARGIN = 10
+# hold margin of 15 ps: the first routed top (on the first partition views) missed hold by 1.6 ps
+# at FF on a scan input with 10
+export HOLD_SLACK_MARGIN = 15
+# repair aims 20% under the slew and load limits, since extracted wires come out longer than the
+# estimate (the first routed top had a 357 ps transition on a receive-path net)
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_ROOT)/flow/pimc_top/cts_detach.tcl
 export POST_CTS_TCL = $(TOP_ROOT)/flow/pimc_top/post_cts.tcl

@@ -6,6 +6,11 @@ set_wire_rc -clock -layer M5
 # port budgets against the built tree, then the repair that the stage skipped
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
+# leaf nets of the spine's tree over 55 ps of slew at SS split in two, as in the partition, before
+# the spine's arrivals are balanced
+set_propagated_clock [all_clocks]
+source $::env(TOP_ROOT)/flow/common/clock_leaf_split.tcl
+::clock_leaf_split 55.0 3
 source $::env(TOP_ROOT)/flow/pimc_top/clock_balance.tcl
 # the port budgets count from the mean arrival, which the spine's delay moved
 read_sdc $::env(TOP_SDC)

@@ -1,17 +1,19 @@
 # Leaf clock nets split where the clock-pin slew is over the limit.
 #
 # The tree's leaf clusters hold up to CTS_CLUSTER_SIZE sinks across CTS_CLUSTER_DIAMETER um. A few
-# clusters at the edge of a band come out long and heavily loaded: on the first routed database
-# with clusters of 40 across 80 um, four leaf buffers gave 63 clock pins a transition over 60 ps at
+# clusters at the edge of a band come out long and heavily loaded: with clusters of 40 across
+# 80 um, the routed partition had leaf buffers that gave 63 clock pins a transition over 60 ps at
 # the typical corner (91.8 ps at worst), the sign-off limit of the clock-pin slew.
 #
-# Each round estimates placement parasitics and, for every clock net whose driver is a buffer,
-# reads the worst slew at its sinks (the slow corner, which is the largest). A net over the limit
-# has its sinks cut in two at the median of the longer side of their bounding box; a copy of the
-# driving buffer, driven by the same net, takes the far half, and each buffer moves to the centre of
-# its own half. detailed_placement afterwards legalises both.
+# Each round estimates placement parasitics and, for every clock net whose driver is a buffer of
+# the tree builder (named clkbuf_*, so that an own trunk is left as built), reads the worst slew at
+# its sinks (the slow corner, which is the largest). A net over the limit has its sinks cut in two
+# at the median of the longer side of their bounding box; a copy of the driving buffer, driven by
+# the same net, takes the far half, and each buffer moves to the centre of its own half.
+# detailed_placement afterwards legalises both.
 #
-# Sourced from the flow's post-tree hook, so the procedure and its state live in the global scope.
+# Used at both levels. Sourced from the flow's post-tree hook, so the procedures live in the global
+# scope.
 
 proc ::leaf_sink_slew {iterm} {
   set inst [$iterm getInst]
@@ -54,7 +56,8 @@ proc ::leaf_nets {block} {
     if {$driver eq "" || [llength $sinks] < 2} {
       continue
     }
-    if {![string match "BUF*" [[[$driver getInst] getMaster] getName]]} {
+    if {![string match "BUF*" [[[$driver getInst] getMaster] getName]]
+        || ![string match "clkbuf_*" [[$driver getInst] getName]]} {
       continue
     }
     lappend nets [list $net $driver $sinks]
