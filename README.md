@@ -69,10 +69,17 @@ their figures, and the surviving mutants are listed in `tb/README.rst`.
 | `make bench` | every testbench run on the RTL, outside the sign-off tool |
 | `make branch-place`, `make top-place` | the flow of each level through global placement |
 | `make branch-views` | the partition through its clock tree, routing, GDS and the timing model of each corner |
+| `make top-final` | the top through floorplan, placement, clock tree, routing and GDS, on the partition's views and GDS |
+| `make top-bumps` | signoff's bump model of the top supply (`signoff/pimc_top_bumps.toml`), from the top's final M9 straps |
+| `make signoff` | both levels from their sources to GDS, the bump model, then `scripts/signoff_all.sh`: `signoff run` on each level and the own checks |
+| `make BRANCH_CORES=8 TOP_CORES=8 ...` | thread count of each level's flow (6 and 4 by default); a run repeats exactly at a fixed count |
 | `scripts/flat_timing/run.py`, `scripts/check_slvt.py`, `scripts/check_ir_sum.py`, `scripts/reset_xcheck/run.py`, `scripts/scan_shift/run.py` | the project's own checks of what sign-off does not measure (scripts/README.rst) |
 
 `build/` holds every result and is not committed. It may be a link to a
-folder elsewhere.
+folder elsewhere. Each level's flow keeps a content stamp of its inputs in
+`build/flow/stamps` (`flow/common/stage_stamp.py`): when the RTL, a constraint,
+a flow setting or script, or the partition's views change in content, the
+stages that read them are cleaned and run again, whatever the files' dates.
 
 ## Layout of the repository
 
