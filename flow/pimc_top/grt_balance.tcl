@@ -105,6 +105,10 @@ utl::info FLW 945 [format "clock after global route: balanced, spine mean %.1f p
   $spine_mean [join [lmap a $arrivals {format %.1f $a}] /] $grt_partition_mean]
 
 if {$round > 0} {
+  # The stages were moved outside the resizer, and the estimator keeps their nets on its list of
+  # changed nets until a placement estimate: repair on global-routing parasitics stops with EST-0104
+  # while they stand there.
+  estimate_parasitics -placement
   estimate_parasitics -global_routing
   repair_timing_helper
   detailed_placement

@@ -50,6 +50,15 @@ their figures, and the surviving mutants are listed in `tb/README.rst`.
 | channel between partitions | at most 12 um | 4.1 um | runs/pimc_top_place.rst |
 | static IR drop per rail | at most 2.5% (0.5% partition, 2.0% top) | partition VDD 0.795% with each SRAM at 2.5 mW, open; top not run | runs/pimc_branch_route.rst |
 
+## RTL freeze
+
+The RTL under `rtl/` is frozen at commit fd70344 (the adaptation engine in
+carry-save form), the last commit that changed it. Both levels' routed
+databases are built from it. After the freeze, an RTL change needs a reason
+from a report, a review or a failing test, and its commit message names that
+reason. The coverage check (90% of lines and of branches at each level) runs
+in CI through `signoff run --only coverage`.
+
 ## Required tools
 
 - `signoff`, the installed sign-off command, which judges every level
