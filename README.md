@@ -33,16 +33,17 @@ their figures, and the surviving mutants are listed in `tb/README.rst`.
 | clean sample interval | 9 cycles | 9 cycles | `signoff run --only bench`, workload run |
 | RX latency, rx_data to clean_data | at most 9 cycles | 6 cycles | same |
 | converged cancellation, workload case (rx over clean) | none | 34.8 dB (bench), 32.5 to 38.8 dB per branch (model) | same; tests/cases/README.rst |
-| mutants caught, all / control | 85% / 70% | pass at both levels (26 of 30 at the partition) | `signoff run --only mutants`, CI of b7f9554 |
+| mutants caught, all / control | 85% / 70% | partition 86.7% / 80% (26 of 30, 16 of 20); pass at the top | partition: runs/pimc_branch_final.rst; top: CI of b7f9554 |
 | RTL coverage, lines / branches | 90% / 90% | 100% / 99.8% at the partition, pass at the top | `signoff run --only coverage`, CI of b7f9554 |
-| partition cells (synthesized) | 78,000 (1.5 x 52,000) | 97,722, open | runs/pimc_branch_place.rst |
+| partition cells | 78,000 (1.5 x 52,000) | 89,810 counted by signoff (97,722 synthesized), open | runs/pimc_branch_final.rst |
 | spine cells (synthesized) | 42,000 (1.5 x 28,000) | 14,579 | runs/pimc_top_place.rst |
 | partition starting utilization | 54% | 53.97% | runs/pimc_branch_place.rst |
 | partition setup WNS at SS, placed | within about 45 ps | +18.2 ps | runs/pimc_branch_place.rst, fd70344 |
 | spine setup WNS at SS, placed | within about 45 ps | -14.3 ps between spine registers, -49.1 ps on the radio-referenced RX input before the tree | runs/pimc_top_place.rst |
-| partition setup and hold, func and shift, SS/TT/FF, extracted | met | met: setup +21.5 ps, hold +3.5 ps | runs/pimc_branch_route.rst, signoff slack |
-| partition electrical (slew, ports) | met | 25 slew pins up to 339.8 ps over 320 ps, 3 scan-out ports without a buffer, open | runs/pimc_branch_route.rst |
-| partition clock latency (plan share) | at most 250 ps | 364.7 ps, open | runs/pimc_branch_route.rst |
+| partition setup and hold, func and shift, SS/TT/FF, extracted | met | setup +26.1 ps; hold -10.5 ps at FF on 124 input-port registers, open | runs/pimc_branch_final.rst, signoff slack |
+| partition electrical (slew, ports) | met | one clock-gate output at 333.8 ps against 320 ps (SRAM clock pin), open; ports met | runs/pimc_branch_final.rst |
+| partition clock latency (plan share) | at most 250 ps | 360.0 ps at SS to the latest register (mean 306.3 ps), open | runs/pimc_branch_final.rst |
+| partition clock-pin slew at TT | at most 60 ps | 53.9 ps | runs/pimc_branch_final.rst, signoff clocks |
 | top setup WNS at SS, placed on the routed partition | within about 45 ps | +20.8 ps (ideal top clocks) | runs/pimc_top_place.rst |
 | setup and hold flat, all modes, SS and FF, extracted | met | not run | |
 | insertion delay, top port to every sink | at most 595 ps | not run | |
