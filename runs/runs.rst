@@ -76,3 +76,21 @@ Runs
      - not run
      - not run
      - die 381.7 x 341.3 um
+   * - pimc_branch_final (23ea116, empty build folder)
+     - pimc_branch
+     - GDS and timing models, full sign-off
+     - +26.1 ps (signoff, extracted)
+     - 0
+     - -10.5 ps at FF (124 input-port registers)
+     - 0 (global route)
+     - pass (signoff drc), 0 router markers
+     - 13,159 um2 of cells, 99,746 standard cells
+   * - pimc_top_final (904a1b5)
+     - pimc_top
+     - GDS, sign-off in three parts
+     - -3.9 ps at SS, -27.6 ps at FF (rx_valid to a clock-gate enable)
+     - not kept
+     - -8.2 ps at FF (10 receive-data paths into the partitions)
+     - 0 (global route)
+     - 0 router markers; signoff drc in build/signoff/pimc_top_more
+     - die 381.7 x 341.3 um, 33,455 standard cells in the spine

@@ -45,6 +45,32 @@ if {[lsort $branches] ne {u_branch0 u_branch1 u_branch2 u_branch3}} {
   stop "expected u_branch0..u_branch3 of pimc_branch, found [lsort $branches]"
 }
 
+# load pins (cell inputs and output ports) on the net of a driver pin or input port
+proc flat_loads {name} {
+  if {[llength [get_pins -quiet $name]]} {
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+  } elseif {[llength [get_ports -quiet $name]]} {
+    set net [get_nets -quiet $name]
+  } else {
+    stop "unannotated driver $name is neither a pin nor a port"
+  }
+  if {![llength $net]} {
+    return 0
+  }
+  set count 0
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {[get_property $pin direction] eq "input"} {
+      incr count
+    }
+  }
+  foreach port [get_ports -quiet -of_objects $net] {
+    if {[get_property $port direction] eq "output"} {
+      incr count
+    }
+  }
+  return $count
+}
+
 # parasitics
 # The partition's SPEF is read once for each copy, below its instance path.
 if {$parasitics} {
@@ -59,10 +85,44 @@ if {$parasitics} {
       || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
     stop "report_parasitic_annotation not parsed: $annotation"
   }
-  emit unannotated $unannotated $partial
-  sta::redirect_file_begin $out/unannotated.rpt
+  sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
-  sta::redirect_file_end
+  set listing [sta::redirect_string_end]
+  # A driver whose net reaches no load has no wire to annotate: the tree builder's dummy loads
+  # (clkload*, an inverter with its output left open) and an unread input port. Those are counted
+  # apart; every other unannotated driver counts against the limit.
+  set loadless {}
+  set counted [dict create unannotated 0 partial 0]
+  set section ""
+  set listed 0
+  foreach line [split $listing "\n"] {
+    set name [string trim $line]
+    if {[string match "Found * partially unannotated drivers*" $name]} {
+      set section partial
+      continue
+    } elseif {[string match "Found * unannotated drivers*" $name]} {
+      set section unannotated
+      continue
+    } elseif {$name eq ""} {
+      continue
+    } elseif {$section eq ""} {
+      stop "unannotated listing not parsed: $line"
+    }
+    incr listed
+    if {[flat_loads $name] == 0} {
+      lappend loadless $name
+    } else {
+      dict incr counted $section
+    }
+  }
+  if {$listed != $unannotated + $partial} {
+    stop "unannotated listing has $listed drivers, the summary [expr {$unannotated + $partial}]"
+  }
+  emit unannotated [dict get $counted unannotated] [dict get $counted partial]
+  set report [open $out/unannotated.rpt w]
+  puts $report $listing
+  puts $report "[llength $loadless] of these drive no load and are not counted: [join $loadless { }]"
+  close $report
 } else {
   emit parasitics none
 }

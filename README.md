@@ -12,21 +12,23 @@ CORDIC pipelines with preconditioned LMS. Each branch cleans one sample every
 
 ![pimc_branch after routing](runs/pimc_branch_route.png)
 
+![pimc_top after routing](runs/pimc_top_route.png)
+
 The routed partition: adaptation engine west, SRAM column, datapath east
 beside the pin edge.
 
 ## Status
 
-The design is not signed off. The specification, the bit-exact reference
-model, the RTL at full size (TAPS = 2), the self-checking testbench and the flow
-through placement of both levels are in place, and the partition is routed to
-GDS with a timing model of each corner. The bench passes every run on the RTL
-at both levels, and the mutation and coverage checks pass at both levels. On
-the routed partition, sign-off passes slack in both modes at every corner and
-fails the electrical and IR-drop checks. The top level is placed on the routed
-partition's views; its tree, routing and GDS, the full sign-off run at either
-level and flat timing have not been run. Open items stand in `signoff/pending` with
-their figures, and the surviving mutants are listed in `tb/README.rst`.
+The design is not signed off. Both levels are built from their sources to GDS
+at full size (TAPS = 2) from an empty build folder: the partition with its
+abstract and a timing model of each corner, and the top on those views with
+the partition placed R0 and MY. `signoff run` has run on the partition in full
+and on the top in three parts (everything but bench, mutants and coverage,
+which CI runs on every commit; see runs/pimc_top_final.rst). Flat timing,
+insertion, SLVT share, IR sum, scan shift and the reset simulation have run on
+the final netlists. What misses stands in `signoff/pending` with its figure,
+by class in runs/signoff_summary.rst; the surviving mutants are listed in
+`tb/README.rst`.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -45,11 +47,16 @@ their figures, and the surviving mutants are listed in `tb/README.rst`.
 | partition clock latency (plan share) | at most 250 ps | 360.0 ps at SS to the latest register (mean 306.3 ps), open | runs/pimc_branch_final.rst |
 | partition clock-pin slew at TT | at most 60 ps | 53.9 ps | runs/pimc_branch_final.rst, signoff clocks |
 | top setup WNS at SS, placed on the routed partition | within about 45 ps | +20.8 ps (ideal top clocks) | runs/pimc_top_place.rst |
-| setup and hold flat, all modes, SS and FF, extracted | met | not run | |
-| insertion delay, top port to every sink | at most 595 ps | not run | |
-| SLVT share of cells | at most 32% | 0% (RVT and LVT only) after placement | scripts/check_slvt.py on the placed databases |
+| top setup and hold, func and shift, SS/TT/FF, extracted | met | setup -27.6 ps at FF, -3.9 ps at SS (rx_valid to a clock-gate enable); hold -8.2 ps at FF (10 paths into the partitions); open | runs/pimc_top_final.rst, signoff slack |
+| top electrical | met | 3 receive-stage nets up to 380.6 ps against 320 ps; scan_in[1] without a buffer; open | runs/pimc_top_final.rst |
+| top tree to the partition clock pins | at most 300 ps | 186.2 ps (flow final report, extracted) | runs/pimc_top_final.rst |
+| scan shift through every chain, both levels | passes | 4 partition chains of 3,066 flops; 3 spine chains (1,472, 1,473, 59) and 16 partition chains at the top | scripts/scan_shift/run.py on the final netlists |
+| no control output unknown after the minimum reset | passes | 0 of 6,655 reset flops unknown, 12 of 12 samples | scripts/reset_xcheck/run.py |
+| setup and hold flat, all modes, SS and FF, extracted | met | setup -6.6 ps at SS (cfg_rdata into the bridge), -27.6 ps at FF (rx_valid to a clock-gate enable); hold -20.5 ps at FF on 224 receive-data paths into the partitions; open | runs/pimc_top_final.rst, scripts/flat_timing/run.py |
+| insertion delay, top port to every sink | at most 595 ps | 574.1 ps at SS, 360.6 ps at FF | runs/pimc_top_final.rst, scripts/flat_timing/run.py |
+| SLVT share of cells | at most 32% | 0% (RVT and LVT only) | scripts/check_slvt.py on the final netlists, runs/pimc_top_final.rst |
 | channel between partitions | at most 12 um | 4.1 um | runs/pimc_top_place.rst |
-| static IR drop per rail | at most 2.5% (0.5% partition, 2.0% top) | partition VDD 0.795% with each SRAM at 2.5 mW, open; top not run | runs/pimc_branch_route.rst |
+| static IR drop per rail | at most 2.5% (0.5% partition, 2.0% top) | VDD 0.308% + 1.449% = 1.757%, VSS 0.301% + 1.393% = 1.694%, each SRAM at 2.5 mW, top on the bump model | runs/pimc_top_final.rst, scripts/check_ir_sum.py |
 
 ## RTL freeze
 
