@@ -62,8 +62,13 @@ commit. A whole run in one folder, with ``--record``, was not made on this datab
    * - check
      - result
    * - lock, placement, size, structure, design, equiv, grid, macros, parasitics, corners,
-       constrained, exceptions, routing, crossings, rtl
+       constrained, exceptions, sdc, routing, lvs, crossings, rtl, gatesim (24 of 24)
      - pass
+   * - levels
+     - fail: it reads the partition's ``report.json``, whose verdict is FAIL for the pending list
+       renewed during that run (``runs/pimc_branch_final.rst``)
+   * - goals
+     - not judged: the bench figures come from the bench check, which this part left out
    * - ir
      - pass: 1.449% on VDD and 1.393% on VSS (limit 2.0%), bump model of
        ``signoff/pimc_top_bumps.toml`` (63 VDD and 54 VSS bumps)
