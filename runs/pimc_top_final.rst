@@ -81,5 +81,8 @@ commit. A whole run in one folder, with ``--record``, was not made on this datab
      - setup: ``rx_valid`` to the receive clock gate's enable, -3.9 ps at SS, -17.2 ps at TT,
        -27.6 ps at FF (2 endpoints); hold at FF: -8.2 ps on 10 receive-data paths from
        ``u_rx_in`` into the partitions
+   * - drc (not judged)
+     - the deck ran in ``build/signoff/pimc_top_more`` for 55 min and had finished 147 of the
+       top's 273 windows when it was stopped for the hand-in; it gave no verdict
    * - clocks (open)
      - port registers at SS spread 53.1 ps from their mean against 45.2 ps (256 of 428 over)
