@@ -72,6 +72,13 @@ set outside [at_mean_arrival core_clk]
 set revised_max {cfg_addr 460 cfg_wdata 495 cfg_write 420 cfg_rdata 665}
 set revised_min {basis_data -60 rx_data -50 basis_valid -25 core_rst_n -25 scan_in -20 rx_valid -15}
 
+# The route repair routes its cells again after repairing hold, which moved the input ports' hold
+# by 6.6 ps on the routed partition. It sets port_hold_margin to cover that; sign-off, the views and
+# the other stages leave it at 0.
+if {![info exists ::port_hold_margin]} {
+  set ::port_hold_margin 0
+}
+
 proc port_group {name} {
   regsub {\[.*$} $name {} group
   return $group
@@ -89,6 +96,9 @@ proc budget_ports {outside budget inputs outputs} {
       set min 0
       if {[dict exists $::revised_min $group]} {
         set min [dict get $::revised_min $group]
+      }
+      if {$direction eq "input"} {
+        set min [expr {$min - $::port_hold_margin}]
       }
       set ports [get_ports $name]
       if {$direction eq "input"} {

@@ -610,6 +610,35 @@ Throughput does not depend on M. At M = 2 the FIR has one complex
 multiply-accumulate unit and the adaptation engine one. The spine counts
 14,579 cells.
 
+The adders and multipliers map to simple ASAP7 gates (one 16-stage CORDIC
+pipeline takes about 11,000 cells, one complex MAC about 10,500), which the
+first estimates did not foresee. The planned size of the partition is
+therefore corrected to 100,000 cells at M = 2, with nothing padded or cut.
+
+.. list-table:: Planned and measured size
+   :header-rows: 1
+
+   * - level
+     - first estimate
+     - planned at M = 2
+     - measured
+   * - pimc_branch
+     - 26,000
+     - 100,000
+     - 89,810 counted by sign-off on the frozen RTL, buffers and ties aside
+       (97,722 synthesized)
+   * - pimc_top, own cells
+     - 14,000
+     - 28,000
+     - 14,579 synthesized
+   * - whole design
+     - about 118,000
+     - about 428,000
+     - about 374,000
+
+The outline is fixed from the RTL freeze on. At the starting utilization of
+54% it is 163.296 x 166.320 um (27,159 um2), and a late change must fit in it.
+
 .. list-table:: Cells at M = 2, from the first synthesis
    :header-rows: 1
 
@@ -671,16 +700,42 @@ sit at the north end, and the basis and clean stream stages beside each
 partition's pin window. Each partition's origin is on a 0.192 um grid, so
 that its pins land on the top's M4 and M6 tracks in both orientations.
 
+Register access across the spine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register bus has a register stage beside each partition's pin window, in
+both directions. Each partition has its own stage (``u_cfg_stage0`` to
+``u_cfg_stage3``), which holds the ``cfg_sel``, ``cfg_write``, ``cfg_addr``
+and ``cfg_wdata`` registers that drive its pins and one register for its
+``cfg_rdata``. The spine's own registers have the same stage inside
+``cfg_bus``. With a single set of registers beside the bridge, each word had to
+run up to about 170 um along the spine in one cycle. This took 410 to 480 ps of
+the 904.2 ps cycle on the outbound words and 652 ps on ``cfg_rdata``, and the
+flat path from a partition's ``cfg_rdata`` into the bridge's read hold
+register missed setup by 8.3 ps at SS. The outbound registers load from the
+same ``access_start`` decode as the shared set they replace, so a write
+reaches a branch register in the same cycle as before. The return register
+adds one core cycle to every read, on every page alike.
+
 Clocks and insertion
 --------------------
 
 ``core_clk`` enters at the spine's south end. The top's tree runs up the spine
 and splits to the four partition clock pins at equal length. Insertion from
-the ``core_clk`` port to every flop and SRAM clock pin is at most 595 ps,
-split as at most 300 ps to the partition clock pins and 250 ps inside the
-partition, which leaves 45 ps. The split holds only with LVT clock buffers and
-clock gates and the clock wire RC of M5, because an RVT tree of five buffers
-and a gate takes 275 to 350 ps inside the partition alone. The flow therefore
+the ``core_clk`` port to every flop and SRAM clock pin is at most 595 ps. The
+first split was at most 300 ps to the partition clock pins and 250 ps inside
+the partition, with 45 ps left. The routed trees came out otherwise: 359.3 ps
+at SS from the partition clock pin to its latest register, 186.2 ps from the
+top's port to the partition pins, and 573.5 ps flat from the port to the
+latest register (run records of the route repair and of the top).
+The partition's tree spans a 163 um core with 18 gated branches, and the
+spine's trunk is short, so the split is revised once from these trees to at
+most 220 ps to the partition pins and 370 ps inside the partition, which
+leaves 5 ps. The cap of 595 ps is unchanged, and a late change in the
+partition must keep the flat insertion within it. The split holds only with
+LVT clock buffers and clock gates and the clock wire RC of M5, because an RVT
+tree of five buffers and a gate takes 275 to 350 ps inside the partition
+alone. The flow therefore
 builds trees of BUFx12 LVT buffers, swaps every clock gate to its LVT cell and
 estimates clock wires on M5. Spine registers that exchange data with a
 partition are balanced to the partition's internal arrival within 30 ps, so

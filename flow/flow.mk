@@ -73,33 +73,33 @@ branch-timing:
 branch-final: branch-route
 	$(BRANCH_MAKE) finish
 
-# ECO on the routed base run (flow/pimc_branch/eco.tcl): the eco variant's 5_route, then its own
-# finish stage and GDS. Its results are the partition's final ones.
-BRANCH_ECO = $(BRANCH_WORK)/results/asap7/pimc_branch/eco
-BRANCH_ECO_INPUTS = $(PROJECT_ROOT)/flow/pimc_branch/eco.tcl $(PROJECT_ROOT)/constraints/pimc_branch.sdc \
+# route repair on the routed base run (flow/pimc_branch/route_repair.tcl): the repair variant's
+# 5_route, then its own finish stage and GDS. Its results are the partition's final ones.
+BRANCH_REPAIR = $(BRANCH_WORK)/results/asap7/pimc_branch/repair
+BRANCH_REPAIR_INPUTS = $(PROJECT_ROOT)/flow/pimc_branch/route_repair.tcl $(PROJECT_ROOT)/flow/pimc_branch/sram_gates.tcl $(PROJECT_ROOT)/constraints/pimc_branch.sdc \
 	$(PROJECT_ROOT)/flow/flow.mk $(BRANCH_RESULTS)/5_route.odb
 
-.PHONY: branch-eco branch-eco-run branch-views-run
-branch-eco: branch-final
-	{ $(STAGE_STAMP) --stamp $(BRANCH_STAMPS).eco --inputs $(BRANCH_ECO_INPUTS) && \
-		test -f $(BRANCH_ECO)/6_final.gds; } || \
-		{ $(MAKE) --no-print-directory -f $(PROJECT_ROOT)/Makefile branch-eco-run && \
-		$(STAGE_STAMP) --stamp $(BRANCH_STAMPS).eco --inputs $(BRANCH_ECO_INPUTS) --record; }
+.PHONY: branch-repair branch-repair-run branch-views-run
+branch-repair: branch-final
+	{ $(STAGE_STAMP) --stamp $(BRANCH_STAMPS).repair --inputs $(BRANCH_REPAIR_INPUTS) && \
+		test -f $(BRANCH_REPAIR)/6_final.gds; } || \
+		{ $(MAKE) --no-print-directory -f $(PROJECT_ROOT)/Makefile branch-repair-run && \
+		$(STAGE_STAMP) --stamp $(BRANCH_STAMPS).repair --inputs $(BRANCH_REPAIR_INPUTS) --record; }
 
-branch-eco-run:
-	rm -rf $(BRANCH_ECO) $(BRANCH_WORK)/logs/asap7/pimc_branch/eco $(BRANCH_WORK)/reports/asap7/pimc_branch/eco
-	mkdir -p $(BRANCH_ECO)
-	$(BRANCH_MAKE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/pimc_branch/eco.tcl ECO_RESULTS=$(BRANCH_ECO) \
-		RUN_LOG_NAME_STEM=5_4_eco
-	$(BRANCH_MAKE) FLOW_VARIANT=eco do-finish
-	$(BRANCH_MAKE) FLOW_VARIANT=eco do-gds
+branch-repair-run:
+	rm -rf $(BRANCH_REPAIR) $(BRANCH_WORK)/logs/asap7/pimc_branch/repair $(BRANCH_WORK)/reports/asap7/pimc_branch/repair
+	mkdir -p $(BRANCH_REPAIR)
+	$(BRANCH_MAKE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/pimc_branch/route_repair.tcl REPAIR_RESULTS=$(BRANCH_REPAIR) \
+		RUN_LOG_NAME_STEM=5_4_route_repair
+	$(BRANCH_MAKE) FLOW_VARIANT=repair do-finish
+	$(BRANCH_MAKE) FLOW_VARIANT=repair do-gds
 
-# timing models at each corner in a session of its own, and the abstract, of the eco variant
-branch-views: branch-eco
+# timing models at each corner in a session of its own, and the abstract, of the repair variant
+branch-views: branch-repair
 	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/Makefile branch-views-run
 
 branch-views-run:
 	for corner in slow typical fast; do \
-		$(BRANCH_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_ROOT)/flow/pimc_branch/views.tcl \
+		$(BRANCH_MAKE) FLOW_VARIANT=repair run RUN_SCRIPT=$(PROJECT_ROOT)/flow/pimc_branch/views.tcl \
 			VIEW_CORNER=$$corner RUN_LOG_NAME_STEM=7_views_$$corner || exit 1; \
 	done

@@ -7,7 +7,7 @@ TOP_WORK ?= $(TOP_ROOT)/build/flow
 TOP_CORES ?= 4
 TOP_RESULTS = $(TOP_WORK)/results/asap7/pimc_top/base
 TOP_PLAN = $(TOP_WORK)/objects/asap7/pimc_top/base/plan
-TOP_BRANCH_VIEWS ?= $(TOP_WORK)/results/asap7/pimc_branch/eco
+TOP_BRANCH_VIEWS ?= $(TOP_WORK)/results/asap7/pimc_branch/repair
 
 # the platform sets DONT_USE_CELLS over the design's, so it goes on the command line. DFFHQx4 has
 # no scan twin, and clock gates come from the RTL only.

@@ -93,7 +93,7 @@ commit. These parts read the base run's partition views and GDS; the IR and powe
 Sign-off on the ECO's views
 ---------------------------
 
-The partition's ECO (``runs/pimc_branch_eco.rst``) left its abstract unchanged, so this database
+The partition's ECO (``runs/pimc_branch_route_repair.rst``) left its abstract unchanged, so this database
 stands; its GDS was merged again with the ECO's partition GDS (``do-gds`` of the top's flow, 55 s).
 ``signoff run signoff/pimc_top.toml --record -j 9`` then ran whole on it, with the ECO's views
 (05:11 to 06:29, ``build/signoff/pimc_top``); its figures are in ``runs/signoff.csv``. SIGNOFF

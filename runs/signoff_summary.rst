@@ -2,7 +2,7 @@ Sign-off misses by class
 ========================
 
 What ``signoff run`` and the project's own checks left open on the partition after its ECO
-(``runs/pimc_branch_eco.rst``) and on the top with the ECO's views and GDS
+(``runs/pimc_branch_route_repair.rst``) and on the top with the ECO's views and GDS
 (``runs/pimc_top_final.rst``). Each item stands in ``signoff/pending`` with its figure.
 
 .. list-table::

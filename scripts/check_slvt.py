@@ -229,7 +229,7 @@ def self_test(out):
 
 def main(argv):
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--branch", default=str(RESULTS / "pimc_branch" / "eco" / "6_final.v"),
+    parser.add_argument("--branch", default=str(RESULTS / "pimc_branch" / "repair" / "6_final.v"),
                         help="pimc_branch netlist (.v) or database (.odb)")
     parser.add_argument("--top", default=str(RESULTS / "pimc_top" / "base" / "6_final.v"),
                         help="pimc_top netlist (.v) or database (.odb)")

@@ -12,9 +12,9 @@ model = ["rtl/macros/fakeram_256x64.v"]
 
 [[macro]]
 name = "pimc_branch"
-lef = "build/flow/results/asap7/pimc_branch/eco/pimc_branch.lef"
-gds = "build/flow/results/asap7/pimc_branch/eco/6_final.gds"
-lib = { slow = "build/flow/results/asap7/pimc_branch/eco/pimc_branch_slow.lib", typical = "build/flow/results/asap7/pimc_branch/eco/pimc_branch_typical.lib", fast = "build/flow/results/asap7/pimc_branch/eco/pimc_branch_fast.lib" }
+lef = "build/flow/results/asap7/pimc_branch/repair/pimc_branch.lef"
+gds = "build/flow/results/asap7/pimc_branch/repair/6_final.gds"
+lib = { slow = "build/flow/results/asap7/pimc_branch/repair/pimc_branch_slow.lib", typical = "build/flow/results/asap7/pimc_branch/repair/pimc_branch_typical.lib", fast = "build/flow/results/asap7/pimc_branch/repair/pimc_branch_fast.lib" }
 
 [[mode]]
 name = "func"

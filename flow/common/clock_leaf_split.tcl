@@ -132,7 +132,9 @@ proc ::clock_leaf_split {limit_ps rounds} {
   set block [ord::get_db_block]
   set index 0
   for {set round 1} {$round <= $rounds} {incr round} {
+    # the splits were made in the database, so the timer's slews are dropped before they are read
     estimate_parasitics -placement
+    sta::delays_invalid
     set over {}
     set worst 0.0
     set leaf_count 0

@@ -9,6 +9,9 @@ set_propagated_clock [all_clocks]
 source $::env(PROJECT_ROOT)/flow/common/clock_leaf_split.tcl
 ::clock_leaf_split 55.0 3
 
+source $::env(PROJECT_ROOT)/flow/pimc_branch/sram_gates.tcl
+::resize_sram_gates
+
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

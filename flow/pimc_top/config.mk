@@ -22,7 +22,7 @@ export ADDER_MAP_FILE :=
 export ABC_AREA = 1
 
 # partition views
-export BRANCH_RESULTS ?= $(TOP_ROOT)/build/flow/results/asap7/pimc_branch/eco
+export BRANCH_RESULTS ?= $(TOP_ROOT)/build/flow/results/asap7/pimc_branch/repair
 export BRANCH_LEF ?= $(BRANCH_RESULTS)/pimc_branch.lef
 export BRANCH_LIB_SLOW ?= $(BRANCH_RESULTS)/pimc_branch_slow.lib
 export BRANCH_LIB_FAST ?= $(BRANCH_RESULTS)/pimc_branch_fast.lib

@@ -13,8 +13,8 @@ HERE = Path(__file__).resolve().parent
 ROOT = HERE.parent.parent
 RESULTS = ROOT / "build" / "flow" / "results" / "asap7"
 BRANCH = RESULTS / "pimc_branch" / "base"
-# the partition's final results are those of the eco variant (flow/pimc_branch/eco.tcl)
-BRANCH_FINAL = RESULTS / "pimc_branch" / "eco"
+# the partition's final results are those of the repair variant (flow/pimc_branch/route_repair.tcl)
+BRANCH_FINAL = RESULTS / "pimc_branch" / "repair"
 TOP = RESULTS / "pimc_top" / "base"
 SESSION = HERE / "flat_timing.tcl"
 DEV_VIEWS = HERE / "dev_views.tcl"

@@ -19,7 +19,7 @@ import asap7_models  # noqa: E402
 import chains  # noqa: E402
 
 RESULTS = ROOT / "build" / "flow" / "results" / "asap7"
-BRANCH_NETLIST = RESULTS / "pimc_branch" / "eco" / "6_final.v"
+BRANCH_NETLIST = RESULTS / "pimc_branch" / "repair" / "6_final.v"
 TOP_NETLIST = RESULTS / "pimc_top" / "base" / "6_final.v"
 PLACED_ODB = "3_3_place_gp.odb"
 SRAM_MODEL = ROOT / "rtl" / "macros" / "fakeram_256x64.v"

@@ -118,7 +118,7 @@ register-access ports follow the wires across the die to and from the bridge.
 ECO
 ---
 
-``make branch-eco-run BRANCH_CORES=12`` (``flow/pimc_branch/eco.tcl`` on the base run's
+``make branch-repair-run BRANCH_CORES=12`` (``flow/pimc_branch/route_repair.tcl`` on the base run's
 ``5_route.odb``, then the eco variant's finish stage and GDS), with the revised SDC of c41467d.
 The ECO ran from 03:36 to 04:53 (77 min), its finish stage and GDS to 05:06, and the three timing
 views in 3.9 min (``make branch-views-run BRANCH_CORES=8``). Figures of the ECO's own session
@@ -240,6 +240,6 @@ The scan shift simulation passes through all 19 chains on the ECO's netlist and 
 (``scripts/scan_shift/run.py``, 654 s); the SLVT share is 0% (``scripts/check_slvt.py``: 97,267
 standard cells in the partition's netlist).
 
-``pimc_branch_eco_route.png`` shows the ECO's final database by unit, drawn by
+``pimc_branch_route_repair.png`` shows the ECO's final database by unit, drawn by
 ``flow/common/dump_layout.tcl`` and ``flow/common/place_image.py`` from
-``results/asap7/pimc_branch/eco/6_final.odb``.
+``results/asap7/pimc_branch/repair/6_final.odb``.

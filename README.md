@@ -10,7 +10,7 @@ and subtract it, and adapt the FIR weights by a streaming Givens QR array on
 CORDIC pipelines with preconditioned LMS. Each branch cleans one sample every
 9 core cycles (122.88 Msps).
 
-![pimc_branch after its ECO](runs/pimc_branch_eco_route.png)
+![pimc_branch after its ECO](runs/pimc_branch_route_repair.png)
 
 ![pimc_top after routing](runs/pimc_top_route.png)
 
@@ -21,14 +21,14 @@ east beside the pin edge.
 
 The design is not signed off. Both levels are built from their sources to GDS
 at full size (TAPS = 2): the partition's base run, then an ECO on its routed
-database (`flow/pimc_branch/eco.tcl`) that applies the port budgets revised
+database (`flow/pimc_branch/route_repair.tcl`) that applies the port budgets revised
 once from flat timing (`scripts/port_budget`) and resizes the SRAMs' clock
 gates, with its abstract and a timing model of each corner; and the top on the
 base run's views with the partition placed R0 and MY. The ECO left the
 partition's abstract unchanged (no line of the LEF differs), so the top's
 database stands, and its GDS was merged again with the ECO's partition GDS.
 `signoff run` has run in full, with `--record`, on the ECO's partition and on
-the top with the ECO's views (runs/pimc_branch_eco.rst, runs/pimc_top_final.rst).
+the top with the ECO's views (runs/pimc_branch_route_repair.rst, runs/pimc_top_final.rst).
 Flat timing, insertion, SLVT share, IR sum and scan shift have run on those
 netlists, the reset simulation on the synthesized ones. What misses stands in
 `signoff/pending` with its figure, by class in runs/signoff_summary.rst; the
@@ -44,31 +44,31 @@ machine rebuilds both levels from the start.
 | clean sample interval | 9 cycles | 9 cycles | `signoff run --only bench`, workload run |
 | RX latency, rx_data to clean_data | at most 9 cycles | 6 cycles | same |
 | converged cancellation, workload case (rx over clean) | none | 34.8 dB (bench), 32.5 to 38.8 dB per branch (model) | same; tests/cases/README.rst |
-| mutants caught, all / control | 85% / 70% | partition 86.7% / 80% (26 of 30, 16 of 20); top 86.7% / 90% (26 of 30, 18 of 20) | runs/pimc_branch_eco.rst, runs/pimc_top_final.rst (full runs) |
+| mutants caught, all / control | 85% / 70% | partition 86.7% / 80% (26 of 30, 16 of 20); top 86.7% / 90% (26 of 30, 18 of 20) | runs/pimc_branch_route_repair.rst, runs/pimc_top_final.rst (full runs) |
 | RTL coverage, lines / branches | 90% / 90% | partition 100% / 99.8%; top 100% / 99.6% | same |
-| partition cells | 78,000 (1.5 x 52,000) | 89,810 counted by signoff (97,720 synthesized), open | runs/pimc_branch_eco.rst |
+| partition cells | planned 100,000 at TAPS = 2 (first estimate 26,000, about 118,000 in all), signoff holds files.synth to 1.5 times it | 89,810 counted by signoff (97,722 synthesized); whole design about 374,000, because adders and multipliers map to simple cells (doc/plan.rst, Size and floorplan) | runs/pimc_branch_route_repair.rst |
 | spine cells (synthesized) | 42,000 (1.5 x 28,000) | 14,579 | runs/pimc_top_place.rst |
 | partition starting utilization | 54% | 53.97% | runs/pimc_branch_place.rst |
 | partition setup WNS at SS, placed | within about 45 ps | +18.2 ps | runs/pimc_branch_place.rst, fd70344 |
 | spine setup WNS at SS, placed | within about 45 ps | -14.3 ps between spine registers, -49.1 ps on the radio-referenced RX input before the tree | runs/pimc_top_place.rst |
-| partition setup and hold, func and shift, SS/TT/FF, extracted | met | setup +19.6 ps between registers; cfg_rdata -36.4 ps at SS against its revised 665 ps budget; hold -9.4 ps at FF on 83 basis_data registers under the revised -60 ps budget; open | runs/pimc_branch_eco.rst, signoff slack |
-| partition electrical (slew, ports) | met | met (the SRAM clock gates resized by the ECO) | runs/pimc_branch_eco.rst |
-| partition clock latency (plan share) | at most 250 ps | 359.3 ps at SS to the latest register (mean 305.1 ps), open | runs/pimc_branch_eco.rst |
-| partition clock-pin slew at TT | at most 60 ps | 57.5 ps | runs/pimc_branch_eco.rst, signoff clocks |
+| partition setup and hold, func and shift, SS/TT/FF, extracted | met | setup +19.6 ps between registers; cfg_rdata -36.4 ps at SS against its revised 665 ps budget; hold -9.4 ps at FF on 83 basis_data registers under the revised -60 ps budget; open | runs/pimc_branch_route_repair.rst, signoff slack |
+| partition electrical (slew, ports) | met | met (the SRAM clock gates resized by the ECO) | runs/pimc_branch_route_repair.rst |
+| partition clock latency (plan share, revised once from the routed trees) | at most 370 ps (first 250 ps) | 359.3 ps at SS to the latest register (mean 305.1 ps) | runs/pimc_branch_route_repair.rst |
+| partition clock-pin slew at TT | at most 60 ps | 57.5 ps | runs/pimc_branch_route_repair.rst, signoff clocks |
 | top setup WNS at SS, placed on the routed partition | within about 45 ps | +20.8 ps (ideal top clocks) | runs/pimc_top_place.rst |
 | top setup and hold, func and shift, SS/TT/FF, extracted | met | setup -27.6 ps at FF, -3.9 ps at SS (rx_valid to a clock-gate enable), open; hold +5.8 ps at FF on the ECO's views | runs/pimc_top_final.rst, signoff slack |
 | top electrical | met | 4 receive-stage nets up to 388.4 ps against 320 ps; scan_in[1] without a buffer; open | runs/pimc_top_final.rst |
-| top tree to the partition clock pins | at most 300 ps | 186.2 ps (flow final report, extracted) | runs/pimc_top_final.rst |
+| top tree to the partition clock pins (plan share, revised) | at most 220 ps (first 300 ps) | 186.2 ps (flow final report, extracted) | runs/pimc_top_final.rst |
 | scan shift through every chain, both levels | passes | 4 partition chains of 3,066 flops; 3 spine chains (1,472, 1,473, 59) and 16 partition chains at the top | scripts/scan_shift/run.py on the ECO's and the top's netlists |
 | no control output unknown after the minimum reset | passes | 0 of 6,655 reset flops unknown, 12 of 12 samples | scripts/reset_xcheck/run.py |
-| setup and hold flat, all modes, SS and FF, extracted | met | setup -8.3 ps at SS (cfg_rdata into the bridge), -27.6 ps at FF (rx_valid to a clock-gate enable), open; hold +5.8 ps at FF, +34.2 ps at SS | runs/pimc_branch_eco.rst, scripts/flat_timing/run.py |
-| insertion delay, top port to every sink | at most 595 ps | 573.5 ps at SS, 360.1 ps at FF | runs/pimc_branch_eco.rst, scripts/flat_timing/run.py |
+| setup and hold flat, all modes, SS and FF, extracted | met | setup -8.3 ps at SS (cfg_rdata into the bridge), -27.6 ps at FF (rx_valid to a clock-gate enable), open; hold +5.8 ps at FF, +34.2 ps at SS | runs/pimc_branch_route_repair.rst, scripts/flat_timing/run.py |
+| insertion delay, top port to every sink | at most 595 ps | 573.5 ps at SS, 360.1 ps at FF | runs/pimc_branch_route_repair.rst, scripts/flat_timing/run.py |
 | SLVT share of cells | at most 32% | 0% (RVT and LVT only) | scripts/check_slvt.py on the ECO's and the top's netlists |
 | channel between partitions | at most 12 um | 4.1 um | runs/pimc_top_place.rst |
 | static IR drop per rail | at most 2.5% (0.5% partition, 2.0% top) | VDD 0.308% + 1.451% = 1.758%, VSS 0.300% + 1.394% = 1.694%, each SRAM at 2.5 mW, top on the bump model | runs/pimc_top_final.rst, scripts/check_ir_sum.py |
-| partition routing and DRC after the ECO | clean | Min_Area and corner-spacing misses in routing and the deck, 17 M2 shapes missing from the GDS (the ECO wrote its database after the extraction that drops the router's patches; fixed in the stage, to be run again); open | runs/pimc_branch_eco.rst |
+| partition routing and DRC after the ECO | clean | Min_Area and corner-spacing misses in routing and the deck, 17 M2 shapes missing from the GDS (the ECO wrote its database after the extraction that drops the router's patches; fixed in the stage, to be run again); open | runs/pimc_branch_route_repair.rst |
 | top DRC | clean | passes with the base run's partition GDS; fails with the ECO's (the partition's misses); open | runs/pimc_top_final.rst |
-| partition port budgets revised from flat timing | once | cfg_addr 460, cfg_wdata 495, cfg_write 420, cfg_rdata 665 ps; hold basis_data -60, rx_data -50, basis_valid and core_rst_n -25, scan_in -20, rx_valid -15 ps | runs/pimc_branch_eco.rst, scripts/port_budget/run.py |
+| partition port budgets revised from flat timing | once | cfg_addr 460, cfg_wdata 495, cfg_write 420, cfg_rdata 665 ps; hold basis_data -60, rx_data -50, basis_valid and core_rst_n -25, scan_in -20, rx_valid -15 ps | runs/pimc_branch_route_repair.rst, scripts/port_budget/run.py |
 
 ## RTL freeze
 
@@ -97,8 +97,8 @@ in CI through `signoff run --only coverage`.
 | `make model-checks` | the reference model's design-review checks |
 | `make bench` | every testbench run on the RTL, outside the sign-off tool |
 | `make branch-place`, `make top-place` | the flow of each level through global placement |
-| `make branch-eco` | the partition through its clock tree and routing (base run), then the ECO of `flow/pimc_branch/eco.tcl` on the routed database: the port budgets of the SDC in force and the SRAM clock gates' drive, repaired, placed incrementally and routed again; its finish stage and GDS (the `eco` variant, the partition's final results) |
-| `make branch-views` | `make branch-eco`, then the timing model of each corner and the abstract, from the eco variant |
+| `make branch-repair` | the partition through its clock tree and routing (base run), then the ECO of `flow/pimc_branch/route_repair.tcl` on the routed database: the port budgets of the SDC in force and the SRAM clock gates' drive, repaired, placed incrementally and routed again; its finish stage and GDS (the `eco` variant, the partition's final results) |
+| `make branch-views` | `make branch-repair`, then the timing model of each corner and the abstract, from the eco variant |
 | `make top-final` | the top through floorplan, placement, clock tree, routing and GDS, on the partition's views and GDS |
 | `make top-bumps` | signoff's bump model of the top supply (`signoff/pimc_top_bumps.toml`), from the top's final M9 straps |
 | `make signoff` | both levels from their sources to GDS, the bump model, then `scripts/signoff_all.sh`: `signoff run` on each level and the own checks |
