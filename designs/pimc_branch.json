@@ -43,6 +43,7 @@
       "rtl/basis_gen.sv",
       "rtl/carry_save_tree.sv",
       "rtl/cfg_bus.sv",
+      "rtl/cfg_stage.sv",
       "rtl/complex_mult.sv",
       "rtl/pimc_top.sv",
       "rtl/real_mult.sv",

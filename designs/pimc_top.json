@@ -9,6 +9,7 @@
     "rtl/canceller.sv",
     "rtl/carry_save_tree.sv",
     "rtl/cfg_bus.sv",
+    "rtl/cfg_stage.sv",
     "rtl/clk_gate.sv",
     "rtl/complex_mac.sv",
     "rtl/complex_mult.sv",

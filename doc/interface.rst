@@ -220,16 +220,36 @@ An ERROR response takes two cycles, ``ahb_hresp`` high with
      - value
    * - write, until a branch register holds the new value
      - 7 to 8 core cycles (up to 9 with a late synchronizer resolution)
+   * - read, until the bridge holds the read word
+     - 9 to 10 core cycles (up to 11 with a late synchronizer resolution)
    * - read, until ``ahb_hrdata`` is sampled by the master
-     - 7 fabric cycles (up to 9)
+     - 7 to 8 fabric cycles (up to 9)
    * - data phase of an isolated read or write
-     - 7 fabric cycles
+     - 7 to 8 fabric cycles (up to 9)
    * - transfer issued right behind a write
-     - 8 to 9 fabric cycles
+     - 8 to 10 fabric cycles
 
-``cfg_sel`` and ``cfg_write`` are high for one cycle per access, while
-``cfg_addr`` and ``cfg_wdata`` are loaded at the start of the access and held.
-``ahb_hrdata`` is zero outside the last data-phase cycle of a read.
+Core cycles are counted as ``core_clk`` edges after the first data-phase edge.
+The request is raised on the next ``fabric_clk`` edge, 2.25 core periods
+later. When the first ``core_clk`` edge of the data phase comes within a
+quarter core period (226 ps) of its start, the core edge that would sample the
+request comes just before it, so an isolated access takes the upper value of
+each range. A transfer issued right behind a write first waits for the write's
+handshake to return to idle, and its length depends on the phase in both
+transfers.
+
+In the core an access starts as soon as the request comes out of its two-flop
+synchronizer. A partition sees ``cfg_sel`` in the next cycle, and a branch
+register holds the written value two cycles after ``cfg_sel``. The read word
+of every page is registered once more at the top on its way back. The bridge
+captures it three cycles after ``cfg_sel``, one cycle after the partition
+drives it on ``cfg_rdata``. Writes are acknowledged at the same point as
+reads.
+
+A partition's ``cfg_sel`` and ``cfg_write`` are high for one cycle per access
+to its page, while ``cfg_addr`` and ``cfg_wdata`` are loaded at the start of
+each such access and held. ``ahb_hrdata`` is zero outside the last data-phase
+cycle of a read.
 
 Spine registers (page 0)
 ~~~~~~~~~~~~~~~~~~~~~~~~

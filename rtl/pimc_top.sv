@@ -52,11 +52,16 @@ module pimc_top (
   logic         access_done;
   logic [31:0]  access_rdata;
   logic         top_sel;
-  logic [3:0]   cfg_sel;
-  logic         cfg_write;
-  logic [5:0]   cfg_addr;
-  logic [31:0]  cfg_wdata;
+  logic         top_write;
+  logic [5:0]   top_addr;
+  logic [31:0]  top_wdata;
   logic [31:0]  top_rdata;
+  logic [3:0]   branch_start;
+  logic [3:0]   cfg_sel;
+  logic [3:0]   cfg_write;
+  logic [5:0]   cfg_addr [4];
+  logic [31:0]  cfg_wdata [4];
+  logic [127:0] cfg_rdata;
   logic [127:0] branch_rdata;
 
   // reset
@@ -82,7 +87,8 @@ module pimc_top (
   );
 
   stream_pipe #(
-    .WIDTH (128)
+    .WIDTH (128),
+    .GATED (1'b0)
   ) u_tx_in (
     .clk       (core_clk),
     .reset     (reset),
@@ -94,7 +100,8 @@ module pimc_top (
   );
 
   stream_pipe #(
-    .WIDTH (128)
+    .WIDTH (128),
+    .GATED (1'b0)
   ) u_rx_in (
     .clk       (core_clk),
     .reset     (reset),
@@ -180,10 +187,10 @@ module pimc_top (
     .clean_valid (branch_clean_valid[0]),
     .clean_data  (branch_clean_data[31:0]),
     .cfg_sel     (cfg_sel[0]),
-    .cfg_write   (cfg_write),
-    .cfg_addr    (cfg_addr),
-    .cfg_wdata   (cfg_wdata),
-    .cfg_rdata   (branch_rdata[31:0])
+    .cfg_write   (cfg_write[0]),
+    .cfg_addr    (cfg_addr[0]),
+    .cfg_wdata   (cfg_wdata[0]),
+    .cfg_rdata   (cfg_rdata[31:0])
   );
 
   pimc_branch u_branch1 (
@@ -199,10 +206,10 @@ module pimc_top (
     .clean_valid (branch_clean_valid[1]),
     .clean_data  (branch_clean_data[63:32]),
     .cfg_sel     (cfg_sel[1]),
-    .cfg_write   (cfg_write),
-    .cfg_addr    (cfg_addr),
-    .cfg_wdata   (cfg_wdata),
-    .cfg_rdata   (branch_rdata[63:32])
+    .cfg_write   (cfg_write[1]),
+    .cfg_addr    (cfg_addr[1]),
+    .cfg_wdata   (cfg_wdata[1]),
+    .cfg_rdata   (cfg_rdata[63:32])
   );
 
   pimc_branch u_branch2 (
@@ -218,10 +225,10 @@ module pimc_top (
     .clean_valid (branch_clean_valid[2]),
     .clean_data  (branch_clean_data[95:64]),
     .cfg_sel     (cfg_sel[2]),
-    .cfg_write   (cfg_write),
-    .cfg_addr    (cfg_addr),
-    .cfg_wdata   (cfg_wdata),
-    .cfg_rdata   (branch_rdata[95:64])
+    .cfg_write   (cfg_write[2]),
+    .cfg_addr    (cfg_addr[2]),
+    .cfg_wdata   (cfg_wdata[2]),
+    .cfg_rdata   (cfg_rdata[95:64])
   );
 
   pimc_branch u_branch3 (
@@ -237,10 +244,10 @@ module pimc_top (
     .clean_valid (branch_clean_valid[3]),
     .clean_data  (branch_clean_data[127:96]),
     .cfg_sel     (cfg_sel[3]),
-    .cfg_write   (cfg_write),
-    .cfg_addr    (cfg_addr),
-    .cfg_wdata   (cfg_wdata),
-    .cfg_rdata   (branch_rdata[127:96])
+    .cfg_write   (cfg_write[3]),
+    .cfg_addr    (cfg_addr[3]),
+    .cfg_wdata   (cfg_wdata[3]),
+    .cfg_rdata   (cfg_rdata[127:96])
   );
 
   // spine scan chains are stitched after synthesis
@@ -344,12 +351,78 @@ module pimc_top (
     .access_done  (access_done),
     .access_rdata (access_rdata),
     .top_sel      (top_sel),
-    .cfg_sel      (cfg_sel),
-    .cfg_write    (cfg_write),
-    .cfg_addr     (cfg_addr),
-    .cfg_wdata    (cfg_wdata),
+    .top_write    (top_write),
+    .top_addr     (top_addr),
+    .top_wdata    (top_wdata),
     .top_rdata    (top_rdata),
+    .branch_start (branch_start),
     .branch_rdata (branch_rdata)
+  );
+
+  // one stage beside each partition's pin window, both ways
+
+  cfg_stage u_cfg_stage0 (
+    .clk       (core_clk),
+    .reset     (reset),
+    .scan_en   (scan_en),
+    .start     (branch_start[0]),
+    .write     (access_write),
+    .addr      (access_addr[7:2]),
+    .wdata     (access_wdata),
+    .cfg_sel   (cfg_sel[0]),
+    .cfg_write (cfg_write[0]),
+    .cfg_addr  (cfg_addr[0]),
+    .cfg_wdata (cfg_wdata[0]),
+    .cfg_rdata (cfg_rdata[31:0]),
+    .rdata     (branch_rdata[31:0])
+  );
+
+  cfg_stage u_cfg_stage1 (
+    .clk       (core_clk),
+    .reset     (reset),
+    .scan_en   (scan_en),
+    .start     (branch_start[1]),
+    .write     (access_write),
+    .addr      (access_addr[7:2]),
+    .wdata     (access_wdata),
+    .cfg_sel   (cfg_sel[1]),
+    .cfg_write (cfg_write[1]),
+    .cfg_addr  (cfg_addr[1]),
+    .cfg_wdata (cfg_wdata[1]),
+    .cfg_rdata (cfg_rdata[63:32]),
+    .rdata     (branch_rdata[63:32])
+  );
+
+  cfg_stage u_cfg_stage2 (
+    .clk       (core_clk),
+    .reset     (reset),
+    .scan_en   (scan_en),
+    .start     (branch_start[2]),
+    .write     (access_write),
+    .addr      (access_addr[7:2]),
+    .wdata     (access_wdata),
+    .cfg_sel   (cfg_sel[2]),
+    .cfg_write (cfg_write[2]),
+    .cfg_addr  (cfg_addr[2]),
+    .cfg_wdata (cfg_wdata[2]),
+    .cfg_rdata (cfg_rdata[95:64]),
+    .rdata     (branch_rdata[95:64])
+  );
+
+  cfg_stage u_cfg_stage3 (
+    .clk       (core_clk),
+    .reset     (reset),
+    .scan_en   (scan_en),
+    .start     (branch_start[3]),
+    .write     (access_write),
+    .addr      (access_addr[7:2]),
+    .wdata     (access_wdata),
+    .cfg_sel   (cfg_sel[3]),
+    .cfg_write (cfg_write[3]),
+    .cfg_addr  (cfg_addr[3]),
+    .cfg_wdata (cfg_wdata[3]),
+    .cfg_rdata (cfg_rdata[127:96]),
+    .rdata     (branch_rdata[127:96])
   );
 
   top_regs u_regs (
@@ -357,9 +430,9 @@ module pimc_top (
     .reset       (reset),
     .scan_en     (scan_en),
     .sel         (top_sel),
-    .write       (cfg_write),
-    .addr        (cfg_addr),
-    .wdata       (cfg_wdata),
+    .write       (top_write),
+    .addr        (top_addr),
+    .wdata       (top_wdata),
     .rdata       (top_rdata),
     .tx_overrun  (tx_overrun),
     .rx_overrun  (rx_overrun),

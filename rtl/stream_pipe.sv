@@ -1,5 +1,6 @@
 module stream_pipe #(
-  parameter int WIDTH = 32
+  parameter int WIDTH = 32,
+  parameter bit GATED = 1'b1
 ) (
   input  logic             clk,
   input  logic             reset,
@@ -9,8 +10,6 @@ module stream_pipe #(
   output logic             out_valid,
   output logic [WIDTH-1:0] out_data
 );
-
-  logic data_clk;
 
   // kept apart from the equal strobes of the other copies beside each partition
   (* keep *)
@@ -23,16 +22,28 @@ module stream_pipe #(
   end
 
   // data loads only with a valid word
-  clk_gate u_gate (
-    .clk         (clk),
-    .enable      (in_valid),
-    .reset       (reset),
-    .test_enable (scan_en),
-    .gated_clk   (data_clk)
-  );
+  if (GATED) begin : g_clock_gate
+    logic data_clk;
 
-  always_ff @(posedge data_clk) begin
-    out_data <= in_data;
+    clk_gate u_gate (
+      .clk         (clk),
+      .enable      (in_valid),
+      .reset       (reset),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      out_data <= in_data;
+    end
+  end else begin : g_data_enable
+    // the strobe here comes from an input port, which must not reach a clock-gate enable in its
+    // own cycle. reset enables the load as it opens the gate above
+    always_ff @(posedge clk) begin
+      if (in_valid | reset) begin
+        out_data <= in_data;
+      end
+    end
   end
 
 endmodule
