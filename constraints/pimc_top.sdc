@@ -26,12 +26,24 @@ create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name fabric_clk -period $fabric_period [get_ports fabric_clk]
 
 # radio front end
-# The front-end neighbours launch tx and rx from their own tree, balanced at 595 ps. This virtual
-# clock carries that insertion, so the second input check below compares it with the propagated
-# arrival at the input registers, and a tree shorter than the neighbours' shows as lost budget.
+# The front-end neighbours launch tx and rx from their own tree, balanced at 595 ps at SS. Their
+# trees are built of the same cells, so at another corner their insertion scales as this block's
+# own: 374 ps at FF and 446 ps at TT. This virtual clock carries that insertion, so the second input
+# check below compares it with the propagated arrival at the input registers, and a tree shorter
+# than the neighbours' shows as lost budget. The flow loads both corners in one session with one
+# SDC, so it times the radio launch at the SS figure; sign-off and flat timing set SIGNOFF_CORNER
+# and take each corner's own.
+set radio_latency {SS 595 TT 446 FF 374 flow 595}
+set radio_corner flow
+if {[info exists ::env(SIGNOFF_CORNER)] && $::env(SIGNOFF_CORNER) ne ""} {
+  set radio_corner $::env(SIGNOFF_CORNER)
+}
+if {![dict exists $radio_latency $radio_corner]} {
+  error "pimc_top.sdc: no radio latency for corner $radio_corner"
+}
 if {$top_mode ne "shift"} {
   create_clock -name radio_clk -period $core_period
-  set_clock_latency -source 595 [get_clocks radio_clk]
+  set_clock_latency -source [dict get $radio_latency $radio_corner] [get_clocks radio_clk]
 }
 
 set_clock_uncertainty -setup 27 [all_clocks]

@@ -115,4 +115,15 @@ if {$round > 0} {
   grt_route
   estimate_parasitics -global_routing
 }
+# Long spine nets. The receive stage's inverters drove rx_in_data up the spine to the north
+# partitions unbuffered: global routing estimated their slew under the repair's target, while the
+# extracted wires, beside the parallel basis and receive buses, gave up to 388.4 ps at SS against
+# 320 ps. Wires are therefore also cut at 100 um.
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+repair_design -verbose -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN) -max_wire_length 100
+detailed_placement
+grt_route
+estimate_parasitics -global_routing
+
 write_guides $::env(RESULTS_DIR)/route.guide

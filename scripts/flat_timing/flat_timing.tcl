@@ -132,6 +132,8 @@ if {$parasitics} {
 # instead of its placement estimate.
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) $mode
+# the SDC takes its corner figures (the neighbours' radio latency) as in sign-off
+set ::env(SIGNOFF_CORNER) [dict get {slow SS fast FF} $corner]
 read_sdc $::env(FLAT_SDC)
 
 # scan enable in shift
