@@ -10,6 +10,7 @@ export BRANCH_RTL ?= $(PROJECT_ROOT)/rtl
 # synthesis
 export VERILOG_FILES = $(shell python3 $(PROJECT_ROOT)/flow/common/rtl_files.py pimc_branch --rtl $(BRANCH_RTL))
 export SYNTH_HDL_FRONTEND = slang
+export SYNTH_CANONICALIZE_TCL = $(BRANCH_DIR)/register_arrays.tcl
 export SDC_FILE = $(PROJECT_ROOT)/constraints/pimc_branch.sdc
 export BRANCH_SDC := $(SDC_FILE)
 export ABC_CLOCK_PERIOD_IN_PS = 904.2
