@@ -32,8 +32,8 @@ check-top:
 ci:
 	bash scripts/ci_steps.sh
 
-# both levels from their sources to GDS, the bump model from the top's final grid, then signoff run
-# on each level and the own checks (scripts/signoff_all.sh)
+# both levels from their sources to GDS and the bump model from the top's final grid, with signoff
+# run on the partition beside the top's flow, then on the top, and the own checks
+# (scripts/signoff_all.sh)
 signoff: branch-views
-	$(MAKE) top-final top-bumps
 	bash scripts/signoff_all.sh

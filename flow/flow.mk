@@ -21,7 +21,9 @@ BRANCH_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makef
 # only, so a changed input cleans the stages that read it before they run again.
 STAGE_STAMP = python3 $(PROJECT_ROOT)/flow/common/stage_stamp.py
 BRANCH_STAMPS = $(BRANCH_WORK)/stamps/pimc_branch
-BRANCH_SYNTH_INPUTS = $(PROJECT_ROOT)/rtl $(PROJECT_ROOT)/constraints/pimc_branch.sdc $(BRANCH_CONFIG) \
+# only the partition's own sources, so that a change in the spine's RTL leaves it standing
+BRANCH_SYNTH_INPUTS = $(shell python3 $(PROJECT_ROOT)/flow/common/rtl_files.py pimc_branch --rtl $(PROJECT_ROOT)/rtl) \
+	$(PROJECT_ROOT)/constraints/pimc_branch.sdc $(BRANCH_CONFIG) $(PROJECT_ROOT)/flow/pimc_branch/register_arrays.tcl \
 	$(PROJECT_ROOT)/flow/common/rtl_files.py $(PROJECT_ROOT)/flow/flow.mk
 BRANCH_FLOW_INPUTS = $(PROJECT_ROOT)/flow/pimc_branch $(PROJECT_ROOT)/flow/common \
 	$(PROJECT_ROOT)/constraints/pimc_branch.sdc $(PROJECT_ROOT)/flow/flow.mk

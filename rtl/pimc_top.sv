@@ -86,6 +86,9 @@ module pimc_top (
     .align_error (align_error)
   );
 
+  // The port registers load through a data enable, not a gated clock. tx_valid and rx_valid
+  // would reach a gate's enable in the cycle they arrive, and a gated branch is clocked apart
+  // from the other port registers.
   stream_pipe #(
     .WIDTH (128),
     .GATED (1'b0)
@@ -304,7 +307,8 @@ module pimc_top (
   );
 
   stream_pipe #(
-    .WIDTH (128)
+    .WIDTH (128),
+    .GATED (1'b0)
   ) u_clean_out (
     .clk       (core_clk),
     .reset     (reset),

@@ -32,8 +32,26 @@ step() {
   tail -n 2 "$logs/$name.log" | sed 's/^/    /'
 }
 
-step signoff_pimc_branch signoff run signoff/pimc_branch.toml "${record[@]}" --out "$out/pimc_branch"
-step signoff_pimc_top signoff run signoff/pimc_top.toml "${record[@]}" --out "$out/pimc_top"
+# the partition's sign-off runs beside the top's flow, which needs only the partition's views
+branch_start=$SECONDS
+signoff run signoff/pimc_branch.toml "${record[@]}" -j "${SIGNOFF_BRANCH_JOBS:-5}" --out "$out/pimc_branch" \
+  >"$logs/signoff_pimc_branch.log" 2>&1 &
+branch_pid=$!
+if [ "${SIGNOFF_SKIP_TOP_FLOW:-0}" != 1 ]; then
+  step top_flow make top-final top-bumps TOP_CORES="${TOP_CORES:-8}"
+fi
+wait "$branch_pid"
+branch_status=$?
+if [ "$branch_status" -eq 0 ]; then
+  passed=$((passed + 1))
+  echo "PASS signoff_pimc_branch ($((SECONDS - branch_start)) s)"
+else
+  failed=$((failed + 1))
+  echo "FAIL signoff_pimc_branch ($((SECONDS - branch_start)) s), see $logs/signoff_pimc_branch.log"
+fi
+tail -n 2 "$logs/signoff_pimc_branch.log" | sed 's/^/    /'
+
+step signoff_pimc_top signoff run signoff/pimc_top.toml "${record[@]}" -j "${SIGNOFF_TOP_JOBS:-9}" --out "$out/pimc_top"
 step ir_sum python3 scripts/check_ir_sum.py "$out/pimc_branch/report.json" "$out/pimc_top/report.json"
 # flat timing on the netlists and the per-corner extraction that signoff run wrote for each level
 for corner in slow fast; do
