@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and again later from the requirements and the plan
 alone. Each row is a failing case that was shown on the plan, with its fix and
-the test or run that covers it. Rows R-15 to R-18 come from the second review.
+the test or run that covers it. Rows R-15 to R-18 come from the second review. Rows R-19 to R-28 come from
+the review of the register bus staged beside each partition, from the
+requirements and the changed plan alone.
 
 .. list-table::
    :header-rows: 1
@@ -146,3 +148,76 @@ the test or run that covers it. Rows R-15 to R-18 come from the second review.
      - TX and RX inputs are also timed from a virtual clock with 595 ps
        latency against the propagated arrival, beside the 360 ps budget
      - top-level timing in func at SS and FF
+   * - R-19
+     - The radio clock carried 595 ps at every corner. At FF the neighbours'
+       trees are as fast as this block's own (360.1 ps against 573.5 ps at
+       SS), so a neighbour launching at 595 ps gave every TX and RX input
+       about 220 ps of hold margin that the radio does not give.
+     - high
+     - the neighbours' latency is set for each corner (595, 446 and 374 ps at
+       SS, TT and FF), scaled as the block's own tree
+     - top sign-off hold at FF on every TX and RX input register, flat timing
+       at FF
+   * - R-20
+     - The read return register sits at the partition end of the spine wire,
+       so the path from it to the bridge's read hold register still crosses
+       the spine, and the flat slack of that path is not shown.
+     - high
+     - the stage leaves a whole cycle for the wire, from a spine register to
+       a spine register, both balanced to the partition's mean arrival
+     - flat timing at SS from u_cfg_stage*/rdata to u_bridge/rdata_hold
+   * - R-21
+     - Near a phase of one core period, nine core periods meet four fabric
+       periods, so on a netlist the acknowledge can land either side of a
+       fabric edge, while the text gave one value for every phase above
+       226 ps.
+     - medium
+     - the phase is defined at the bridge's registers, the rule is exact in
+       RTL, and on a netlist either value is legal within 200 ps of either
+       boundary
+     - bench access run over many phases
+   * - R-22
+     - The phase of the 226 ps rule had no reference point, and on a netlist
+       the clocks' insertion moves it by hundreds of picoseconds.
+     - low
+     - as R-21
+     - bench access run
+   * - R-23
+     - The "up to" figures of a late synchronizer resolution cannot occur,
+       since a late resolution gives the other value of the same range.
+     - low
+     - each range is stated once
+     - bench access run with late resolution at every synchronizer
+   * - R-24
+     - One sentence still gave the old count from cfg_sel to the bridge's
+       capture.
+     - low
+     - four cycles after cfg_sel, two after the partition drives cfg_rdata
+     - bench access run
+   * - R-25
+     - No write latency was given for the spine's own registers, so a bench
+       could not predict which TX sample takes a new BASIS_SHIFT.
+     - medium
+     - a row gives 6 to 7 core cycles for page 0
+     - bench events run and access run
+   * - R-26
+     - The back-to-back row named only writes, though reads are acknowledged
+       alike, and an isolated transfer was not defined.
+     - low
+     - 8 to 10 fabric cycles right behind any transfer, 7 to 9 after one IDLE
+       cycle, isolated after two
+     - bench access run
+   * - R-27
+     - The reset pipeline reaches every core flop, yet a read acknowledged
+       before a core reset must still return its word.
+     - medium
+     - the read hold register has no reset, and the text gives which reads
+       still return OKAY with the word
+     - bench core resets in each cycle of a transfer
+   * - R-28
+     - The signal by which the bridge sees the core in reset, and the first
+       accepted fabric edge after its release, were not stated.
+     - low
+     - the bridge watches core_active_seen, and the first transfer is
+       accepted on the fifth or sixth fabric edge after core_rst_n rises
+     - bench core reset runs with an access in the first accepted cycle

@@ -202,7 +202,7 @@ the last cycle of the data phase.
    * - ``ahb_hsize`` not 2, or ``ahb_haddr[1:0]`` not 0
      - ERROR, two cycles, no crossing
      - none
-   * - core domain in reset (as seen through its synchronizer)
+   * - core domain not ready, ``core_active_seen`` low in the bridge
      - ERROR, two cycles, no crossing
      - none
    * - IDLE or BUSY transfer
@@ -219,32 +219,80 @@ An ERROR response takes two cycles, ``ahb_hresp`` high with
    * - quantity
      - value
    * - write, until a branch register holds the new value
-     - 7 to 8 core cycles (up to 9 with a late synchronizer resolution)
+     - 7 to 8 core cycles
+   * - write, until a spine register holds the new value
+     - 6 to 7 core cycles
    * - read, until the bridge holds the read word
-     - 9 to 10 core cycles (up to 11 with a late synchronizer resolution)
+     - 9 to 10 core cycles
    * - read, until ``ahb_hrdata`` is sampled by the master
-     - 7 to 8 fabric cycles (up to 9)
+     - 7 to 8 fabric cycles
    * - data phase of an isolated read or write
-     - 7 to 8 fabric cycles (up to 9)
-   * - transfer issued right behind a write
+     - 7 to 8 fabric cycles
+   * - transfer issued right behind any transfer
      - 8 to 10 fabric cycles
+   * - transfer issued one IDLE cycle after the previous data phase
+     - 7 to 9 fabric cycles
 
 Core cycles are counted as ``core_clk`` edges after the first data-phase edge.
-The request is raised on the next ``fabric_clk`` edge, 2.25 core periods
-later. When the first ``core_clk`` edge of the data phase comes within a
-quarter core period (226 ps) of its start, the core edge that would sample the
-request comes just before it, so an isolated access takes the upper value of
-each range. A transfer issued right behind a write first waits for the write's
-handshake to return to idle, and its length depends on the phase in both
-transfers.
+The phase of an access is the time from that edge to the next ``core_clk``
+edge, more than 0 and at most 904.2 ps. In RTL both edges are taken at the
+clock ports. The request is raised on the next ``fabric_clk`` edge, 2.25 core
+periods after the start. When the phase is at most a quarter core period
+(226 ps), the core edge that would sample the request comes at or just before
+it, so an isolated access takes the upper value of each range. At a larger
+phase it takes the lower value. Nine core periods equal four fabric periods,
+so at a phase of one core period the acknowledge is raised on a ``fabric_clk``
+edge. In RTL the rule is exact, except that a ``core_clk`` edge coinciding
+with the start of the data phase gives the lower core counts with the upper
+fabric counts.
+
+On a netlist the phase is taken where the two clocks reach the bridge's
+registers. Each clock arrives there later than at its port by its insertion,
+so this phase is that at the ports plus the difference of the two insertions,
+about 350 ps at SS and 220 ps at FF in the last routed top. Each crossing adds
+the delay of its launching register and wire and the setup time of the
+synchronizer, about 160 ps at SS, which moves the boundary at 226 ps later and
+the one at 904.2 ps earlier. An access whose phase lies within 200 ps of
+either boundary may therefore take either value of each range. Near 904.2 ps
+only the fabric cycle counts change. A late resolution of a synchronizer's
+first stage acts in the same way and gives the upper value, never more.
+
+In the table a transfer is a read or write that crosses. ERROR responses and
+IDLE and BUSY transfers do not cross and leave the handshake as it was. A
+transfer issued right behind another first waits for the handshake of the
+previous one to return to idle, which raises its request one or two fabric
+cycles late, and its length depends on the phase of the previous data phase's
+last edge. The handshake has returned to idle, in every phase, two fabric
+cycles after the previous data phase ends. A transfer whose address phase
+follows two or more IDLE cycles is therefore isolated.
 
 In the core an access starts as soon as the request comes out of its two-flop
-synchronizer. A partition sees ``cfg_sel`` in the next cycle, and a branch
-register holds the written value two cycles after ``cfg_sel``. The read word
-of every page is registered once more at the top on its way back. The bridge
-captures it three cycles after ``cfg_sel``, one cycle after the partition
-drives it on ``cfg_rdata``. Writes are acknowledged at the same point as
-reads.
+synchronizer. A partition sees ``cfg_sel`` in the next cycle, core edge 5 or
+6, and the spine's registers see their select at the same edge. A branch
+register holds the written value two cycles after ``cfg_sel``, a spine
+register one cycle after its select. The read word of every page is registered
+once more beside its partition, or in the spine's own stage, on its way back.
+The bridge captures it four cycles after ``cfg_sel``, two cycles after the
+partition drives it on ``cfg_rdata``. Writes are acknowledged at the same point
+as reads.
+
+The bridge holds the read word in ``rdata_hold``, a register without reset,
+loaded at the acknowledge of each access. A transfer whose acknowledge the
+bridge has seen ends with OKAY, whatever the core's reset state. The core
+reset reaches the bridge on the fourth ``core_clk`` edge after
+``core_rst_n`` falls and withdraws the acknowledge there. A read acknowledged
+three or more core cycles before that edge therefore ends with OKAY and returns
+its word. A read acknowledged one or two cycles before it ends with OKAY and
+its word or with ERROR, depending on whether a ``fabric_clk`` edge samples the
+acknowledge. A read not yet acknowledged ends with ERROR.
+
+The bridge sees the core domain ready through ``core_active_seen``, the output
+of the two-flop synchronizer ``u_core_active_sync`` on the core's
+``core_active`` flag. The core clears ``core_active`` while its reset is
+asserted, and sets it on the first ``core_clk`` edge out of reset (edge 6 after
+``core_rst_n`` rises) when the request is low. The first address phase that
+the bridge accepts is sampled on the fifth or sixth ``fabric_clk`` edge after
+``core_rst_n`` rises, depending on the phase. Earlier transfers get ERROR.
 
 A partition's ``cfg_sel`` and ``cfg_write`` are high for one cycle per access
 to its page, while ``cfg_addr`` and ``cfg_wdata`` are loaded at the start of
@@ -348,7 +396,7 @@ Branch registers (page k+1)
      -
      -
      - 0
-     - reads zero, writes ignored
+     - reads zero, writes ignored (WEIGHT_LEAK in the ECO design, below)
    * - 0x080 + 8(4m + k)
      - W_I
      - 17:0
@@ -366,6 +414,34 @@ Offsets not listed, and weight offsets with m >= M, read zero and ignore
 writes, so a register can later be added in a branch page with no spine change.
 Clamps act on the field's own bits (writing 0x204 to DELAY gives 4). W_I and
 W_Q read zero from a CLEAR on, while the FIR finishes its job on the old bank.
+
+Branch register of the ECO design
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO design of the partition uses offset 0x014 of each branch page, which
+is reserved in the frozen design. Every other register is as listed above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - bits
+     - access
+     - reset
+     - description
+   * - 0x014
+     - WEIGHT_LEAK
+     - 4:0
+     - RW
+     - 0
+     - LEAK_SHIFT, each update first takes W / 2^LEAK_SHIFT, rounded toward
+       zero, from every weight, 0 is no leak, a write is clamped to 0 to 17
+
+A read returns the stored value. LEAK_SHIFT is sampled at the start of each
+update, like L, MU_SHIFT and DELTA, so a write during an update takes effect
+at the next one. A core reset clears it, while a CLEAR or a fabric reset alone
+leaves it. The arithmetic and its timing are in the specification.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -421,14 +497,17 @@ Resets seen from the other domain
        data are not reset and stay stable until the core has seen the request
        withdrawn. The core domain keeps running
    * - ``core_rst_n`` asserted while a transfer is in the crossing
-     - the transfer ends with ERROR once the bridge sees the core reset. Read
-       data already acknowledged is held stable until the bridge has seen the
-       acknowledge withdrawn, so an OKAY read never returns cleared data
+     - a transfer whose acknowledge the bridge has seen ends with OKAY, a
+       read with its word, which is held in a register without reset. Any
+       other transfer ends with ERROR once the bridge sees the core reset. The
+       read word stays stable until the bridge has seen the acknowledge
+       withdrawn, so an OKAY read never returns cleared data
    * - any transfer while the core is in reset
      - ERROR, no effect
    * - ``core_rst_n`` alone
      - samples, history fill, adaptation and all core registers return to
-       reset. The bridge stays usable and answers ERROR until the core leaves
-       reset
+       reset. The bridge stays usable and answers ERROR until it sees the core
+       ready, from the fifth or sixth ``fabric_clk`` edge after ``core_rst_n``
+       rises
    * - ``fabric_rst_n`` alone
      - the datapath and the registers keep running and keep their values

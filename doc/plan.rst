@@ -715,7 +715,9 @@ flat path from a partition's ``cfg_rdata`` into the bridge's read hold
 register missed setup by 8.3 ps at SS. The outbound registers load from the
 same ``access_start`` decode as the shared set they replace, so a write
 reaches a branch register in the same cycle as before. The return register
-adds one core cycle to every read, on every page alike.
+adds one core cycle to every read, on every page alike. Writes are
+acknowledged at the same point as reads, so their acknowledge also comes one
+core cycle later.
 
 Clocks and insertion
 --------------------
@@ -782,9 +784,35 @@ Timing budgets and port loads
 Minimum delays are 0, counted from the mean clock arrival at the registers.
 Partition ports are registered at the pin edge, so each side starts with 40%
 of the period; these budgets are revised once from flat timing. TX and RX are
-also timed from a virtual clock with the front-end neighbours' 595 ps
-insertion against the block's propagated arrival, so that a tree shorter than
-the neighbours' cannot hide a loss at the input.
+also timed from a virtual clock with the front-end neighbours' insertion
+against the block's propagated arrival, so that a tree shorter than the
+neighbours' cannot hide a loss at the input.
+
+The neighbours are balanced at the insertion cap of 595 ps at SS. Their trees
+are built of the same cells, so at another corner their insertion scales as
+this block's own. Flat timing of the routed design gave 573.5 ps at SS and
+360.1 ps at FF to the latest register, a ratio of 0.628, and the partition's
+timing views give a mean arrival of 228.7 ps at TT against 305.1 ps at SS, a
+ratio of 0.750.
+
+.. list-table:: Neighbours' insertion on the radio clock
+   :header-rows: 1
+
+   * - corner
+     - latency
+   * - SS
+     - 595 ps
+   * - TT
+     - 446 ps (595 x 0.750)
+   * - FF
+     - 374 ps (595 x 0.628)
+
+With one fixed 595 ps, a neighbour at FF would launch about 220 ps later than
+it does, which gave every TX and RX input that much hold margin that the
+radio does not give. The 360 ps input budget stays counted from the mean
+arrival at the registers. The flow times both corners in one session with one
+SDC, so it takes the SS figure, and sign-off and flat timing take each
+corner's own.
 
 Every input is driven by a BUFx4 RVT cell, a mid-size driver such as a
 neighbour's output stage. A top output sees 7.4 fF, the input of such a
@@ -795,3 +823,230 @@ sees 4.5 fF, one spine register or buffer input (about 0.6 fF) behind up to
 RVT is the base flavour. LVT serves the clock tree and clock gates and the
 paths that timing repair selects. SLVT is not used so far and must stay under
 32% of cells.
+
+Late change: weight leakage
+---------------------------
+
+The ECO design adds a programmable leak to the weight update. At every update
+each weight first loses a power-of-two fraction of its value and then takes
+the LMS increment, so a weight that the error no longer supports decays toward
+zero instead of holding its last value. The fraction is 2^-LEAK_SHIFT, set by
+the WEIGHT_LEAK register at offset 0x014 of each branch page, which is
+reserved in the frozen design. LEAK_SHIFT resets to 0, which turns the leak
+off, and the ECO design then gives exactly the frozen design's outputs.
+
+The change is applied as an ECO on the frozen ``pimc_branch`` database. The
+frozen RTL, testbench, cases and model stay as they are. The reference model
+of the ECO design is the frozen model with ``eco/model.patch`` applied.
+
+Field
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - bits
+     - 4:0 of WEIGHT_LEAK, bits 31:5 read zero and ignore writes
+   * - range
+     - 0 to 17, where 0 is no leak
+   * - write of 18 to 31
+     - stores 17
+   * - reset
+     - 0
+   * - read
+     - the stored value, after the clamp
+
+Weights are 18 bits wide, so at 17 only a weight of -131072 still leaks (by
+one LSB), and five bits cover the range.
+
+Arithmetic
+~~~~~~~~~~
+
+With W_mk the accumulator before the update (the result of the previous
+update) and d_mk the increment of the update, each component of every weight
+becomes
+
+.. math::
+
+   W_{mk} \leftarrow \mathrm{sat}_{18}\big(W_{mk} - \mathrm{lz}(W_{mk}) + d_{mk}\big)
+
+``lz(w)`` is w / 2^LEAK_SHIFT rounded toward zero, which is
+``w >>> LEAK_SHIFT`` for w >= 0 and ``-((-w) >>> LEAK_SHIFT)`` for w < 0, and
+it is 0 when LEAK_SHIFT is 0. The leak is taken from W before the increment is
+added, and I and Q are treated separately. Because ``|lz(w)|`` is at most
+``|w| / 2``, ``W - lz(W)`` always fits in 18 bits, and the saturation of the
+sum is the one the frozen design already applies.
+
+Rounding toward zero makes positive and negative weights leak alike. An
+arithmetic shift alone would round toward minus infinity and take negative
+weights down to zero while positive ones stop below 2^LEAK_SHIFT, a bias that
+the estimate would carry. A weight smaller than 2^LEAK_SHIFT in magnitude does
+not leak at all, so with zero error every weight stops within
+2^LEAK_SHIFT - 1 of zero.
+
+.. list-table:: W after one update with zero increment
+   :header-rows: 1
+
+   * - W before
+     - LEAK_SHIFT 1
+     - 2
+     - 3
+     - 4
+     - 17
+   * - 5
+     - 3
+     - 4
+     - 5
+     - 5
+     - 5
+   * - -5
+     - -3
+     - -4
+     - -5
+     - -5
+     - -5
+   * - 16384
+     - 8192
+     - 12288
+     - 14336
+     - 15360
+     - 16384
+   * - -16384
+     - -8192
+     - -12288
+     - -14336
+     - -15360
+     - -16384
+   * - 131071
+     - 65536
+     - 98304
+     - 114688
+     - 122880
+     - 131071
+   * - -131072
+     - -65536
+     - -98304
+     - -114688
+     - -122880
+     - -131071
+
+In the ``workload`` case every weight stays below 2^12 in magnitude, so
+LEAK_SHIFT from 12 to 17 leaves its output unchanged. Smaller shifts cost
+cancellation, because the leak of a converged weight then outweighs its
+increment.
+
+.. list-table:: PIM suppression of the ``workload`` case, last 500 samples,
+   LEAK_SHIFT written with the case's configuration
+   :header-rows: 1
+
+   * - LEAK_SHIFT
+     - branch 0
+     - branch 1
+     - branch 2
+     - branch 3
+   * - 0, 12 to 17
+     - 43.5 dB
+     - 39.2 dB
+     - 33.4 dB
+     - 41.2 dB
+   * - 8
+     - 16.0 dB
+     - 16.7 dB
+     - 17.1 dB
+     - 17.4 dB
+   * - 4
+     - 2.0 dB
+     - 2.4 dB
+     - 2.7 dB
+     - 2.7 dB
+   * - 1
+     - 0.2 dB
+     - 0.3 dB
+     - 0.4 dB
+     - 0.3 dB
+
+Timing and resets
+~~~~~~~~~~~~~~~~~
+
+LEAK_SHIFT is sampled at the start of each update, in phase 2 of frame s+2 for
+a snapshot in frame s, together with L, MU_SHIFT and DELTA, and each of the
+four update slots keeps its own copy. The leak is applied in the accumulator
+cycle, 287 cycles after the start, with the increment, so the new W shows from
+cycle 288 as before and an update in progress always uses one LEAK_SHIFT. A
+write that the register holds by phase 2 of a start frame is used by the
+update that starts there. A later write is first used by the next update, at
+least 72 cycles on. In continuous streaming a write made for frame f (landing
+in phases 3 to 7 of frame f-1) first changes est(f0+35), where f0 is the start
+frame of the first update in or after frame f.
+
+A core reset clears LEAK_SHIFT to 0 with every other core register. A CLEAR
+leaves it, as it leaves L, MU_SHIFT and DELTA, and drops the sampled copies
+with the updates in flight. A fabric reset alone leaves it, because the
+register is in the core domain.
+
+Implementation
+~~~~~~~~~~~~~~
+
+The field is a 5-bit register in ``branch_regs`` with its clamp and read path.
+The spine needs no change, because ``cfg_addr[5:0]`` already reaches offset
+0x014. In ``adapt_engine`` the leak joins the weight accumulator, which adds
+the increments of all taps and terms in the cycle in which ``finish`` is high.
+The slot copies are loaded beside ``mu`` in the start cycle, and the
+accumulator path is split as follows.
+
+.. list-table:: Leak steps of one update, in cycles from its start
+   :header-rows: 1
+
+   * - cycle
+     - step
+   * - 0
+     - the slot's copy of LEAK_SHIFT is loaded
+   * - 285
+     - the copy moves into one 5-bit register beside the accumulator
+   * - 286
+     - every weight component registers its floor term ``W >>> LEAK_SHIFT``
+       (17 bits, zero when LEAK_SHIFT is 0) and a carry bit, which is 0 when
+       W is negative and a one is shifted out, and 1 otherwise
+   * - 287
+     - the accumulator adds W, the inverted floor term, the carry bit and d_mk
+       through one carry-save level ahead of the frozen adder and its
+       saturation
+
+A weight component is the I or the Q part of one weight, 16 of them at M = 2.
+W is stable in cycles 285 and 286, because the previous update wrote it at
+least 72 cycles earlier. The shift is kept out of the accumulator cycle,
+because a barrel shifter, a three-operand add and the saturation in one cycle
+do not fit in 904.2 ps at SS. The accumulator path gains one full-adder level
+(about 50 ps at SS), the path into the leak registers has a full cycle, and no
+timing exception is added.
+
+The ECO is estimated at about 4,600 cells and 460 um2 with its repair buffers,
+from a synthesis of the accumulator alone with and without the leak. Of these,
+318 are flops (5 for the field, 25 for the slot copies and the update's
+register, and 288 for the leak registers of the 16 weight components), and
+most of the rest are their shifters and carry-save adders. The partition's
+utilization rises by about 1.7 points.
+
+The new cells are placed in the west band beside the weight accumulator, and
+those of the field beside ``branch_regs`` in the east band, with every
+unchanged cell locked. The new flops are scan flops and are stitched into the
+partition's existing chains. The leak registers are clocked by a new gate
+beside ``u_weight_gate``, enabled in cycle 286 and, like every gate, while
+reset is asserted. Its tree of about eight leaf clusters is balanced to the
+weight accumulator's arrival, so the partition's latest arrival and the flat
+insertion stay as given under Clocks and insertion. The slot copies and the
+5-bit register join the ungated leaves that clock ``mu``, and the field joins
+the register bank's gated clock.
+
+The outline (163.296 x 166.320 um), every signal pin and its place on M4 and
+M6, the supply pins and the grid stay as they are. The partition's abstract is
+therefore unchanged, and the top keeps its floorplan, its four instances and
+its routing. The timing views are written again from the ECO database, and
+because every port stays registered at the pin edge, the port timing must
+still meet the frozen views' budgets.
+
+The ECO design is verified against the patched model. With WEIGHT_LEAK at its
+reset value that model gives exactly the outputs of every case in
+``tests/cases``.
