@@ -6,7 +6,8 @@ requirements and the plan, and again later from the requirements and the plan
 alone. Each row is a failing case that was shown on the plan, with its fix and
 the test or run that covers it. Rows R-15 to R-18 come from the second review. Rows R-19 to R-28 come from
 the review of the register bus staged beside each partition, from the
-requirements and the changed plan alone.
+requirements and the changed plan alone. Rows R-29 to R-31 come from the
+review of the late change's plan (weight leakage), before its RTL.
 
 .. list-table::
    :header-rows: 1
@@ -221,3 +222,34 @@ requirements and the changed plan alone.
      - the bridge watches core_active_seen, and the first transfer is
        accepted on the fifth or sixth fabric edge after core_rst_n rises
      - bench core reset runs with an access in the first accepted cycle
+   * - R-29
+     - The plan named only one check of the late change, the frozen cases
+       replayed with the field at 0. A mutant that rounds the leak toward minus
+       infinity (W = -5, s = 1 gives -2, not -3), or one that samples the field
+       instead of the slot's copy, passes every case at s = 0, and the clamp
+       and the read path of 0x014 are never run.
+     - medium
+     - cases of the change itself: the leak sum for every 18-bit weight at
+       s = 0 to 17 and the extreme increments, the workload at LEAK_SHIFT 1, 8
+       and 12, writes of 0, 1, 17, 18, 31, 32 and all ones read back, four
+       updates in flight with different s, CLEAR and core reset with s not 0
+     - the late change's bench and unit tests, with mutants and coverage on
+       the changed RTL
+   * - R-30
+     - A write landing in phase 8 of frame f-1 or phases 0 to 2 of frame f had
+       a hardware outcome but none stated for the model, and "takes effect at
+       the next update" pointed a reader to an update already running.
+     - low
+     - a write is first used by the first update that starts after the
+       register holds it (phase 2 of its start frame)
+     - directed writes landing in phases 1, 2 and 3 of a start frame, and one
+       during overlapping updates
+   * - R-31
+     - The plan gave a core of 165.5 x 168.5 um beside the fixed outline of
+       163.296 x 166.320 um, and no placed utilization of the frozen design,
+       so the room for about 4,600 cells beside the weight accumulator was not
+       shown.
+     - low
+     - the stale figure is removed, and the frozen placed utilization and the
+       figure after the change are stated from their runs
+     - the late change's placement report and the floorplan check

@@ -439,8 +439,9 @@ is reserved in the frozen design. Every other register is as listed above.
        zero, from every weight, 0 is no leak, a write is clamped to 0 to 17
 
 A read returns the stored value. LEAK_SHIFT is sampled at the start of each
-update, like L, MU_SHIFT and DELTA, so a write during an update takes effect
-at the next one. A core reset clears it, while a CLEAR or a fabric reset alone
+update, like L, MU_SHIFT and DELTA, so a write is first used by the first
+update that starts after the register holds the value (phase 2 of that
+update's start frame), and never by an update already running. A core reset clears it, while a CLEAR or a fabric reset alone
 leaves it. The arithmetic and its timing are in the specification.
 
 Requests that meet

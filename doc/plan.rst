@@ -661,8 +661,8 @@ The outline is fixed from the RTL freeze on. At the starting utilization of
 
 The partition outline is derived from the synthesized netlist, with every flop
 counted as its scan flop, at a starting utilization of 54%, where utilization
-is standard-cell area plus macro area over core area. It gives a core of
-165.5 x 168.5 um. In the R0 orientation the partition has three bands. The
+is standard-cell area plus macro area over core area. For the frozen netlist
+it gives an outline of 163.296 x 166.320 um. In the R0 orientation the partition has three bands. The
 east band, beside the pin edge, holds the port registers, canceller, FIR,
 regressor, weight bank and register bank. The SRAM column holds both SRAMs,
 flush with the north and south edges, their pins facing east (MY) toward the
