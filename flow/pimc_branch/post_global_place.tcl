@@ -16,7 +16,8 @@ set unit [$block getDbUnitsPerMicron]
 set edge [expr {[[$block getCoreArea] xMax] - 4 * $unit}]
 set moved 0
 foreach inst [$block getInsts] {
-  if {![regexp {^u_regs/cfg_rdata\[([0-9]+)\]} [$inst getName] -> bit]} continue
+  # the database keeps the bit's brackets escaped in instance names
+  if {![regexp {^u_regs/cfg_rdata\\?\[([0-9]+)\\?\]} [$inst getName] -> bit]} continue
   set bterm [$block findBTerm "cfg_rdata\[$bit\]"]
   if {$bterm eq "NULL"} {
     error "post_global_place: no port cfg_rdata\[$bit\]"
