@@ -68,6 +68,9 @@
       "+test=update_step",
       "+test=events +start_offset=3",
       "+test=regs",
+      "+test=access +seed=2",
+      "+test=access +seed=6",
+      "+test=access +seed=11",
       "+test=stream_errors",
       "+test=core_reset +seed=3",
       "+test=core_reset +seed=8",

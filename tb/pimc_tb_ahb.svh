@@ -37,6 +37,7 @@
     longint accept_edge;
     longint end_edge;
     int core_asserts;
+    bit stray_rdata;
   } ahb_res_t;
 
   ahb_cmd_t ahb_q[$];
@@ -55,6 +56,7 @@
   int     core_assert_count = 0;
   longint fab_edge_at_release = 0;
   longint ahb_transfers = 0;
+  longint stray_rdata_idle = 0;
 
   function automatic logic [11:0] branch_addr(input int b, input logic [7:0] offset);
     return {4'(b + 1), offset};
@@ -340,8 +342,16 @@
           end
           completes = 1'b1;
         end
-      end else if (fab_reset_acted && (ready !== 1'b1 || response !== 1'b0)) begin
-        fail($sformatf("AHB: bus idle but HREADYOUT=%b HRESP=%b", ready, response));
+        if (read_data !== '0 && !(completes && !complete_error && data_selected && !data_cmd.write)) begin
+          ahb_results[data_cmd.tag].stray_rdata = 1'b1;
+        end
+      end else begin
+        if (fab_reset_acted && (ready !== 1'b1 || response !== 1'b0)) begin
+          fail($sformatf("AHB: bus idle but HREADYOUT=%b HRESP=%b", ready, response));
+        end
+        if (fab_reset_acted && read_data !== '0) begin
+          stray_rdata_idle++;
+        end
       end
 
       // address phase of this cycle

@@ -930,6 +930,7 @@
   task automatic run_test();
     case (test_name)
       "regs": test_regs();
+      "access": test_access();
       "stream_errors": begin
         test_stream_errors();
         require_reference(600, 0);
