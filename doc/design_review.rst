@@ -188,7 +188,9 @@ review of the late change's plan (weight leakage), before its RTL.
        since a late resolution gives the other value of the same range.
      - low
      - each range is stated once
-     - bench access run with late resolution at every synchronizer
+     - bench access run over the phases; late resolution at every
+       synchronizer was forced only in a simulation outside the bench, which
+       is not kept, so the bench does not cover it
    * - R-24
      - One sentence still gave the old count from cfg_sel to the bridge's
        capture.
@@ -221,7 +223,8 @@ review of the late change's plan (weight leakage), before its RTL.
      - low
      - the bridge watches core_active_seen, and the first transfer is
        accepted on the fifth or sixth fabric edge after core_rst_n rises
-     - bench core reset runs with an access in the first accepted cycle
+     - not covered yet: the bench's core reset runs do not check the first
+       accepted fabric edge
    * - R-29
      - The plan named only one check of the late change, the frozen cases
        replayed with the field at 0. A mutant that rounds the leak toward minus
