@@ -46,6 +46,7 @@
       "rtl/cfg_stage.sv",
       "rtl/complex_mult.sv",
       "rtl/pimc_top.sv",
+      "rtl/port_capture.sv",
       "rtl/real_mult.sv",
       "rtl/reset_ctrl.sv",
       "rtl/sample_accept.sv",

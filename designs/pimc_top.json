@@ -23,6 +23,7 @@
     "rtl/micro_rotation.sv",
     "rtl/pimc_branch.sv",
     "rtl/pimc_top.sv",
+    "rtl/port_capture.sv",
     "rtl/r_bank.sv",
     "rtl/real_mult.sv",
     "rtl/recip_unit.sv",

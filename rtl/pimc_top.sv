@@ -27,6 +27,8 @@ module pimc_top (
 
   logic         reset;
   logic [3:0]   branch_rst_n;
+  logic         tx_ready;
+  logic         rx_ready;
   logic         tx_accept;
   logic         rx_accept;
   logic         tx_overrun;
@@ -79,6 +81,8 @@ module pimc_top (
     .reset       (reset),
     .tx_valid    (tx_valid),
     .rx_valid    (rx_valid),
+    .tx_ready    (tx_ready),
+    .rx_ready    (rx_ready),
     .tx_accept   (tx_accept),
     .rx_accept   (rx_accept),
     .tx_overrun  (tx_overrun),
@@ -86,30 +90,28 @@ module pimc_top (
     .align_error (align_error)
   );
 
-  // The port registers load through a data enable, not a gated clock. tx_valid and rx_valid
-  // would reach a gate's enable in the cycle they arrive, and a gated branch is clocked apart
-  // from the other port registers.
-  stream_pipe #(
-    .WIDTH (128),
-    .GATED (1'b0)
+  // The port registers load on the free-running clock through a data enable that follows the
+  // hold-off count alone. tx_valid and rx_valid would otherwise reach a clock-gate enable, or the
+  // load enable of every data bit, in the cycle they arrive.
+  port_capture #(
+    .WIDTH (128)
   ) u_tx_in (
     .clk       (core_clk),
     .reset     (reset),
-    .scan_en   (scan_en),
-    .in_valid  (tx_accept),
+    .ready     (tx_ready),
+    .accept    (tx_accept),
     .in_data   (tx_data),
     .out_valid (tx_in_valid),
     .out_data  (tx_in_data)
   );
 
-  stream_pipe #(
-    .WIDTH (128),
-    .GATED (1'b0)
+  port_capture #(
+    .WIDTH (128)
   ) u_rx_in (
     .clk       (core_clk),
     .reset     (reset),
-    .scan_en   (scan_en),
-    .in_valid  (rx_accept),
+    .ready     (rx_ready),
+    .accept    (rx_accept),
     .in_data   (rx_data),
     .out_valid (rx_in_valid),
     .out_data  (rx_in_data)

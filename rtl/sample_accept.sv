@@ -3,6 +3,8 @@ module sample_accept (
   input  logic reset,
   input  logic tx_valid,
   input  logic rx_valid,
+  output logic tx_ready,
+  output logic rx_ready,
   output logic tx_accept,
   output logic rx_accept,
   output logic tx_overrun,
@@ -13,8 +15,10 @@ module sample_accept (
   logic [3:0] tx_holdoff;
   logic [3:0] rx_holdoff;
 
-  assign tx_accept = tx_valid & (tx_holdoff == 4'd0);
-  assign rx_accept = rx_valid & (rx_holdoff == 4'd0);
+  assign tx_ready = tx_holdoff == 4'd0;
+  assign rx_ready = rx_holdoff == 4'd0;
+  assign tx_accept = tx_valid & tx_ready;
+  assign rx_accept = rx_valid & rx_ready;
 
   // an accepted strobe blocks its kind for the eight cycles that follow
   always_ff @(posedge clk) begin

@@ -37,8 +37,8 @@ module stream_pipe #(
       out_data <= in_data;
     end
   end else begin : g_data_enable
-    // the strobe here comes from an input port, which must not reach a clock-gate enable in its
-    // own cycle. reset enables the load as it opens the gate above
+    // registers on the free-running branch of the tree; reset enables the load as it opens the
+    // gate above
     always_ff @(posedge clk) begin
       if (in_valid | reset) begin
         out_data <= in_data;

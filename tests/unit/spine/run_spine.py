@@ -15,7 +15,7 @@ HERE = Path(__file__).resolve().parent
 ROOT = HERE.parents[2]
 BUILD = ROOT / "build" / "unit_spine"
 
-SPINE_RTL = ["pimc_top", "basis_gen", "complex_mult", "real_mult", "carry_save_tree", "stream_pipe", "ahb_bridge", "cfg_bus", "cfg_stage",
+SPINE_RTL = ["pimc_top", "basis_gen", "complex_mult", "real_mult", "carry_save_tree", "stream_pipe", "port_capture", "ahb_bridge", "cfg_bus", "cfg_stage",
              "top_regs", "reset_ctrl", "sample_accept", "sync_2ff", "clk_gate"]
 
 CORE_PERIOD_PS = 904.2

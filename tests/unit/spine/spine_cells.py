@@ -12,7 +12,7 @@ HERE = Path(__file__).resolve().parent
 ROOT = HERE.parents[2]
 OUT = ROOT / "build" / "unit_spine" / "cells"
 
-UNITS = ["pimc_top", "basis_gen", "complex_mult", "real_mult", "carry_save_tree", "stream_pipe", "ahb_bridge", "cfg_bus", "cfg_stage", "top_regs", "reset_ctrl",
+UNITS = ["pimc_top", "basis_gen", "complex_mult", "real_mult", "carry_save_tree", "stream_pipe", "port_capture", "ahb_bridge", "cfg_bus", "cfg_stage", "top_regs", "reset_ctrl",
          "sample_accept", "sync_2ff", "clk_gate"]
 LIBRARIES = ["asap7sc7p5t_AO_RVT_TT_nldm_211120.lib.gz", "asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz",
              "asap7sc7p5t_OA_RVT_TT_nldm_211120.lib.gz", "asap7sc7p5t_SIMPLE_RVT_TT_nldm_211120.lib.gz",
