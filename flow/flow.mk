@@ -25,7 +25,10 @@ BRANCH_STAMPS = $(BRANCH_WORK)/stamps/pimc_branch
 BRANCH_SYNTH_INPUTS = $(shell python3 $(PROJECT_ROOT)/flow/common/rtl_files.py pimc_branch --rtl $(PROJECT_ROOT)/rtl) \
 	$(PROJECT_ROOT)/constraints/pimc_branch.sdc $(BRANCH_CONFIG) $(PROJECT_ROOT)/flow/pimc_branch/register_arrays.tcl \
 	$(PROJECT_ROOT)/flow/common/rtl_files.py $(PROJECT_ROOT)/flow/flow.mk
-BRANCH_FLOW_INPUTS = $(PROJECT_ROOT)/flow/pimc_branch $(PROJECT_ROOT)/flow/common \
+# the files that the flow reads, not whole folders: a new subfolder (a later stage's scripts) must
+# not clean a finished run
+BRANCH_FLOW_INPUTS = $(wildcard $(PROJECT_ROOT)/flow/pimc_branch/*.tcl $(PROJECT_ROOT)/flow/pimc_branch/*.py \
+	$(PROJECT_ROOT)/flow/pimc_branch/*.mk $(PROJECT_ROOT)/flow/common/*.tcl $(PROJECT_ROOT)/flow/common/*.py) \
 	$(PROJECT_ROOT)/constraints/pimc_branch.sdc $(PROJECT_ROOT)/flow/flow.mk
 
 branch-synth:

@@ -25,7 +25,8 @@ TOP_STAGE_STAMP = python3 $(TOP_ROOT)/flow/common/stage_stamp.py
 TOP_STAMPS = $(TOP_WORK)/stamps/pimc_top
 TOP_SYNTH_INPUTS = $(TOP_ROOT)/rtl $(TOP_ROOT)/constraints/pimc_top.sdc $(TOP_CONFIG) \
 	$(TOP_ROOT)/flow/pimc_top/spine_rtl.py $(TOP_ROOT)/flow/top.mk
-TOP_FLOW_INPUTS = $(TOP_ROOT)/flow/pimc_top $(TOP_ROOT)/flow/common $(TOP_ROOT)/constraints/pimc_top.sdc \
+TOP_FLOW_INPUTS = $(wildcard $(TOP_ROOT)/flow/pimc_top/*.tcl $(TOP_ROOT)/flow/pimc_top/*.py $(TOP_ROOT)/flow/pimc_top/*.mk \
+	$(TOP_ROOT)/flow/common/*.tcl $(TOP_ROOT)/flow/common/*.py) $(TOP_ROOT)/constraints/pimc_top.sdc \
 	$(TOP_ROOT)/flow/top.mk $(TOP_BRANCH_VIEWS)/pimc_branch.lef $(TOP_BRANCH_VIEWS)/pimc_branch_slow.lib \
 	$(TOP_BRANCH_VIEWS)/pimc_branch_typical.lib $(TOP_BRANCH_VIEWS)/pimc_branch_fast.lib \
 	$(TOP_BRANCH_VIEWS)/pimc_branch_slow.clock
