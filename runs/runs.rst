@@ -94,9 +94,9 @@ Runs
      - 0 (global route)
      - pass (signoff drc, build/signoff/pimc_top_drc), 0 router markers
      - die 381.7 x 341.3 um, 33,455 standard cells in the spine
-   * - pimc_branch_eco (12bb056 on the base run of 23ea116)
+   * - pimc_branch route repair (12bb056 on the base run of 23ea116; recorded as the ECO then)
      - pimc_branch
-     - ECO to GDS and timing models, full sign-off
+     - route repair to GDS and timing models, full sign-off
      - +19.6 ps between registers; -36.4 ps on cfg_rdata against its revised budget (signoff)
      - -0.54 ns on the output ports (signoff)
      - -9.4 ps at FF (83 basis_data registers, revised budget)
@@ -104,7 +104,7 @@ Runs
      - fail (signoff drc and routing: the router's patches dropped before writing), 0 router
        markers
      - 13,225 um2 of cells, 97,267 standard cells in the netlist
-   * - pimc_top_final on the ECO's views (904a1b5 database, GDS merged again)
+   * - pimc_top_final on the route repair's views (904a1b5 database, GDS merged again)
      - pimc_top
      - full sign-off with --record
      - -3.9 ps at SS, -27.6 ps at FF (rx_valid to a clock-gate enable)
@@ -113,3 +113,21 @@ Runs
      - 0 (global route)
      - fail (signoff drc, on the partition's GDS)
      - die 381.7 x 341.3 um, 24,703 cells counted by signoff
+   * - pimc_branch closure attempts 1 to 3 (7c9da1a to 6d31416)
+     - pimc_branch
+     - global placement; detailed route (killed for memory at 39 violations); none
+     - not reached
+     - not reached
+     - not reached
+     - 0 (global route, attempt 2)
+     - 26,708 to 39 router markers over six iterations (attempt 2)
+     - 96,033 cells synthesized (runs/pimc_branch_closure.rst)
+   * - pimc_top trial (56d86d2, on the last partition views)
+     - pimc_top
+     - GDS, signoff --only timing
+     - -44.6 ps at SS (rx_valid into 129 data enables), +215.9 ps at FF
+     - -7.44 ns (signoff, SS)
+     - +8.9 ps at FF
+     - 0 (global route)
+     - not run
+     - port-register clock spread 40.3 ps (runs/pimc_top_trial.rst)

@@ -10,34 +10,38 @@ and subtract it, and adapt the FIR weights by a streaming Givens QR array on
 CORDIC pipelines with preconditioned LMS. Each branch cleans one sample every
 9 core cycles (122.88 Msps).
 
-![pimc_branch after its ECO](runs/pimc_branch_route_repair.png)
+![pimc_branch after its route repair](runs/pimc_branch_route_repair.png)
 
 ![pimc_top after routing](runs/pimc_top_route.png)
 
-The partition after its ECO: adaptation engine west, SRAM column, datapath
-east beside the pin edge.
+The partition after the route repair of its last full run: adaptation engine west, SRAM column,
+datapath east beside the pin edge.
 
 ## Status
 
-The design is not signed off. Both levels are built from their sources to GDS
-at full size (TAPS = 2): the partition's base run, then an ECO on its routed
-database (`flow/pimc_branch/route_repair.tcl`) that applies the port budgets revised
-once from flat timing (`scripts/port_budget`) and resizes the SRAMs' clock
-gates, with its abstract and a timing model of each corner; and the top on the
-base run's views with the partition placed R0 and MY. The ECO left the
-partition's abstract unchanged (no line of the LEF differs), so the top's
-database stands, and its GDS was merged again with the ECO's partition GDS.
-`signoff run` has run in full, with `--record`, on the ECO's partition and on
-the top with the ECO's views (runs/pimc_branch_route_repair.rst, runs/pimc_top_final.rst).
-Flat timing, insertion, SLVT share, IR sum and scan shift have run on those
-netlists, the reset simulation on the synthesized ones. What misses stands in
-`signoff/pending` with its figure, by class in runs/signoff_summary.rst; the
-surviving mutants are listed in `tb/README.rst`.
+The design is not signed off. Both levels have been built at full size (TAPS = 2) to GDS and
+judged by `signoff run` in full on databases that predate the present sources (records in
+runs/pimc_branch_route_repair.rst and runs/pimc_top_final.rst). Since then the sources changed at
+each cause that those runs showed, and the figures below name the run that measured them.
 
-The committed flow builds the partition's base run with the revised SDC and the
-scan stitching that buffers each chain's input port; the recorded databases
-predate both (base run of 23ea116, top of 904a1b5), so `make signoff` on a new
-machine rebuilds both levels from the start.
+- The partition's route repair extracts as sign-off does (without the cuts' resistance the same
+  database read -23.4 ps of input hold at FF against sign-off's -9.4 ps) and writes its database
+  before the extraction that drops the router's patches. Synthesis maps register arrays before
+  its memory passes, so flops keep their RTL names, and the rtl check proved 12,893 of 12,899
+  registers on a netlist synthesized so (runs/pimc_branch_closure.rst).
+- The spine's input stages load through a data enable that follows the hold-off count, the output
+  stage is ungated, the register bus is registered beside each partition (read data one core
+  cycle later, doc/interface.rst), and the radio neighbours' latency is set for each corner. A
+  trial top on the last partition views passed the electrical checks, read +8.9 ps of hold at FF
+  and a port-register clock spread of 40.3 ps, and missed setup at SS by 44.6 ps on the data
+  enable, which `rtl/port_capture.sv` then removed (runs/pimc_top_trial.rst).
+- The partition's rebuild from these sources has not yet reached a routed database: three
+  attempts ended at a hook's name match, an out-of-memory kill at the end of detailed routing, and
+  a stamp that counted a new subfolder (runs/pimc_branch_closure.rst).
+
+What misses stands in `signoff/pending` with its figure from the last full run. The late change
+(weight leakage at branch offset 0x014) is specified and reviewed, and its model, RTL and tests
+stand as patches in `eco/`; its stage on the routed database is not written yet.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -52,32 +56,36 @@ machine rebuilds both levels from the start.
 | partition setup WNS at SS, placed | within about 45 ps | +18.2 ps | runs/pimc_branch_place.rst, fd70344 |
 | spine setup WNS at SS, placed | within about 45 ps | -14.3 ps between spine registers, -49.1 ps on the radio-referenced RX input before the tree | runs/pimc_top_place.rst |
 | partition setup and hold, func and shift, SS/TT/FF, extracted | met | setup +19.6 ps between registers; cfg_rdata -36.4 ps at SS against its revised 665 ps budget; hold -9.4 ps at FF on 83 basis_data registers under the revised -60 ps budget; open | runs/pimc_branch_route_repair.rst, signoff slack |
-| partition electrical (slew, ports) | met | met (the SRAM clock gates resized by the ECO) | runs/pimc_branch_route_repair.rst |
+| partition electrical (slew, ports) | met | met (the SRAM clock gates resized by the route repair) | runs/pimc_branch_route_repair.rst |
 | partition clock latency (plan share, revised once from the routed trees) | at most 370 ps (first 250 ps) | 359.3 ps at SS to the latest register (mean 305.1 ps) | runs/pimc_branch_route_repair.rst |
 | partition clock-pin slew at TT | at most 60 ps | 57.5 ps | runs/pimc_branch_route_repair.rst, signoff clocks |
 | top setup WNS at SS, placed on the routed partition | within about 45 ps | +20.8 ps (ideal top clocks) | runs/pimc_top_place.rst |
-| top setup and hold, func and shift, SS/TT/FF, extracted | met | setup -27.6 ps at FF, -3.9 ps at SS (rx_valid to a clock-gate enable), open; hold +5.8 ps at FF on the ECO's views | runs/pimc_top_final.rst, signoff slack |
-| top electrical | met | 4 receive-stage nets up to 388.4 ps against 320 ps; scan_in[1] without a buffer; open | runs/pimc_top_final.rst |
+| top setup and hold, func and shift, SS/TT/FF, extracted | met | last full run: setup -27.6 ps at FF, -3.9 ps at SS (rx_valid to a clock-gate enable), hold +5.8 ps at FF; trial top: setup +215.9 ps at FF, -44.6 ps at SS (rx_valid into data enables, since removed), hold +8.9 ps at FF; open | runs/pimc_top_final.rst, runs/pimc_top_trial.rst |
+| top electrical | met | last full run: 4 receive-stage nets up to 388.4 ps against 320 ps, scan_in[1] without a buffer; trial top: met | runs/pimc_top_final.rst, runs/pimc_top_trial.rst |
+| top port-register clock spread at SS | at most 45.2 ps (5%) | last full run 53.1 ps; trial top 40.3 ps | runs/pimc_top_final.rst, runs/pimc_top_trial.rst |
 | top tree to the partition clock pins (plan share, revised) | at most 220 ps (first 300 ps) | 186.2 ps (flow final report, extracted) | runs/pimc_top_final.rst |
-| scan shift through every chain, both levels | passes | 4 partition chains of 3,066 flops; 3 spine chains (1,472, 1,473, 59) and 16 partition chains at the top | scripts/scan_shift/run.py on the ECO's and the top's netlists |
+| scan shift through every chain, both levels | passes | 4 partition chains of 3,066 flops; 3 spine chains (1,472, 1,473, 59) and 16 partition chains at the top | scripts/scan_shift/run.py on the route repair's and the top's netlists |
 | no control output unknown after the minimum reset | passes | 0 of 6,655 reset flops unknown, 12 of 12 samples | scripts/reset_xcheck/run.py |
 | setup and hold flat, all modes, SS and FF, extracted | met | setup -8.3 ps at SS (cfg_rdata into the bridge), -27.6 ps at FF (rx_valid to a clock-gate enable), open; hold +5.8 ps at FF, +34.2 ps at SS | runs/pimc_branch_route_repair.rst, scripts/flat_timing/run.py |
 | insertion delay, top port to every sink | at most 595 ps | 573.5 ps at SS, 360.1 ps at FF | runs/pimc_branch_route_repair.rst, scripts/flat_timing/run.py |
-| SLVT share of cells | at most 32% | 0% (RVT and LVT only) | scripts/check_slvt.py on the ECO's and the top's netlists |
+| SLVT share of cells | at most 32% | 0% (RVT and LVT only) | scripts/check_slvt.py on the route repair's and the top's netlists |
 | channel between partitions | at most 12 um | 4.1 um | runs/pimc_top_place.rst |
 | static IR drop per rail | at most 2.5% (0.5% partition, 2.0% top) | VDD 0.308% + 1.451% = 1.758%, VSS 0.300% + 1.394% = 1.694%, each SRAM at 2.5 mW, top on the bump model | runs/pimc_top_final.rst, scripts/check_ir_sum.py |
-| partition routing and DRC after the ECO | clean | Min_Area and corner-spacing misses in routing and the deck, 17 M2 shapes missing from the GDS (the ECO wrote its database after the extraction that drops the router's patches; fixed in the stage, to be run again); open | runs/pimc_branch_route_repair.rst |
-| top DRC | clean | passes with the base run's partition GDS; fails with the ECO's (the partition's misses); open | runs/pimc_top_final.rst |
+| partition routing and DRC after the route repair | clean | Min_Area and corner-spacing misses in routing and the deck, 17 M2 shapes missing from the GDS (the stage wrote its database after the extraction that drops the router's patches; fixed in the stage, to be run again); open | runs/pimc_branch_route_repair.rst |
+| top DRC | clean | passes with the base run's partition GDS; fails with the route repair's (the partition's misses); open | runs/pimc_top_final.rst |
 | partition port budgets revised from flat timing | once | cfg_addr 460, cfg_wdata 495, cfg_write 420, cfg_rdata 665 ps; hold basis_data -60, rx_data -50, basis_valid and core_rst_n -25, scan_in -20, rx_valid -15 ps | runs/pimc_branch_route_repair.rst, scripts/port_budget/run.py |
 
 ## RTL freeze
 
-The RTL under `rtl/` is frozen at commit fd70344 (the adaptation engine in
-carry-save form), the last commit that changed it. Both levels' routed
-databases are built from it. After the freeze, an RTL change needs a reason
-from a report, a review or a failing test, and its commit message names that
-reason. The coverage check (90% of lines and of branches at each level) runs
-in CI through `signoff run --only coverage`.
+The partition's RTL is frozen at commit fd70344 (the adaptation engine in
+carry-save form), the last commit that changed it. The spine's RTL changed
+after the freeze, each time for a reason from a report or a review: 89954fd
+(no input port reaches a clock-gate enable; the register bus registered
+beside each partition), 56d86d2 (the output stage on the free-running clock,
+for the port registers' clock spread) and aff3c21 (`rtl/port_capture.sv`,
+since the TX and RX strobes into 129 load enables missed setup). A change needs such a reason, named in its commit message. The
+coverage check (90% of lines and of branches at each level) runs in CI through
+`signoff run --only coverage`.
 
 ## Required tools
 
@@ -97,11 +105,11 @@ in CI through `signoff run --only coverage`.
 | `make model-checks` | the reference model's design-review checks |
 | `make bench` | every testbench run on the RTL, outside the sign-off tool |
 | `make branch-place`, `make top-place` | the flow of each level through global placement |
-| `make branch-repair` | the partition through its clock tree and routing (base run), then the ECO of `flow/pimc_branch/route_repair.tcl` on the routed database: the port budgets of the SDC in force and the SRAM clock gates' drive, repaired, placed incrementally and routed again; its finish stage and GDS (the `eco` variant, the partition's final results) |
-| `make branch-views` | `make branch-repair`, then the timing model of each corner and the abstract, from the eco variant |
+| `make branch-repair` | the partition through its clock tree and routing (base run), then the route repair of `flow/pimc_branch/route_repair.tcl` on the routed database: setup and hold repaired on the sign-off's kind of extraction, placed incrementally and routed again when a cell changed; its finish stage and GDS (the `repair` variant, the partition's final results) |
+| `make branch-views` | `make branch-repair`, then the timing model of each corner, each in a session of its own, and the abstract, from the repair variant |
 | `make top-final` | the top through floorplan, placement, clock tree, routing and GDS, on the partition's views and GDS |
 | `make top-bumps` | signoff's bump model of the top supply (`signoff/pimc_top_bumps.toml`), from the top's final M9 straps |
-| `make signoff` | both levels from their sources to GDS, the bump model, then `scripts/signoff_all.sh`: `signoff run` on each level and the own checks |
+| `make signoff` | the partition from its sources to its views, then `scripts/signoff_all.sh`: `signoff run` on the partition beside the top's flow and bump model, then on the top, and the own checks |
 | `make BRANCH_CORES=8 TOP_CORES=8 ...` | thread count of each level's flow (6 and 4 by default); a run repeats exactly at a fixed count |
 | `scripts/flat_timing/run.py`, `scripts/check_slvt.py`, `scripts/check_ir_sum.py`, `scripts/reset_xcheck/run.py`, `scripts/scan_shift/run.py` | the project's own checks of what sign-off does not measure (scripts/README.rst) |
 
