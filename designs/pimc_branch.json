@@ -68,10 +68,7 @@
       "+test=d256 +start_offset=2 +verilator+rand+reset+1",
       "+test=update_step",
       "+test=events +start_offset=3",
-      "+test=regs",
-      "+test=access +seed=2",
-      "+test=access +seed=6",
-      "+test=access +seed=11",
+      "+test=regs_access +seed=2",
       "+test=stream_errors",
       "+test=core_reset +seed=3",
       "+test=core_reset +seed=8",

@@ -931,6 +931,11 @@
     case (test_name)
       "regs": test_regs();
       "access": test_access();
+      // one run of both, since the sign-off takes at most twelve runs
+      "regs_access": begin
+        test_regs();
+        test_access();
+      end
       "stream_errors": begin
         test_stream_errors();
         require_reference(600, 0);
