@@ -16,6 +16,8 @@ DUMPER = ROOT / "flow" / "common" / "dump_layout.tcl"
 RESULTS = ROOT / "build" / "flow" / "results" / "asap7" / "pimc_branch" / "base"
 
 UTILIZATION = 54.0
+# the partition's outline, fixed from the RTL freeze on
+OUTLINE = (163.296, 166.320)
 UTILIZATION_TOLERANCE = 1.0
 SRAM = "fakeram_256x64"
 SRAM_ORIENT = "MY"
@@ -137,6 +139,15 @@ def check_settings(config, flow, failures):
     for cell in DONT_USE_REQUIRED:
         if cell not in dont_use:
             failures.fail("scan", f"{cell} (no scan twin) is not in BRANCH_DONT_USE")
+
+
+def check_outline(config, records, failures, outline):
+    setting = tuple(float(value) for value in config.get("FLOORPLAN_OUTLINE", "").split())
+    if setting != outline:
+        failures.fail("outline", f"FLOORPLAN_OUTLINE is {setting or 'unset'}, expected {outline[0]} {outline[1]}")
+    x0, y0, x1, y1 = box(records["die"][0])
+    if abs((x1 - x0) - outline[0]) > 1e-3 or abs((y1 - y0) - outline[1]) > 1e-3:
+        failures.fail("outline", f"die {x1 - x0:.3f} x {y1 - y0:.3f} um, expected {outline[0]} x {outline[1]}")
 
 
 def check_utilization(records, failures):
@@ -340,9 +351,10 @@ def check_bands(records, srams, failures):
                           f" expected {BAND_FRACTION:.0%}")
 
 
-def run_checks(floorplan, placed, config, flow):
+def run_checks(floorplan, placed, config, flow, outline=OUTLINE):
     failures = Failures()
     check_settings(config, flow, failures)
+    check_outline(config, floorplan, failures, outline)
     utilization = check_utilization(floorplan, failures)
     check_pins(placed, failures)
     srams = check_macros(placed, failures)
@@ -389,7 +401,8 @@ def synthetic():
               "swire VDD M6 4", "swire VSS M5 4"]
     floorplan = ["die " + " ".join(die), "core 0 0.54 100 99.46",
                  "inst a SDFHx1_ASAP7_75t_R CORE 0 0 5347.08 1 R0 NONE"]
-    config = {"MIN_ROUTING_LAYER": "M2", "MAX_ROUTING_LAYER": "M6", "FLOORPLAN_UTILIZATION": "54"}
+    config = {"MIN_ROUTING_LAYER": "M2", "MAX_ROUTING_LAYER": "M6", "FLOORPLAN_UTILIZATION": "54",
+              "FLOORPLAN_OUTLINE": "100 100"}
     flow = {"BRANCH_DONT_USE": "SDFL* DFFHQx4_ASAP7_75t_*"}
     return floorplan, lines, config, flow
 
@@ -403,7 +416,8 @@ def self_test():
             return read_dump(path)
 
         floorplan, placed, config, flow = synthetic()
-        failures, _, _ = run_checks(records(floorplan, "fp"), records(placed, "pl"), config, flow)
+        square = (100.0, 100.0)
+        failures, _, _ = run_checks(records(floorplan, "fp"), records(placed, "pl"), config, flow, square)
         if failures.items:
             print("self-test: the intact case fails:\n  " + "\n  ".join(failures.items))
             return 1
@@ -422,16 +436,21 @@ def self_test():
         }
         missed = []
         for group, lines in cases.items():
-            failures, _, _ = run_checks(records(floorplan, "fp"), records(lines, group), config, flow)
+            failures, _, _ = run_checks(records(floorplan, "fp"), records(lines, group), config, flow, square)
             if not any(item.startswith(group + ":") for item in failures.items):
                 missed.append(group)
             else:
                 print(f"self-test: broken {group} fails as expected: {failures.items[0]}")
         broken = copy.deepcopy(config)
         broken["MAX_ROUTING_LAYER"] = "M7"
-        failures, _, _ = run_checks(records(floorplan, "fp"), records(placed, "pl"), broken, flow)
+        failures, _, _ = run_checks(records(floorplan, "fp"), records(placed, "pl"), broken, flow, square)
         if not any(item.startswith("layers:") for item in failures.items):
             missed.append("settings")
+        failures, _, _ = run_checks(records(floorplan, "fp"), records(placed, "pl"), config, flow, (120.0, 100.0))
+        if not any(item.startswith("outline:") for item in failures.items):
+            missed.append("outline")
+        else:
+            print(f"self-test: broken outline fails as expected: {failures.items[0]}")
 
         for name, text in (("unparsed", "\n".join(placed) + "\ninst half a line\n"),):
             try:

@@ -42,6 +42,10 @@ export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/common/set_rc.tcl
 
 # floorplan
 export FLOORPLAN_UTILIZATION = 54
+# The outline is fixed from the RTL freeze on: the frozen netlist's at 54%. A netlist synthesized
+# since (96,033 cells against 97,722) gave 163.728 x 164.160 um, and its pins then met the M6
+# straps at the edge (38 router markers left).
+export FLOORPLAN_OUTLINE = 163.296 166.320
 export PRE_FLOORPLAN_TCL = $(BRANCH_DIR)/floorplan.tcl
 export FOOTPRINT_TCL = $(BRANCH_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(BRANCH_DIR)/scan_swap.tcl

@@ -149,6 +149,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--utilization", type=float, required=True, help="percent, at the floorplan")
     parser.add_argument("--aspect", type=float, default=1.0, help="height over width")
+    parser.add_argument("--outline", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="fixed die in um; the utilization is then measured, not set")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -182,11 +184,18 @@ def main():
 
     # outline
     sram_width, sram_height = sizes[SRAM]
-    core_area = (cells + macros) / (args.utilization / 100)
-    height = max(snap(math.sqrt(core_area * args.aspect) + 2 * CORE_MARGIN, OUTLINE_Y),
-                 snap(2 * sram_height + MIN_CHANNEL, OUTLINE_Y, math.ceil))
+    if args.outline:
+        width, height = args.outline
+        if abs(snap(width, OUTLINE_X) - width) > 1e-6 or abs(snap(height, OUTLINE_Y) - height) > 1e-6:
+            sys.exit(f"floorplan: outline {width} x {height} um is off the {OUTLINE_X} x {OUTLINE_Y} um grid")
+        if height < 2 * sram_height + MIN_CHANNEL:
+            sys.exit(f"floorplan: outline height {height} um holds no two SRAMs")
+    else:
+        core_area = (cells + macros) / (args.utilization / 100)
+        height = max(snap(math.sqrt(core_area * args.aspect) + 2 * CORE_MARGIN, OUTLINE_Y),
+                     snap(2 * sram_height + MIN_CHANNEL, OUTLINE_Y, math.ceil))
+        width = snap(core_area / (height - 2 * CORE_MARGIN), OUTLINE_X)
     core_height = height - 2 * CORE_MARGIN
-    width = snap(core_area / core_height, OUTLINE_X)
     utilization = 100 * (cells + macros) / (width * core_height)
 
     # SRAM column, placed so that both bands hold their cells at the same density

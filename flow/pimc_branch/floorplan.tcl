@@ -9,5 +9,6 @@ puts [exec python3 $::env(BRANCH_DIR)/floorplan.py \
   --netlist $::branch_floorplan_netlist \
   --lef $::env(SC_LEF) {*}$::env(ADDITIONAL_LEFS) \
   --utilization $::env(FLOORPLAN_UTILIZATION) \
+  --outline {*}$::env(FLOORPLAN_OUTLINE) \
   --output $::branch_floorplan_file]
 source $::branch_floorplan_file
