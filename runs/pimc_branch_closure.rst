@@ -4,8 +4,8 @@ pimc_branch closure rebuild
 The partition was rebuilt from synthesis on the committed SDC, the scan stitching that buffers each
 chain's input, the synthesis hook that keeps register names, the SRAM clock gates resized after the
 tree, the read-data registers beside their pins and the route repair stage (7c9da1a and the flow
-commits after it). Three attempts in this round ended before a routed database, each at a cause of
-its own. The fourth was started at 13:13 and is recorded in the run table when it ends.
+commits after it). Four attempts in this round ended before a routed database, each at a cause of
+its own, and a fourth showed that the outline had moved with the netlist.
 
 .. list-table::
    :header-rows: 1
@@ -28,8 +28,12 @@ its own. The fourth was started at 13:13 and is recorded in the run table when i
        as an input, and cleaned every stage after synthesis; the stamps now list the files that
        the flow reads
    * - 4, 13:13, 12 threads
-     - see runs/runs.rst
-     -
+     - detailed route, 38 violations left after six iterations (62 min), stopped
+     - a wrong outline: the floorplan script derived the die from the new netlist (163.728 x
+       164.160 um against the fixed 163.296 x 166.320 um), and every marker left lay at the pin
+       edge, M6 signal pins against the M6 VDD strap (2 shorts, 22 spacing, 14 end-of-line);
+       the outline is now a setting (FLOORPLAN_OUTLINE), and the floorplan check fails on this
+       run's floorplan
 
 Attempt 2 gave these figures before its end: 96,033 cells synthesized (97,722 before the hook),
 18 read-data registers moved beside their pins, 4 scan chains of 3,066 flops, 25 delay buffers from

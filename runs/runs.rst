@@ -113,9 +113,10 @@ Runs
      - 0 (global route)
      - fail (signoff drc, on the partition's GDS)
      - die 381.7 x 341.3 um, 24,703 cells counted by signoff
-   * - pimc_branch closure attempts 1 to 3 (7c9da1a to 6d31416)
+   * - pimc_branch closure attempts 1 to 4 (7c9da1a to e54a309)
      - pimc_branch
-     - global placement; detailed route (killed for memory at 39 violations); none
+     - global placement; detailed route (killed for memory at 39 violations); none; detailed
+       route on a derived outline (38 violations at the pin edge, stopped)
      - not reached
      - not reached
      - not reached

@@ -35,9 +35,10 @@ each cause that those runs showed, and the figures below name the run that measu
   trial top on the last partition views passed the electrical checks, read +8.9 ps of hold at FF
   and a port-register clock spread of 40.3 ps, and missed setup at SS by 44.6 ps on the data
   enable, which `rtl/port_capture.sv` then removed (runs/pimc_top_trial.rst).
-- The partition's rebuild from these sources has not yet reached a routed database: three
-  attempts ended at a hook's name match, an out-of-memory kill at the end of detailed routing, and
-  a stamp that counted a new subfolder (runs/pimc_branch_closure.rst).
+- The partition's rebuild from these sources has not yet reached a routed database: four
+  attempts ended at a hook's name match, an out-of-memory kill at the end of detailed routing, a
+  stamp that counted a new subfolder, and an outline that the floorplan script had derived from
+  the new netlist, which is now fixed at 163.296 x 166.320 um (runs/pimc_branch_closure.rst).
 
 What misses stands in `signoff/pending` with its figure from the last full run. The late change
 (weight leakage at branch offset 0x014) is specified and reviewed, and its model, RTL and tests
