@@ -132,3 +132,12 @@ Runs
      - 0 (global route)
      - not run
      - port-register clock spread 40.3 ps (runs/pimc_top_trial.rst)
+   * - closing run 1, pimc_branch (46a2457)
+     - pimc_branch
+     - GDS, route repair, views, signoff run in full
+     - +17.4 ps (signoff)
+     - 0
+     - +7.9 ps at FF (signoff)
+     - 0 (global route)
+     - pass (58 of 289 windows)
+     - structure fails on the scan input buffers' net names (runs/closing_run.rst)

@@ -35,14 +35,20 @@ each cause that those runs showed, and the figures below name the run that measu
   trial top on the last partition views passed the electrical checks, read +8.9 ps of hold at FF
   and a port-register clock spread of 40.3 ps, and missed setup at SS by 44.6 ps on the data
   enable, which `rtl/port_capture.sv` then removed (runs/pimc_top_trial.rst).
-- The partition's rebuild from these sources has not yet reached a routed database: four
-  attempts ended at a hook's name match, an out-of-memory kill at the end of detailed routing, a
-  stamp that counted a new subfolder, and an outline that the floorplan script had derived from
-  the new netlist, which is now fixed at 163.296 x 166.320 um (runs/pimc_branch_closure.rst).
+- The first closing run (`make signoff` from an empty build folder on 46a2457) took the partition
+  to GDS, route repair and views, and its full sign-off passed every check but structure: setup
+  +17.4 ps at SS, output setup +13.1 ps, hold +7.9 ps at FF, routing, DRC, LVS and the RTL proof
+  all pass. Structure fails on the scan input buffers, whose net names the written netlist joins
+  to the ports (a fault of the scan stitching, to be fixed for the next full run). The top's flow
+  and sign-off of that run were still running when this was written (runs/closing_run.rst).
 
 What misses stands in `signoff/pending` with its figure from the last full run. The late change
 (weight leakage at branch offset 0x014) is specified and reviewed, and its model, RTL and tests
-stand as patches in `eco/`; its stage on the routed database is not written yet.
+stand as patches in `eco/`. Its stage on the routed database (`make eco`, flow/eco.mk) has run
+end to end on an earlier routed partition and is not yet signed off; the top's stage
+(`make top-eco`, which merges the ECO partition's GDS into the frozen top) has not run, and its
+sign-off configuration is not written yet. `make handoff` writes the
+hand-off views, and doc/integration.rst describes the block for chip integration.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -56,9 +62,9 @@ stand as patches in `eco/`; its stage on the routed database is not written yet.
 | partition starting utilization | 54% | 53.97% | runs/pimc_branch_place.rst |
 | partition setup WNS at SS, placed | within about 45 ps | +18.2 ps | runs/pimc_branch_place.rst, fd70344 |
 | spine setup WNS at SS, placed | within about 45 ps | -14.3 ps between spine registers, -49.1 ps on the radio-referenced RX input before the tree | runs/pimc_top_place.rst |
-| partition setup and hold, func and shift, SS/TT/FF, extracted | met | setup +19.6 ps between registers; cfg_rdata -36.4 ps at SS against its revised 665 ps budget; hold -9.4 ps at FF on 83 basis_data registers under the revised -60 ps budget; open | runs/pimc_branch_route_repair.rst, signoff slack |
+| partition setup and hold, func and shift, SS/TT/FF, extracted | met | met: setup +17.4 ps at SS, output setup +13.1 ps at SS (cfg_rdata), hold +7.9 ps at FF | runs/closing_run.rst, signoff slack |
 | partition electrical (slew, ports) | met | met (the SRAM clock gates resized by the route repair) | runs/pimc_branch_route_repair.rst |
-| partition clock latency (plan share, revised once from the routed trees) | at most 370 ps (first 250 ps) | 359.3 ps at SS to the latest register (mean 305.1 ps) | runs/pimc_branch_route_repair.rst |
+| partition clock latency (plan share, revised once from the routed trees) | at most 370 ps (first 250 ps) | 339.0 ps at SS to the latest register (mean 307.0 ps) | runs/closing_run.rst, views |
 | partition clock-pin slew at TT | at most 60 ps | 57.5 ps | runs/pimc_branch_route_repair.rst, signoff clocks |
 | top setup WNS at SS, placed on the routed partition | within about 45 ps | +20.8 ps (ideal top clocks) | runs/pimc_top_place.rst |
 | top setup and hold, func and shift, SS/TT/FF, extracted | met | last full run: setup -27.6 ps at FF, -3.9 ps at SS (rx_valid to a clock-gate enable), hold +5.8 ps at FF; trial top: setup +215.9 ps at FF, -44.6 ps at SS (rx_valid into data enables, since removed), hold +8.9 ps at FF; open | runs/pimc_top_final.rst, runs/pimc_top_trial.rst |
