@@ -4,7 +4,8 @@ PYTHON ?= python3
 NUM_CORES ?= 6
 export NUM_CORES
 
-.PHONY: all vectors model-checks bench lock check-branch check-top early-branch early-top floorplan-check signoff ci
+.PHONY: all vectors model-checks bench lock check-branch check-top early-branch early-top floorplan-check signoff ci \
+	handoff
 
 all: vectors bench
 
@@ -28,6 +29,8 @@ check-top:
 
 -include flow/flow.mk
 -include flow/top.mk
+-include flow/eco.mk
+-include flow/top_eco.mk
 
 ci:
 	bash scripts/ci_steps.sh
@@ -37,3 +40,8 @@ ci:
 # (scripts/signoff_all.sh)
 signoff: branch-views
 	bash scripts/signoff_all.sh
+
+# views of the frozen and the ECO design at both levels for chip integration, from the databases and
+# sign-off runs that make signoff leaves in build/
+handoff:
+	$(PYTHON) scripts/handoff/run.py

@@ -25,3 +25,66 @@ With all three applied, the 33 bench runs of the ECO design pass. The frozen
 bench's ``regs`` run writes all ones to 0x014 and expects it to read zero, so
 on the ECO design it passes only with ``tests.patch``, which gives the field's
 clamped read-back of 17.
+
+Database stage
+--------------
+
+The change is built on the frozen, routed ``pimc_branch`` database, whose
+outline, pins and abstract stay as they are. ``make -f flow/eco.mk eco`` runs
+the stage from ``build/flow/results/asap7/pimc_branch/repair`` (``ECO_FROZEN``)
+into ``build/eco`` (``ECO_BUILD``), on four threads. Each step keeps a content
+stamp of what it reads, so a step is redone only when its inputs change, and
+every later step follows it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - step
+   * - ``eco-source``
+     - copies ``rtl``, ``model``, ``tests`` and ``tb`` to ``build/eco/src``,
+       applies the three patches there and writes the design file that
+       ``signoff/pimc_branch_eco.toml`` reads, with twelve of the bench's runs
+   * - ``eco-synth``
+     - synthesizes the patched RTL with the partition's settings and writes a
+       flat netlist
+   * - ``eco-plan``
+     - compares each register's next-state cone of the new netlist with the
+       frozen one (``cones.py``) and lists the cells to copy, the new
+       registers and clock gates, and the inputs to move
+   * - ``eco-route``
+     - copies the cones into the frozen database and removes the cells left
+       dead, places each new cell in the nearest free room beside its
+       neighbours, those of the weight update in its band, and legalizes them
+       with every other cell locked, then clocks and stitches the new
+       registers and routes the changed nets, globally and in detail, around
+       the other nets, which keep their wiring
+   * - ``eco-repair``
+     - repairs slew, load, setup and hold on the new cells and nets, on an
+       extraction with sign-off's cut resistances, and routes again what the
+       repair changed
+   * - ``eco-final``
+     - fills, writes the database, netlist, DEF, SPEF and GDS, and lists the
+       frozen cells removed or moved and the new cells on the clock tree
+   * - ``eco-prove``
+     - proves every register of the final netlist against the new synthesis,
+       and the changed cones by Yosys
+   * - ``eco-views``
+     - writes the timing model of each corner, in a session of its own, and
+       the abstract
+   * - ``eco-abstract-check``
+     - fails unless the outline, the pins and the LEF equal the frozen ones
+
+The leak registers get a clock gate of their own beside the weight update, with
+one leaf buffer for each cluster of up to 40 registers. The field's registers
+join the register bank's gated leaves, and the slot copies the ungated leaves
+nearest to them. The new flops are scan flops, stitched in one run into the
+chain that passes nearest to them.
+
+The stage stops on a routing violation on a changed net, on a net left
+unrouted, on a register that the proof does not match, and on an outline, pin
+or LEF that differs. ``signoff/pimc_branch_eco.toml`` then judges the result
+with the partition's locked limits and the patched sources. Its ``[frozen]``
+table names each cell that the change removes, and those names exist only once
+the frozen database is built: ``make -f flow/eco.mk eco-except`` writes the
+table from the stage's results, and it is committed with the configuration.

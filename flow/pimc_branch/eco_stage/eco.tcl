@@ -1,0 +1,532 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+set_thread_count $::env(NUM_CORES)
+set ::eco_stage_dir [file dirname [file normalize [info script]]]
+source $::eco_stage_dir/eco_procs.tcl
+
+eco_load $::env(ECO_FROZEN)/6_final.odb
+set db [ord::get_db]
+set block [ord::get_db_block]
+set unit [$block getDbUnitsPerMicron]
+set results $::env(RESULTS_DIR)
+
+proc eco_net {block name} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+  }
+  return $net
+}
+
+proc eco_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc eco_create {block name master_name pins touched_name} {
+  upvar $touched_name touched
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "eco: no cell $master_name for $name"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  if {$inst eq "NULL"} {
+    error "eco: $name exists already"
+  }
+  foreach {pin net_name} $pins {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "eco: $master_name has no pin $pin"
+    }
+    $iterm connect [eco_net $block $net_name]
+    dict set touched $net_name 1
+  }
+  return $inst
+}
+
+# cells before the change, fillers aside
+remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+source $::env(ECO_PLAN)
+set touched [dict create]
+
+# the copied cones
+set new_insts {}
+foreach cell $eco_cells {
+  lassign $cell name master_name origin pins
+  lappend new_insts [eco_create $block $name $master_name $pins touched]
+}
+
+# new registers, as the scan twins that the flow swaps in
+set new_flops {}
+foreach flop $eco_flops {
+  lassign $flop name master_name pins clock_kind clock_root
+  set inst [eco_create $block $name $master_name $pins touched]
+  lappend new_insts $inst
+  lappend new_flops [list $inst $clock_kind $clock_root]
+}
+
+# new clock gates
+set new_gates {}
+foreach gate $eco_gates {
+  lassign $gate name master_name pins clock_kind clock_root
+  set inst [eco_create $block $name $master_name $pins touched]
+  [[$inst findITerm GCLK] getNet] setSigType CLOCK
+  lappend new_insts $inst
+  lappend new_gates [list $inst $clock_kind $clock_root]
+}
+
+# changed next states onto the copies
+set dropped {}
+foreach rewire $eco_rewires {
+  lassign $rewire inst_name pin net_name
+  if {$inst_name eq "port"} {
+    set term [$block findBTerm $pin]
+  } else {
+    set term [[$block findInst $inst_name] findITerm $pin]
+  }
+  set old [$term getNet]
+  if {$old ne "NULL"} {
+    $term disconnect
+    lappend dropped [$old getName]
+    dict set touched [$old getName] 1
+  }
+  if {$net_name ne ""} {
+    $term connect [eco_net $block $net_name]
+    dict set touched $net_name 1
+  }
+}
+eco_log "[llength $eco_cells] cells copied, [llength $eco_flops] registers and [llength $eco_gates] clock gates added, [llength $eco_rewires] inputs moved to new cones"
+
+# dead cells of the old cones
+set removed {}
+while {[llength $dropped] > 0} {
+  set net [$block findNet [lindex $dropped end]]
+  set dropped [lrange $dropped 0 end-1]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} continue
+  set driver NULL
+  set live 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      set live 1
+    }
+  }
+  if {$live} continue
+  if {$driver ne "NULL"} {
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[regexp {^(SDF|DFF|DHL|DLL|ICG|fakeram)} $master_name] || ![dict exists $before [$inst getName]]} continue
+    set live_output 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
+        set live_output 1
+      }
+    }
+    if {$live_output} continue
+    foreach iterm [$inst getITerms] {
+      set input [$iterm getNet]
+      if {$input ne "NULL" && [$iterm isInputSignal] && [$input getSigType] ni {POWER GROUND}} {
+        lappend dropped [$input getName]
+        dict set touched [$input getName] 1
+      }
+    }
+    lappend removed [$inst getName]
+    odb::dbInst_destroy $inst
+  }
+  dict unset touched [$net getName]
+  odb::dbNet_destroy $net
+}
+eco_log "[llength $removed] dead cells removed"
+
+# first place of each new cell: among its neighbours, and the weight update's new cells inside the
+# band of its registers
+set xs {}
+set ys {}
+foreach inst [$block getInsts] {
+  if {[string match "u_adapt/g_tap*weight_*" [$inst getName]]} {
+    set box [$inst getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+}
+set margin [expr {10 * $unit}]
+set band [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
+  [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
+eco_log "weight update band: [lmap value $band {expr {$value / double($unit)}}] um"
+
+set place [dict create]
+foreach inst $new_insts {
+  dict set place [$inst getName] {}
+}
+set core [$block getCoreArea]
+foreach pass {1 2 3 4 5 6} {
+  foreach entry $eco_neighbours {
+    lassign $entry name neighbours
+    set sx 0
+    set sy 0
+    set count 0
+    foreach other $neighbours {
+      if {[dict exists $place $other]} {
+        if {[dict get $place $other] eq ""} continue
+        lassign [dict get $place $other] x y
+      } else {
+        set found [$block findInst $other]
+        if {$found eq "NULL"} continue
+        lassign [eco_centre $found] x y
+      }
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+      incr count
+    }
+    if {$count == 0} {
+      set x [expr {([lindex $band 0] + [lindex $band 2]) / 2}]
+      set y [expr {([lindex $band 1] + [lindex $band 3]) / 2}]
+    } else {
+      set x [expr {$sx / $count}]
+      set y [expr {$sy / $count}]
+    }
+    if {[string match "u_adapt/*" $name]} {
+      set x [expr {min(max($x, [lindex $band 0]), [lindex $band 2])}]
+      set y [expr {min(max($y, [lindex $band 1]), [lindex $band 3])}]
+    }
+    dict set place $name [list $x $y]
+  }
+}
+# Each new cell goes to the nearest bin of 2 um that has room under 75% of its area, counting the
+# cells already there. A first run that placed the cones' 8,000 cells at their targets alone packed
+# the band, and the global route had not settled its overflow after 40 minutes.
+set step [expr {2 * $unit}]
+set limit [expr {0.75 * $step * $step}]
+set columns [expr {([$core xMax] - [$core xMin]) / $step}]
+set rows [expr {([$core yMax] - [$core yMin]) / $step}]
+array set occupied {}
+foreach inst [$block getInsts] {
+  if {[dict exists $place [$inst getName]]} continue
+  set box [$inst getBBox]
+  for {set column [expr {max(0, ([$box xMin] - [$core xMin]) / $step)}]} \
+      {$column <= min($columns - 1, ([$box xMax] - [$core xMin]) / $step)} {incr column} {
+    for {set row [expr {max(0, ([$box yMin] - [$core yMin]) / $step)}]} \
+        {$row <= min($rows - 1, ([$box yMax] - [$core yMin]) / $step)} {incr row} {
+      set left [expr {max([$box xMin], [$core xMin] + $column * $step)}]
+      set right [expr {min([$box xMax], [$core xMin] + ($column + 1) * $step)}]
+      set bottom [expr {max([$box yMin], [$core yMin] + $row * $step)}]
+      set top [expr {min([$box yMax], [$core yMin] + ($row + 1) * $step)}]
+      if {$right > $left && $top > $bottom} {
+        set occupied($column,$row) [expr {[info exists occupied($column,$row)] ? $occupied($column,$row) : 0}]
+        set occupied($column,$row) [expr {$occupied($column,$row) + double($right - $left) * ($top - $bottom)}]
+      }
+    }
+  }
+}
+
+set moved 0.0
+foreach inst $new_insts {
+  lassign [dict get $place [$inst getName]] x y
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  set home_column [expr {min($columns - 1, max(0, int(($x - [$core xMin]) / $step)))}]
+  set home_row [expr {min($rows - 1, max(0, int(($y - [$core yMin]) / $step)))}]
+  set found ""
+  for {set ring 0} {$found eq "" && $ring < max($columns, $rows)} {incr ring} {
+    set best inf
+    set bins {}
+    for {set offset [expr {-$ring}]} {$offset <= $ring} {incr offset} {
+      lappend bins [expr {$home_column + $offset}] [expr {$home_row - $ring}] [expr {$home_column + $offset}] [expr {$home_row + $ring}]
+      if {abs($offset) < $ring} {
+        lappend bins [expr {$home_column - $ring}] [expr {$home_row + $offset}] [expr {$home_column + $ring}] [expr {$home_row + $offset}]
+      }
+    }
+    foreach {column row} $bins {
+      if {$column < 0 || $row < 0 || $column >= $columns || $row >= $rows} continue
+      set taken [expr {[info exists occupied($column,$row)] ? $occupied($column,$row) : 0}]
+      if {$taken + $area > $limit} continue
+      set distance [expr {hypot($column - $home_column, $row - $home_row)}]
+      if {$distance < $best} {
+        set best $distance
+        set found [list $column $row]
+      }
+    }
+  }
+  if {$found eq ""} {
+    error "eco: no room for [$inst getName]"
+  }
+  lassign $found column row
+  set occupied($column,$row) [expr {([info exists occupied($column,$row)] ? $occupied($column,$row) : 0) + $area}]
+  set moved [expr {$moved + $best * $step}]
+  set x [expr {[$core xMin] + $column * $step + $step / 2 - [$master getWidth] / 2}]
+  set y [expr {[$core yMin] + $row * $step + $step / 2}]
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+}
+eco_log "new cells spread by [format %.1f [expr {$moved / $unit / max(1, [llength $new_insts])}]] um on average from their targets"
+global_connect
+set free [dict create]
+foreach inst $new_insts {
+  dict set free [$inst getName] 1
+}
+eco_legalise $block $free
+
+# New registers: the clock from the nearest leaf of their root's tree, with even inversion, and a
+# place in the scan chain after the nearest register of a chain's inside, so that every register
+# stays in a chain.
+proc eco_clock_leaves {block kind root} {
+  if {$kind eq "port"} {
+    set net [[$block findBTerm $root] getNet]
+  } else {
+    set net [[[$block findInst $root] findITerm GCLK] getNet]
+  }
+  set leaves {}
+  set work [list [list $net 0]]
+  while {[llength $work] > 0} {
+    lassign [lindex $work 0] net parity
+    set work [lrange $work 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master_name [[[$iterm getInst] getMaster] getName]
+      if {[regexp {^(BUF|HB)} $master_name] || [regexp {^(INV|CKINV)} $master_name]} {
+        set next [[[$iterm getInst] findITerm Y] getNet]
+        if {$next ne "NULL"} {
+          lappend work [list $next [expr {$parity ^ [regexp {^(INV|CKINV)} $master_name]}]]
+        }
+      } elseif {[regexp {^(SDF|ICG)} $master_name] && [[$iterm getMTerm] getName] eq "CLK" && $parity == 0} {
+        lappend leaves $net
+      }
+    }
+  }
+  return [lsort -unique $leaves]
+}
+
+proc eco_nearest {insts point} {
+  lassign $point x y
+  set best ""
+  set distance inf
+  foreach inst $insts {
+    lassign [eco_centre $inst] ix iy
+    set here [expr {abs($ix - $x) + abs($iy - $y)}]
+    if {$here < $distance} {
+      set distance $here
+      set best $inst
+    }
+  }
+  return $best
+}
+
+set chain_links {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]] || ![dict exists $before [$inst getName]]} continue
+  set qn [[$inst findITerm QN] getNet]
+  if {$qn eq "NULL"} continue
+  foreach iterm [$qn getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend chain_links $inst
+      break
+    }
+  }
+}
+
+# registers on the frozen tree, and the new gates, from its nearest leaf
+set pending {}
+set leaf_cache [dict create]
+foreach entry [concat $new_flops $new_gates] {
+  lassign $entry inst kind root
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    lappend pending $inst
+  }
+  if {$kind eq "gate"} continue
+  if {![dict exists $leaf_cache "$kind $root"]} {
+    dict set leaf_cache "$kind $root" [eco_clock_leaves $block $kind $root]
+  }
+  set leaves [dict get $leaf_cache "$kind $root"]
+  if {[llength $leaves] == 0} {
+    error "eco: no clock leaf under $root for [$inst getName]"
+  }
+  set drivers [dict create]
+  foreach leaf $leaves {
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set drivers [$iterm getInst] $leaf
+      }
+    }
+  }
+  set nearest [eco_nearest [dict keys $drivers] [eco_centre $inst]]
+  set leaf [expr {$nearest eq "" ? [lindex $leaves 0] : [dict get $drivers $nearest]}]
+  [$inst findITerm CLK] connect $leaf
+  dict set touched [$leaf getName] 1
+  eco_log "[$inst getName] clocked from [$leaf getName]"
+}
+
+# The tree below each new gate: one buffer for each cluster of up to 40 registers, as the tree
+# builder's leaf clusters, placed at the cluster's centre and driven by the gate.
+set buffer_master $::env(CTS_BUF_LIST)
+set buffers [dict create]
+foreach entry $new_gates {
+  lassign $entry gate kind root
+  set sinks {}
+  foreach flop $new_flops {
+    lassign $flop inst flop_kind flop_root
+    if {$flop_kind eq "gate" && $flop_root eq [$gate getName]} {
+      lappend sinks $inst
+    }
+  }
+  if {[llength $sinks] == 0} {
+    error "eco: clock gate [$gate getName] clocks no register"
+  }
+
+  # k-means on the registers' places, seeded along their order in x
+  set count [expr {([llength $sinks] + 39) / 40}]
+  set sorted [lsort -command {apply {{a b} {expr {[lindex [eco_centre $a] 0] - [lindex [eco_centre $b] 0]}}}} $sinks]
+  set centres {}
+  for {set i 0} {$i < $count} {incr i} {
+    lappend centres [eco_centre [lindex $sorted [expr {($i * [llength $sorted] + [llength $sorted] / 2) / $count}]]]
+  }
+  for {set round 0} {$round < 20} {incr round} {
+    set members [lrepeat $count {}]
+    foreach inst $sinks {
+      lassign [eco_centre $inst] x y
+      set best 0
+      set distance inf
+      for {set i 0} {$i < $count} {incr i} {
+        lassign [lindex $centres $i] cx cy
+        set here [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$here < $distance} {
+          set distance $here
+          set best $i
+        }
+      }
+      lset members $best [concat [lindex $members $best] [list $inst]]
+    }
+    set centres [lmap group $members centre $centres {
+      if {[llength $group] == 0} {
+        set centre
+      } else {
+        set sx 0
+        set sy 0
+        foreach inst $group {
+          lassign [eco_centre $inst] x y
+          set sx [expr {$sx + $x}]
+          set sy [expr {$sy + $y}]
+        }
+        list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+      }
+    }]
+  }
+
+  set gclk [[$gate findITerm GCLK] getNet]
+  set prefix [regsub {[^/]*$} [$gate getName] ""]
+  for {set i 0} {$i < $count} {incr i} {
+    set group [lindex $members $i]
+    if {[llength $group] == 0} continue
+    set name "${prefix}eco_clkbuf[dict size $buffers]"
+    set buffer [eco_create $block $name $buffer_master [list A [$gclk getName] Y "${name}_y"] touched]
+    [[$buffer findITerm Y] getNet] setSigType CLOCK
+    lassign [lindex $centres $i] x y
+    $buffer setLocation [expr {int($x - [[$buffer getMaster] getWidth] / 2)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    foreach inst $group {
+      [$inst findITerm CLK] connect [[$buffer findITerm Y] getNet]
+    }
+    dict set buffers $name 1
+    dict set free $name 1
+    lappend new_insts $buffer
+    eco_log "[$gate getName]: $name drives [llength $group] registers"
+  }
+}
+if {[dict size $buffers] > 0} {
+  global_connect
+  eco_legalise $block $buffers
+}
+
+if {[llength $pending] > 0} {
+  set first [eco_nearest $chain_links [eco_centre [lindex $pending 0]]]
+  set qn [[$first findITerm QN] getNet]
+  set next ""
+  foreach iterm [$qn getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      set next $iterm
+    }
+  }
+  set enable [[$first findITerm SE] getNet]
+  $next disconnect
+  set net $qn
+  set here $first
+  while {[llength $pending] > 0} {
+    set inst [eco_nearest $pending [eco_centre $here]]
+    set pending [lsearch -all -inline -not -exact $pending $inst]
+    [$inst findITerm SI] connect $net
+    [$inst findITerm SE] connect $enable
+    dict set touched [$net getName] 1
+    set net [[$inst findITerm QN] getNet]
+    set here $inst
+  }
+  $next connect $net
+  dict set touched [$net getName] 1
+  dict set touched [$enable getName] 1
+  eco_log "scan: new registers after [$first getName], before [[$next getInst] getName]"
+}
+
+# removed registers leave their chain: the next register's scan input takes their own
+foreach name $eco_removed {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} continue
+  set qn [[$inst findITerm QN] getNet]
+  set si [[$inst findITerm SI] getNet]
+  foreach iterm [expr {$qn eq "NULL" ? {} : [$qn getITerms]}] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} {
+      error "eco: register $name, missing from the new netlist, still drives [[$iterm getInst] getName]"
+    }
+  }
+  if {$qn ne "NULL"} {
+    foreach iterm [$qn getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $si
+        dict set touched [$si getName] 1
+      }
+    }
+  }
+  set d [[$inst findITerm D] getNet]
+  lappend removed $name
+  odb::dbInst_destroy $inst
+  if {$qn ne "NULL"} {
+    odb::dbNet_destroy $qn
+  }
+  if {$d ne "NULL"} {
+    dict set touched [$d getName] 1
+  }
+}
+
+eco_log "wires destroyed on [eco_destroy_wires $block [dict keys $touched]] of [dict size $touched] changed nets"
+
+# A whole global route of the changed nets, around the held wires: the incremental one spent over
+# half an hour in its maze stage on this change, and one that also routed the held nets counted
+# their wires twice. Overflow left after five rounds is allowed, and the detailed router's verdict on
+# the changed nets stands.
+set patches [eco_patches]
+eco_release $block touched [dict keys $free] $patches
+set held [eco_hold $block $touched $patches]
+global_route -congestion_iterations 5 -allow_congestion -congestion_report_file $results/eco_congestion.rpt -verbose
+eco_route $block cones touched $held
+
+# The database goes out ahead of any extraction, which drops the router's patches; the extraction
+# for the repair follows.
+set stream [open $results/eco_before.txt w]
+dict for {name place} $before {
+  puts $stream [list $name {*}$place]
+}
+close $stream
+set stream [open $results/eco_removed.txt w]
+puts $stream [join $removed "\n"]
+close $stream
+set stream [open $results/eco_touched.txt w]
+puts $stream [join [dict keys $touched] "\n"]
+close $stream
+write_db $results/eco_routed.odb
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $results/eco_routed.spef
+eco_log done
