@@ -197,7 +197,8 @@ proc scan_prune {net} {
 # a buffer between a chain's last flop and its output port, or between its input port and the first
 # flop, next to the port inside the core. The port buffers of the global placement stage are gone
 # with the tie that the RTL left on an output port, and an input port that the RTL left unread had
-# none.
+# none. The port keeps its own net and the cells move to a new one, because the Verilog writer names
+# a port's net after the port: a port moved onto a new net is written joined to its old net.
 proc scan_port_buffer {block bterm master_name} {
   set master [[ord::get_db] findMaster $master_name]
   if {$master eq "NULL"} {
@@ -206,18 +207,18 @@ proc scan_port_buffer {block bterm master_name} {
   set net [$bterm getNet]
   set name "[regsub -all {[][]} [$bterm getName] {}]_buffer"
   set inst [odb::dbInst_create $block $master $name]
-  if {[$bterm getIoType] eq "INPUT"} {
-    set in [odb::dbNet_create $block "${name}_in"]
-    $bterm disconnect
-    $bterm connect $in
-    [$inst findITerm A] connect $in
-    [$inst findITerm Y] connect $net
-  } else {
-    set out [odb::dbNet_create $block "${name}_out"]
-    $bterm disconnect
-    $bterm connect $out
+  set input [expr {[$bterm getIoType] eq "INPUT"}]
+  set inner [odb::dbNet_create $block [expr {$input ? "${name}_out" : "${name}_in"}]]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  if {$input} {
     [$inst findITerm A] connect $net
-    [$inst findITerm Y] connect $out
+    [$inst findITerm Y] connect $inner
+  } else {
+    [$inst findITerm A] connect $inner
+    [$inst findITerm Y] connect $net
   }
 
   set pin [$bterm getBBox]
