@@ -39,7 +39,8 @@ each cause that those runs showed, and the figures below name the run that measu
   to GDS, route repair and views, and its full sign-off passed every check but structure: setup
   +17.4 ps at SS, output setup +13.1 ps, hold +7.9 ps at FF, routing, DRC, LVS and the RTL proof
   all pass. Structure fails on the scan input buffers, whose net names the written netlist joins
-  to the ports (a fault of the scan stitching, to be fixed for the next full run). The top's flow
+  to the ports (a fault of the scan stitching, since fixed in flow/common/scan.tcl for the next full
+  run). The top's flow
   and sign-off of that run were still running when this was written (runs/closing_run.rst).
 
 What misses stands in `signoff/pending` with its figure from the last full run. The late change
