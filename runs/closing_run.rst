@@ -3,8 +3,9 @@ Closing run 1
 
 ``make signoff BRANCH_CORES=12 TOP_CORES=8`` with ``SIGNOFF_RECORD=1`` from an empty build folder
 on 46a2457, started at 17:37. The partition reached GDS, its route repair and its views in 4 h 23
-min, and its sign-off ran beside the top's flow. This record gives the partition's result. The
-top's flow and sign-off were still running when it was written.
+min, and its sign-off ran beside the top's flow. The top's flow took 1 h 43 min on the
+partition's views (detailed route 0 markers). This record gives the partition's result and the
+top's sign-off checks that had ended when it was written.
 
 .. list-table:: Partition stages
    :header-rows: 1
@@ -70,6 +71,41 @@ whole path at the stub's end, 56.997 um, so a 6 x 18 nm sliver centred on the re
 missing. This run's route repair, which writes its database before extraction and routes every net
 again, left none (lvs gds/wires passed).
 
-Not covered here: the top's flow and sign-off, flat timing, scan shift, the reset check, the IR
+The top's sign-off, as far as it had run:
+
+.. list-table:: Top sign-off (signoff run signoff/pimc_top.toml), first checks
+   :header-rows: 1
+
+   * - check
+     - result
+   * - electrical
+     - pass; the rows for the receive-stage slews and the scan_in[1] buffer are removed
+   * - slack
+     - setup -42.4 ps at SS in func on 13 of 7,329 endpoints, all radio-referenced inputs:
+       rx_valid into the hold-off counter and strobe flags of ``u_accept`` (6), rx_data and tx_data
+       into the input stages (7); hold +2.2 ps at FF
+   * - clocks
+     - port-register clock spread 49.2 ps at SS against 45.2 ps, 5 of 428 over (was 53.1 ps, 256
+       over); every other clock item passes
+   * - structure
+     - fail: the same scan input buffer fault on scan_in[0] to scan_in[2]
+   * - placement, size, grid, design, equiv, crossings, parasitics, corners, macros, rtl, bench,
+       exceptions, constrained
+     - pass
+
+The worst input path at SS runs from rx_valid through seven hold buffers (about 250 ps) that the
+flow's hold repair put on it, then two NAND gates into ``u_accept/rx_holdoff[1]``::
+
+    0.9550 v input external delay (radio_clk at 595 ps, 360 ps budget)
+    1.2405 v u_accept/hold9147/Y (BUFx2_ASAP7_75t_R)
+    1.3297 ^ u_accept/rx_holdoff[1]$_SDFFE_PP0P_/D
+    1.2872   data required time (clock at 445.1 ps after the edge)
+    -0.0424  slack (VIOLATED)
+
+Sign-off's hold at FF has 2.2 ps on its worst path, so these buffers stand for margin that the
+flow's estimate asked for and sign-off does not. The next attempt is to cap the flow's hold repair
+on these inputs at what sign-off's fast corner needs.
+
+Not covered here: the top's DRC, power, IR and levels checks, flat timing, scan shift, the reset check, the IR
 sum and the SLVT share of this run, which follow in ``scripts/signoff_all.sh`` after the top's
 sign-off.
