@@ -40,8 +40,11 @@ each cause that those runs showed, and the figures below name the run that measu
   +17.4 ps at SS, output setup +13.1 ps, hold +7.9 ps at FF, routing, DRC, LVS and the RTL proof
   all pass. Structure fails on the scan input buffers, whose net names the written netlist joins
   to the ports (a fault of the scan stitching, since fixed in flow/common/scan.tcl for the next full
-  run). The top's flow
-  and sign-off of that run were still running when this was written (runs/closing_run.rst).
+  run). On the same run the
+  top passed electrical, hold (+2.2 ps at FF) and most checks, and missed setup by 42.4 ps at SS
+  on radio-referenced inputs behind the flow's hold buffers, the port-register clock spread by
+  4 ps, and structure on the same scan buffer fault (runs/closing_run.rst). Its DRC, IR, flat
+  timing and the other own checks had not ended when this was written.
 
 What misses stands in `signoff/pending` with its figure from the last full run. The late change
 (weight leakage at branch offset 0x014) is specified and reviewed, and its model, RTL and tests
@@ -68,9 +71,9 @@ hand-off views, and doc/integration.rst describes the block for chip integration
 | partition clock latency (plan share, revised once from the routed trees) | at most 370 ps (first 250 ps) | 339.0 ps at SS to the latest register (mean 307.0 ps) | runs/closing_run.rst, views |
 | partition clock-pin slew at TT | at most 60 ps | 57.5 ps | runs/pimc_branch_route_repair.rst, signoff clocks |
 | top setup WNS at SS, placed on the routed partition | within about 45 ps | +20.8 ps (ideal top clocks) | runs/pimc_top_place.rst |
-| top setup and hold, func and shift, SS/TT/FF, extracted | met | last full run: setup -27.6 ps at FF, -3.9 ps at SS (rx_valid to a clock-gate enable), hold +5.8 ps at FF; trial top: setup +215.9 ps at FF, -44.6 ps at SS (rx_valid into data enables, since removed), hold +8.9 ps at FF; open | runs/pimc_top_final.rst, runs/pimc_top_trial.rst |
-| top electrical | met | last full run: 4 receive-stage nets up to 388.4 ps against 320 ps, scan_in[1] without a buffer; trial top: met | runs/pimc_top_final.rst, runs/pimc_top_trial.rst |
-| top port-register clock spread at SS | at most 45.2 ps (5%) | last full run 53.1 ps; trial top 40.3 ps | runs/pimc_top_final.rst, runs/pimc_top_trial.rst |
+| top setup and hold, func and shift, SS/TT/FF, extracted | met | closing run 1: setup -42.4 ps at SS on 13 radio-referenced inputs (hold buffers from the flow on rx_valid), hold +2.2 ps at FF; open | runs/closing_run.rst |
+| top electrical | met | met (closing run 1) | runs/closing_run.rst |
+| top port-register clock spread at SS | at most 45.2 ps (5%) | 49.2 ps, 5 of 428 over (closing run 1; 53.1 ps with 256 over before) | runs/closing_run.rst |
 | top tree to the partition clock pins (plan share, revised) | at most 220 ps (first 300 ps) | 186.2 ps (flow final report, extracted) | runs/pimc_top_final.rst |
 | scan shift through every chain, both levels | passes | 4 partition chains of 3,066 flops; 3 spine chains (1,472, 1,473, 59) and 16 partition chains at the top | scripts/scan_shift/run.py on the route repair's and the top's netlists |
 | no control output unknown after the minimum reset | passes | 0 of 6,655 reset flops unknown, 12 of 12 samples | scripts/reset_xcheck/run.py |
