@@ -109,3 +109,7 @@ on these inputs at what sign-off's fast corner needs.
 Not covered here: the top's DRC, power, IR and levels checks, flat timing, scan shift, the reset check, the IR
 sum and the SLVT share of this run, which follow in ``scripts/signoff_all.sh`` after the top's
 sign-off.
+
+The top's sign-off ended SIGNOFF FAIL on structure, with DRC (273 of 1,365 windows), LVS, IR and
+power passing. The DRC and electrical rows that nothing failed under are removed, and levels stays
+open until the partition passes. runs/signoff.csv holds both levels' figures of this run.

@@ -22,19 +22,27 @@ pimc_branch,setup_slack_ns,0.013081
 pimc_branch,synth_cells,96031
 pimc_branch,timed_endpoints,49512
 pimc_branch,wire_length_um,425548
+pimc_top,bench_access_after_idle_cycles_max,9
+pimc_top,bench_access_after_idle_cycles_min,7
+pimc_top,bench_access_behind_cycles_max,10
+pimc_top,bench_access_behind_cycles_min,8
+pimc_top,bench_access_read_cycles_max,8
+pimc_top,bench_access_read_cycles_min,7
+pimc_top,bench_access_write_cycles_max,8
+pimc_top,bench_access_write_cycles_min,7
 pimc_top,bench_cancellation_db,34.832
 pimc_top,bench_clean_interval_cycles,9
 pimc_top,bench_rx_latency_cycles,6
-pimc_top,cell_area_um2,4649.72
-pimc_top,core_area_um2,127880
-pimc_top,die_area_um2,130257
-pimc_top,excepted_endpoints,430
+pimc_top,cell_area_um2,5093.74
+pimc_top,core_area_um2,128099
+pimc_top,die_area_um2,130478
+pimc_top,excepted_endpoints,966
 pimc_top,exceptions,13
-pimc_top,hold_slack_ns,0.005843
+pimc_top,hold_slack_ns,0.002213
 pimc_top,max_delays_ns,6.7276
 pimc_top,period_ns,0.9042
-pimc_top,power_mw,150.376
-pimc_top,setup_slack_ns,-0.027646
-pimc_top,synth_cells,26656
-pimc_top,timed_endpoints,13827
-pimc_top,wire_length_um,217169
+pimc_top,power_mw,151.263
+pimc_top,setup_slack_ns,-0.042432
+pimc_top,synth_cells,28612
+pimc_top,timed_endpoints,15025
+pimc_top,wire_length_um,232963
