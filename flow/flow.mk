@@ -27,8 +27,11 @@ BRANCH_SYNTH_INPUTS = $(shell python3 $(PROJECT_ROOT)/flow/common/rtl_files.py p
 	$(PROJECT_ROOT)/flow/common/rtl_files.py $(PROJECT_ROOT)/flow/flow.mk
 # the files that the flow reads, not whole folders: a new subfolder (a later stage's scripts) must
 # not clean a finished run
-BRANCH_FLOW_INPUTS = $(wildcard $(PROJECT_ROOT)/flow/pimc_branch/*.tcl $(PROJECT_ROOT)/flow/pimc_branch/*.py \
-	$(PROJECT_ROOT)/flow/pimc_branch/*.mk $(PROJECT_ROOT)/flow/common/*.tcl $(PROJECT_ROOT)/flow/common/*.py) \
+# The route repair's and the views' scripts are inputs of those later stages alone (below), so a
+# change in them leaves the routed base run standing.
+BRANCH_FLOW_INPUTS = $(filter-out $(PROJECT_ROOT)/flow/pimc_branch/route_repair.tcl $(PROJECT_ROOT)/flow/pimc_branch/views.tcl, \
+	$(wildcard $(PROJECT_ROOT)/flow/pimc_branch/*.tcl $(PROJECT_ROOT)/flow/pimc_branch/*.py \
+	$(PROJECT_ROOT)/flow/pimc_branch/*.mk $(PROJECT_ROOT)/flow/common/*.tcl $(PROJECT_ROOT)/flow/common/*.py)) \
 	$(PROJECT_ROOT)/constraints/pimc_branch.sdc $(PROJECT_ROOT)/flow/flow.mk
 
 branch-synth:
@@ -79,13 +82,14 @@ branch-final: branch-route
 	$(BRANCH_MAKE) finish
 
 # route repair on the routed base run (flow/pimc_branch/route_repair.tcl): the repair variant's
-# 5_route, then its own finish stage and GDS. Its results are the partition's final ones.
+# 5_route, then its own finish stage and GDS. Its results are the partition's final ones. It reads
+# the base run's 5_route.odb only, so the base run's own finish stage (9 min) is not run before it.
 BRANCH_REPAIR = $(BRANCH_WORK)/results/asap7/pimc_branch/repair
 BRANCH_REPAIR_INPUTS = $(PROJECT_ROOT)/flow/pimc_branch/route_repair.tcl $(PROJECT_ROOT)/flow/pimc_branch/sram_gates.tcl $(PROJECT_ROOT)/constraints/pimc_branch.sdc \
 	$(PROJECT_ROOT)/flow/flow.mk $(BRANCH_RESULTS)/5_route.odb
 
 .PHONY: branch-repair branch-repair-run branch-views-run
-branch-repair: branch-final
+branch-repair: branch-route
 	{ $(STAGE_STAMP) --stamp $(BRANCH_STAMPS).repair --inputs $(BRANCH_REPAIR_INPUTS) && \
 		test -f $(BRANCH_REPAIR)/6_final.gds; } || \
 		{ $(MAKE) --no-print-directory -f $(PROJECT_ROOT)/Makefile branch-repair-run && \
