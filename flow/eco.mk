@@ -5,6 +5,7 @@ FLOW_HOME ?= /opt/orfs/flow
 
 ECO_CONFIG := $(ECO_ROOT)/flow/pimc_branch/config.mk
 ECO_STAGE_DIR := $(ECO_ROOT)/flow/pimc_branch/eco_stage
+ECO_HELD_ROUTE := $(ECO_ROOT)/flow/pimc_branch/held_route/held_route.tcl $(ECO_ROOT)/flow/pimc_branch/held_route/patches.py
 ECO_BUILD ?= $(ECO_ROOT)/build/eco
 ECO_SOURCE = $(ECO_BUILD)/src
 ECO_WORK = $(ECO_BUILD)/flow
@@ -43,9 +44,9 @@ ECO_LIBERTY = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[RL
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 ECO_PLAN_INPUTS = $(ECO_SYNTH)/eco_synth_flat.v $(ECO_FROZEN)/6_final.v $(ECO_STAGE_DIR)/cones.py
 ECO_ROUTE_INPUTS = $(ECO_RESULTS)/eco_plan.tcl $(ECO_FROZEN)/6_final.odb $(ECO_STAGE_DIR)/eco.tcl \
-	$(ECO_STAGE_DIR)/eco_procs.tcl $(ECO_STAGE_DIR)/patches.py $(ECO_ROOT)/constraints/pimc_branch.sdc $(ECO_CONFIG)
+	$(ECO_STAGE_DIR)/eco_procs.tcl $(ECO_HELD_ROUTE) $(ECO_ROOT)/constraints/pimc_branch.sdc $(ECO_CONFIG)
 ECO_REPAIR_INPUTS = $(ECO_RESULTS)/eco_routed.odb $(ECO_RESULTS)/eco_routed.spef $(ECO_STAGE_DIR)/eco_repair.tcl \
-	$(ECO_STAGE_DIR)/eco_procs.tcl $(ECO_STAGE_DIR)/patches.py
+	$(ECO_STAGE_DIR)/eco_procs.tcl $(ECO_HELD_ROUTE)
 ECO_FINAL_INPUTS = $(ECO_RESULTS)/eco_repaired.odb $(ECO_STAGE_DIR)/eco_final.tcl $(ECO_STAGE_DIR)/eco_procs.tcl
 ECO_PROVE_INPUTS = $(ECO_RESULTS)/6_final.v $(ECO_SYNTH)/eco_synth_flat.v $(ECO_RESULTS)/eco_cones.json \
 	$(ECO_STAGE_DIR)/cones.py
@@ -74,8 +75,7 @@ eco-source-run:
 		patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_SOURCE) || \
 			{ echo "eco-source: $$patch does not apply"; rm -rf $(ECO_SOURCE); exit 1; }; \
 	done
-	python3 $(ECO_STAGE_DIR)/design.py --root $(ECO_ROOT) --source $(ECO_SOURCE) \
-		--out $(ECO_SOURCE)/designs/pimc_branch.json
+	python3 $(ECO_STAGE_DIR)/design.py --root $(ECO_ROOT) --source $(ECO_SOURCE) --out $(ECO_SOURCE)/designs
 
 # the partition's synthesis on the patched copy, then a flat netlist with the flow's instance names
 eco-synth: eco-source

@@ -1,7 +1,8 @@
 # Route repair of the partition: the SRAM clock gates resized, then setup and hold repaired
-# against the port budgets of constraints/pimc_branch.sdc on the extracted routing, placed
-# incrementally and routed again from the guides of the base run's 5_route.odb. It writes 5_route.odb
-# and 5_route.sdc of the repair variant, whose finish stage gives 6_final and the GDS.
+# against the port budgets of constraints/pimc_branch.sdc on the extracted routing, and the new or
+# resized cells placed with the rest locked. Their nets are routed again around the wiring of the
+# others. It writes 5_route.odb and 5_route.sdc of the repair variant, whose finish stage gives
+# 6_final and the GDS.
 #
 # Inputs: RESULTS_DIR (the base run), REPAIR_RESULTS (the repair variant's results folder), BRANCH_SDC.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -33,13 +34,23 @@ set block [ord::get_db_block]
 # extracted parasitics of the routed database, at both corners
 # The kit's technology LEF gives the cuts no resistance, so the extractor would take them as ideal.
 # Sign-off's extraction sets each cut to the platform's via figure first, and so does this one.
-foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+set cuts {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+foreach {layer ohms} $cuts {
   [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
+
+# The base run is extracted in a session of its own: extract_parasitics drops the router's patch
+# shapes from the wires that it reads, and the nets that keep their routing here keep their patches.
 file mkdir $::env(REPAIR_RESULTS)
 set spef $::env(REPAIR_RESULTS)/repair_before.spef
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
+set script $::env(REPAIR_RESULTS)/repair_extract.tcl
+set stream [open $script w]
+puts $stream "read_db $::env(RESULTS_DIR)/5_route.odb"
+puts $stream "foreach {layer ohms} {$cuts} { \[\[ord::get_db_tech\] findLayer \$layer\] setResistance \$ohms }"
+puts $stream "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+puts $stream "write_spef $spef"
+close $stream
+exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) $script >@ stdout 2>@ stderr
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
@@ -61,15 +72,28 @@ proc repair_report {label} {
 }
 repair_report before
 
-# instances and their place before the edits, fillers aside
+# instances, their place and their nets before the edits, fillers aside
 remove_fillers
 array set before {}
+array set before_nets {}
 foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   set before([$inst getName]) [list [[$inst getMaster] getName] $x $y [$inst getPlacementStatus]]
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend nets [$net getName]
+    }
+  }
+  set before_nets([$inst getName]) $nets
 }
 
-global_route -start_incremental
+# ROUTE_REPAIR_FULL=1 routes every net again, as the fallback below does
+set ::full_route [expr {[env_var_exists_and_non_empty ROUTE_REPAIR_FULL] && $::env(ROUTE_REPAIR_FULL)}]
+if {$::full_route} {
+  global_route -start_incremental
+}
 
 # clock gates in front of the SRAMs, resized after the tree already (post_cts.tcl); a database
 # from before that change gets them here
@@ -99,32 +123,51 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# The count of new, resized or moved cells. The detailed router then routes every net again from
-# its guide: it reroutes a net that has a guide whether or not it has a wire, and an old wire left
-# beside the new route shorted with it (2.2 million violations in the first pass of a trial that
-# kept the wires of untouched nets). Every signal wire is therefore destroyed, and the guides of
-# untouched nets are kept.
+# new, resized or moved cells, and the nets on them and on removed cells
 set new 0
 set changed 0
 set kept 0
+set own [dict create]
+set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   lassign [$inst getLocation] x y
   if {[info exists before($name)]} {
     incr kept
     lassign $before($name) master bx by status
-    if {[[$inst getMaster] getName] ne $master || $x != $bx || $y != $by} {
-      incr changed
+    if {[[$inst getMaster] getName] eq $master && $x == $bx && $y == $by} {
+      continue
     }
+    incr changed
   } else {
     incr new
   }
+  dict set own $name 1
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] 1
+    }
+  }
 }
-set removed [expr {[array size before] - $kept}]
-repair_log "cells: $new new, $changed resized or moved, $removed removed"
+set removed 0
+foreach name [array names before] {
+  if {[$block findInst $name] ne "NULL"} continue
+  incr removed
+  foreach net $before_nets($name) {
+    if {[$block findNet $net] ne "NULL"} {
+      dict set touched $net 1
+    }
+  }
+}
+repair_log "cells: $new new, $changed resized or moved, $removed removed; [dict size $touched] nets on them"
 
-# with nothing changed the base run's wires stand as routed, with their patches
-if {$new + $changed + $removed > 0} {
+# Every signal wire destroyed and routed again from the guides, for ROUTE_REPAIR_FULL or when the
+# routing of the changed nets alone fails. The detailed router reroutes a net that has a guide
+# whether or not it has a wire, and an old wire left beside the new route shorted with it (2.2
+# million violations in the first pass of a trial that kept the wires of untouched nets), so the
+# guides of untouched nets are cleared or kept with their wires destroyed.
+proc repair_route_all {block label} {
   set destroyed 0
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
@@ -135,17 +178,19 @@ if {$new + $changed + $removed > 0} {
     }
   }
   repair_log "wires destroyed on $destroyed nets"
+  if {$::full_route} {
+    global_route -end_incremental -congestion_report_file $::env(REPAIR_RESULTS)/repair_congestion.rpt
+  } else {
+    global_route -congestion_report_file $::env(REPAIR_RESULTS)/repair_congestion.rpt
+  }
 
-  global_route -end_incremental -congestion_report_file $::env(REPAIR_RESULTS)/repair_congestion.rpt
-
-  set drc $::env(REPAIR_RESULTS)/repair_route_drc.rpt
-  set args [list -output_drc $drc -output_maze $::env(REPAIR_RESULTS)/repair_maze.log -verbose 1]
+  set drc $::env(REPAIR_RESULTS)/repair_${label}_drc.rpt
+  set args [list -output_drc $drc -output_maze $::env(REPAIR_RESULTS)/repair_${label}_maze.log -verbose 1]
   append_env_var args dbProcessNode -db_process_node 1
   append_env_var args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
   append_env_var args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
   detailed_route {*}$args
 
-  # the router's verdict: violations left in its report
   set violations 0
   if {[file exists $drc]} {
     set stream [open $drc r]
@@ -158,9 +203,44 @@ if {$new + $changed + $removed > 0} {
   if {$violations > 0} {
     error "route repair: $violations routing violations left, see $drc"
   }
-} else {
-  global_route -end_incremental
+}
+
+# With cells changed, their nets are routed again around the others' wiring, which is held as
+# special wires (flow/pimc_branch/held_route/held_route.tcl). The full route of every net took 81
+# min on 12 threads for 238 new cells.
+if {$new + $changed + $removed == 0} {
+  if {$::full_route} {
+    global_route -end_incremental
+  }
   repair_log "no cell changed, routing kept"
+} elseif {$::full_route} {
+  repair_route_all $block all
+} else {
+  set ::held_prefix repair
+  set ::held_results $::env(REPAIR_RESULTS)
+  set ::held_own_cells $own
+  source $::env(PROJECT_ROOT)/flow/pimc_branch/held_route/held_route.tcl
+  repair_log "wires destroyed on [held_destroy_wires $block [dict keys $touched]] of [dict size $touched] changed nets"
+  set patches [held_patches]
+  held_release $block touched [dict keys $own] $patches
+  set held [held_hold $block $touched $patches]
+  global_route -congestion_iterations 5 -allow_congestion \
+    -congestion_report_file $::env(REPAIR_RESULTS)/repair_held_congestion.rpt
+  if {[catch {held_route $block held touched $held} message]} {
+    # nets still held on a stopped route give up their special wires and detached wiring
+    repair_log "route of the changed nets failed ($message); every net is routed again"
+    dict for {net wire} $held {
+      if {[$net isSpecial]} {
+        $net destroySWires
+        $net clearSpecial
+        odb::dbWire_destroy $wire
+      }
+    }
+    foreach net [$block getNets] {
+      $net clearGuides
+    }
+    repair_route_all $block all
+  }
 }
 
 filler_placement $::env(FILL_CELLS)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""The partition's design file for the patched copy of the sources."""
+"""The design files of both levels for the patched copy of the sources."""
 import argparse
 import json
 import os
@@ -28,12 +28,11 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--root", required=True)
     parser.add_argument("--source", required=True)
-    parser.add_argument("--out", required=True)
+    parser.add_argument("--out", required=True, help="folder of the design files")
     arguments = parser.parse_args()
 
     root = pathlib.Path(os.path.abspath(arguments.root))
     source = pathlib.Path(os.path.abspath(arguments.source))
-    design = json.loads((root / "designs" / "pimc_branch.json").read_text())
 
     # inside the project the copy is named from its root, as signoff reads every path
     base = os.path.relpath(source, root) if source.is_relative_to(root) else str(source)
@@ -46,20 +45,28 @@ def main():
             return moved_path
         return path
 
-    design["files"] = [moved(path) for path in design["files"]]
-    design["inc"] = [moved(path) for path in design["inc"]]
-    bench = design["bench"]
-    for key in ("files", "inc", "data"):
-        bench[key] = [moved(path) for path in bench[key]]
-    bench["plusargs"] = RUNS
-    design["model"] = moved(design["model"])
-
     runs = (source / "tb" / "runs.txt").read_text().split("\n")
     missing = [run for run in RUNS if run not in runs]
     if missing:
         raise SystemExit(f"design: runs missing from the patched tb/runs.txt: {missing}")
 
-    pathlib.Path(arguments.out).write_text(json.dumps(design, indent=2) + "\n")
+    # both levels run the same bench, on the patched copy
+    for level in ("pimc_branch", "pimc_top"):
+        design = json.loads((root / "designs" / f"{level}.json").read_text())
+        design["files"] = [moved(path) for path in design["files"]]
+        design["inc"] = [moved(path) for path in design["inc"]]
+        bench = design["bench"]
+        for key in ("files", "inc", "data"):
+            bench[key] = [moved(path) for path in bench[key]]
+        bench["plusargs"] = RUNS
+        design["model"] = moved(design["model"])
+        (pathlib.Path(arguments.out) / f"{level}.json").write_text(json.dumps(design, indent=2) + "\n")
+
+    # the frozen bench, unchanged, on the patched RTL and its netlists
+    design = json.loads((root / "designs" / "pimc_branch.json").read_text())
+    design["files"] = [moved(path) for path in design["files"]]
+    design["model"] = moved(design["model"])
+    (pathlib.Path(arguments.out) / "pimc_branch_frozen_bench.json").write_text(json.dumps(design, indent=2) + "\n")
 
 
 if __name__ == "__main__":

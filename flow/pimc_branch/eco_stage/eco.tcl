@@ -500,17 +500,17 @@ foreach name $eco_removed {
   }
 }
 
-eco_log "wires destroyed on [eco_destroy_wires $block [dict keys $touched]] of [dict size $touched] changed nets"
+eco_log "wires destroyed on [held_destroy_wires $block [dict keys $touched]] of [dict size $touched] changed nets"
 
 # A whole global route of the changed nets, around the held wires: the incremental one spent over
 # half an hour in its maze stage on this change, and one that also routed the held nets counted
 # their wires twice. Overflow left after five rounds is allowed, and the detailed router's verdict on
 # the changed nets stands.
-set patches [eco_patches]
-eco_release $block touched [dict keys $free] $patches
-set held [eco_hold $block $touched $patches]
+set patches [held_patches]
+held_release $block touched [dict keys $free] $patches
+set held [held_hold $block $touched $patches]
 global_route -congestion_iterations 5 -allow_congestion -congestion_report_file $results/eco_congestion.rpt -verbose
-eco_route $block cones touched $held
+held_route $block cones touched $held
 
 # The database goes out ahead of any extraction, which drops the router's patches; the extraction
 # for the repair follows.

@@ -113,13 +113,13 @@ if {[dict size $repaired] > 0} {
       }
     }
   }
-  eco_log "wires destroyed on [eco_destroy_wires $block [dict keys $touched]] nets of the repair"
+  eco_log "wires destroyed on [held_destroy_wires $block [dict keys $touched]] nets of the repair"
 
-  set patches [eco_patches]
-  eco_release $block touched [dict keys $repaired] $patches
-  set held [eco_hold $block $touched $patches]
+  set patches [held_patches]
+  held_release $block touched [dict keys $repaired] $patches
+  set held [held_hold $block $touched $patches]
   global_route -congestion_iterations 5 -allow_congestion -congestion_report_file $results/eco_repair_congestion.rpt -verbose
-  eco_route $block repair touched $held
+  held_route $block repair touched $held
 }
 
 write_db $results/eco_repaired.odb

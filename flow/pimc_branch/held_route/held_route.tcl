@@ -1,0 +1,328 @@
+# Routing of changed nets around the wiring of the others, which is kept. Shared by the partition's
+# route repair and its ECO stage, which set the prefix of their logs and reports and name their own
+# cells.
+set ::held_route_dir [file dirname [file normalize [info script]]]
+if {![info exists ::held_prefix]} {
+  set ::held_prefix route
+}
+if {![info exists ::held_own_pattern]} {
+  set ::held_own_pattern ""
+}
+if {![info exists ::held_own_cells]} {
+  set ::held_own_cells [dict create]
+}
+if {![info exists ::held_results]} {
+  set ::held_results $::env(RESULTS_DIR)
+}
+
+proc held_log {args} {
+  puts "$::held_prefix: [join $args { }]"
+}
+
+# a cell that the stage itself added or changed
+proc held_own {name} {
+  return [expr {[dict exists $::held_own_cells $name] || ($::held_own_pattern ne "" && [string match $::held_own_pattern $name])}]
+}
+
+# The other nets' wiring as special wires of their net, for the route. The detailed router loads
+# every routed net into its workers, and on this partition that took 15 GB at a tenth of its first
+# pass (FIXED wiring alike); special wires it only steps around. Boxes are written whole, with a
+# shape type that the router reads without adding end extensions. Returns the boxes that reach a
+# cell's pins: M1, M2 and the cuts between them, and with create 0 makes no special wire. The
+# router's patches (RECT) come from the DEF, since the decoder's getRect takes no arguments that Tcl
+# can pass.
+proc held_special_wire {net wire create} {
+  set low {}
+  if {$create} {
+    set swire [odb::dbSWire_create $net ROUTED]
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layer ""
+  set rule_width 0
+  set point {}
+  # decoder codes: 0 to 3 begin a path, 4 and 5 a point, 6 and 7 a via, 11 a rule, 12 the end
+  while {[set code [$decoder next]] != 12} {
+    switch $code {
+      0 - 1 - 2 - 3 {
+        set layer [$decoder getLayer]
+        set rule_width 0
+        set point {}
+      }
+      11 {
+        set rule_width [[$decoder getRule] getWidth]
+      }
+      4 - 5 {
+        if {$code == 4} {
+          lassign [$decoder getPoint] x y
+          set ext -1
+        } else {
+          lassign [$decoder getPoint_ext] x y ext
+        }
+        if {[llength $point] > 0} {
+          lassign $point last_x last_y last_ext
+          set horizontal [expr {$last_y == $y}]
+          set width $rule_width
+          if {$width == 0} {
+            set width [expr {$horizontal == ([$layer getDirection] eq "HORIZONTAL") ? [$layer getWidth] : [$layer getWrongWayWidth]}]
+          }
+          set half [expr {$width / 2}]
+          set start [expr {$last_ext < 0 ? $half : $last_ext}]
+          set stop [expr {$ext < 0 ? $half : $ext}]
+          if {$horizontal} {
+            lassign [expr {$last_x < $x ? [list $last_x $start $x $stop] : [list $x $stop $last_x $start]}] from from_ext to to_ext
+            set box [list [expr {$from - $from_ext}] [expr {$y - $half}] [expr {$to + $to_ext}] [expr {$y + $width - $half}]]
+            set direction $::odb::dbSBox_HORIZONTAL
+          } else {
+            lassign [expr {$last_y < $y ? [list $last_y $start $y $stop] : [list $y $stop $last_y $start]}] from from_ext to to_ext
+            set box [list [expr {$x - $half}] [expr {$from - $from_ext}] [expr {$x + $width - $half}] [expr {$to + $to_ext}]]
+            set direction $::odb::dbSBox_VERTICAL
+          }
+          if {$create} {
+            odb::dbSBox_create $swire $layer {*}$box COREWIRE $direction
+          }
+          if {[$layer getName] in {M1 M2}} {
+            lappend low $box
+          }
+        }
+        set point [list $x $y $ext]
+      }
+      6 - 7 {
+        set via [expr {$code == 6 ? [$decoder getVia] : [$decoder getTechVia]}]
+        lassign $point x y
+        if {$create} {
+          odb::dbSBox_create $swire $via $x $y COREWIRE
+        }
+        if {[[$via getBottomLayer] getName] in {M1 M2}} {
+          lappend low [list [expr {$x - 40}] [expr {$y - 40}] [expr {$x + 40}] [expr {$y + 40}]]
+        }
+        set layer [expr {[[$via getBottomLayer] getName] eq [$layer getName] ? [$via getTopLayer] : [$via getBottomLayer]}]
+      }
+    }
+  }
+  return $low
+}
+
+# The router's patches (RECT) of every net, from the DEF, as a dict of net to boxes.
+proc held_patches {} {
+  set def $::held_results/${::held_prefix}_patches.def
+  write_def $def
+  exec python3 $::held_route_dir/patches.py $def $::held_results/${::held_prefix}_patches.txt
+  file delete $def
+  set patches [dict create]
+  set stream [open $::held_results/${::held_prefix}_patches.txt r]
+  while {[gets $stream line] >= 0} {
+    dict lappend patches [lindex $line 0] [lrange $line 1 end]
+  }
+  close $stream
+  return $patches
+}
+
+# Held wires on M1 or M2 over a new or resized cell are routed again: such a wire crossed a filler's
+# place, where the cell now stands, and would short its pins or close their access. Each such net
+# loses its wire and is routed again with the changed nets.
+proc held_release {block touched_name free patches} {
+  upvar $touched_name touched
+  set unit [$block getDbUnitsPerMicron]
+  set step [expr {2 * $unit}]
+  set margin [expr {$unit / 10}]
+  set bins [dict create]
+  foreach name $free {
+    set box [[$block findInst $name] getBBox]
+    set cell [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    for {set column [expr {[lindex $cell 0] / $step}]} {$column <= [lindex $cell 2] / $step} {incr column} {
+      for {set row [expr {[lindex $cell 1] / $step}]} {$row <= [lindex $cell 3] / $step} {incr row} {
+        dict lappend bins "$column $row" $cell
+      }
+    }
+  }
+
+  set released 0
+  foreach net [$block getNets] {
+    if {[dict exists $touched [$net getName]] || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set boxes [held_special_wire $net $wire 0]
+    if {[dict exists $patches [$net getName]]} {
+      foreach patch [dict get $patches [$net getName]] {
+        lassign $patch layer x1 y1 x2 y2
+        if {$layer in {M1 M2}} {
+          lappend boxes [list $x1 $y1 $x2 $y2]
+        }
+      }
+    }
+    set crossing 0
+    foreach box $boxes {
+      lassign $box x1 y1 x2 y2
+      for {set column [expr {$x1 / $step}]} {$column <= $x2 / $step} {incr column} {
+        for {set row [expr {$y1 / $step}]} {$row <= $y2 / $step} {incr row} {
+          if {![dict exists $bins "$column $row"]} continue
+          foreach cell [dict get $bins "$column $row"] {
+            lassign $cell left bottom right top
+            if {$x1 < $right && $x2 > $left && $y1 < $top && $y2 > $bottom} {
+              set crossing 1
+            }
+          }
+        }
+      }
+    }
+    if {$crossing} {
+      odb::dbWire_destroy $wire
+      dict set touched [$net getName] 1
+      incr released
+    }
+  }
+  held_log "$released held nets crossing new cells routed again"
+}
+
+# The nets that keep their wiring become special nets for the route, their wires detached; returns
+# them with their wires. The tree's nets that are routed again lose their non-default rule: the
+# global router drops such rules one net at a time, each after five more rounds, and on the ECO
+# had dropped seven in 25 minutes.
+proc held_hold {block touched patches} {
+  set tech [ord::get_db_tech]
+  set held [dict create]
+  set rules 0
+  foreach net [$block getNets] {
+    if {[dict exists $touched [$net getName]] && [$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr rules
+    }
+    if {[dict exists $touched [$net getName]] || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    held_special_wire $net $wire 1
+    if {[dict exists $patches [$net getName]]} {
+      set swire [lindex [$net getSWires] 0]
+      foreach patch [dict get $patches [$net getName]] {
+        lassign $patch layer x1 y1 x2 y2
+        odb::dbSBox_create $swire [$tech findLayer $layer] $x1 $y1 $x2 $y2 COREWIRE $::odb::dbSBox_HORIZONTAL
+      }
+    }
+    $wire detach
+    $net setSpecial
+    dict set held $net $wire
+  }
+  held_log "[dict size $held] nets held as special wires, $rules routed nets without their non-default rule"
+  return $held
+}
+
+# Routes the changed nets around the held ones, and gives the held ones their wiring back. A pin
+# without an access point (DRT-1231) stops the router on a net that was not changed: that net is
+# given a guide by a new global route and routed again with the changed ones.
+proc held_route {block label touched_name held} {
+  upvar $touched_name touched
+  set results $::held_results
+
+  # The router reads the access points that the database keeps, finds none for the pins of
+  # special nets, and on writing its own it crashed on those old ones (dbITerm::setAccessPoint):
+  # they go, and it finds them all again.
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      $iterm clearPrefAccessPoints
+    }
+  }
+
+  # a net that the global router left without a wire is routed too: a repair's hold buffer took a
+  # load off a net that no repaired cell touches
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL" || [dict exists $touched [$net getName]]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      dict set touched [$net getName] 1
+    }
+  }
+
+  set drc $results/${::held_prefix}_${label}_drc.rpt
+  set args [list -output_drc $drc -output_maze $results/${::held_prefix}_${label}_maze.log -verbose 1]
+  append_env_var args dbProcessNode -db_process_node 1
+  append_env_var args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  for {set round 1} {$round <= 4} {incr round} {
+    foreach net [$block getNets] {
+      if {![dict exists $touched [$net getName]]} {
+        $net clearGuides
+      }
+    }
+    set log $results/${::held_prefix}_${label}_route_$round.log
+    if {![catch {tee -file $log [list detailed_route {*}$args]} message]} break
+    set pins {}
+    if {[file exists $log]} {
+      set stream [open $log r]
+      set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $stream]]
+      close $stream
+    }
+    if {$message ne "DRT-1231" || [llength $pins] == 0 || $round == 4} {
+      error "$::held_prefix: detailed route stopped: $message"
+    }
+    foreach {match pin} $pins {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      if {[dict exists $held $net]} {
+        $net destroySWires
+        $net clearSpecial
+        odb::dbWire_destroy [dict get $held $net]
+        dict unset held $net
+      }
+      dict set touched [$net getName] 1
+      held_log "DRT-1231 on $pin: [$net getName] routed again"
+    }
+    global_route -congestion_iterations 5 -allow_congestion
+  }
+
+  dict for {net wire} $held {
+    $net destroySWires
+    $net clearSpecial
+    $wire attach $net
+  }
+
+  # the router's verdict on the changed nets; violations among held nets alone stood before
+  set violations 0
+  set standing 0
+  if {[file exists $drc]} {
+    set stream [open $drc r]
+    set text [read $stream]
+    close $stream
+    foreach entry [lrange [regexp -all -inline -indices {violation type:} $text] 0 end] {
+      set from [lindex $entry 1]
+      set next [string first "violation type:" $text $from]
+      set body [string range $text $from [expr {$next < 0 ? "end" : $next - 1}]]
+      set ours 0
+      foreach {match kind name} [regexp -all -inline {(net|inst|iterm):(\S+)} $body] {
+        if {$kind eq "iterm"} {
+          set iterm [$block findITerm $name]
+          set name [expr {$iterm eq "NULL" || [$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}]
+          set kind net
+        }
+        if {$kind eq "net" && [dict exists $touched $name] || $kind eq "inst" && [held_own $name]} {
+          set ours 1
+        }
+      }
+      if {$ours} {
+        incr violations
+      } else {
+        incr standing
+      }
+    }
+  }
+  held_log "detailed route $label: $violations violations on changed nets, $standing among held nets alone"
+  if {$violations > 0} {
+    write_db $results/${::held_prefix}_${label}_failed.odb
+    error "$::held_prefix: $violations routing violations on changed nets, see $drc"
+  }
+}
+
+# wires of the nets whose pins changed
+proc held_destroy_wires {block names} {
+  set count 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
