@@ -66,5 +66,34 @@ step floorplan python3 scripts/check_floorplan.py
 step scan_shift python3 scripts/scan_shift/run.py
 step reset_xcheck python3 scripts/reset_xcheck/run.py
 
+# the ECO design: the partition's stage on the frozen database, the top's GDS merged with it, both
+# levels' sign-off, and the own checks on the ECO netlists
+if [ "${SIGNOFF_SKIP_ECO:-0}" != 1 ]; then
+  eco_branch=build/eco/flow/results/asap7/pimc_branch/eco
+  eco_top=build/flow/results/asap7/pimc_top/eco
+  step eco_flow make eco top-eco
+  step signoff_pimc_branch_eco signoff run signoff/pimc_branch_eco.toml "${record[@]}" -j "${SIGNOFF_TOP_JOBS:-9}" \
+    --out "$out/pimc_branch_eco"
+  step signoff_pimc_top_eco signoff run signoff/pimc_top_eco.toml "${record[@]}" -j "${SIGNOFF_TOP_JOBS:-9}" \
+    --out "$out/pimc_top_eco"
+  step frozen_bench_eco signoff run signoff/pimc_branch_frozen_bench.toml --only bench,gatesim \
+    --out "$out/pimc_branch_frozen_bench"
+  step ir_sum_eco python3 scripts/check_ir_sum.py "$out/pimc_branch_eco/report.json" "$out/pimc_top_eco/report.json" \
+    --out build/own_checks/ir_sum_eco
+  for corner in slow fast; do
+    rc=$([ "$corner" = slow ] && echo SS || echo FF)
+    step "flat_timing_eco_$corner" python3 scripts/flat_timing/run.py --corners "$corner" \
+      --branch-netlist "$out/pimc_branch_eco/layout/final.v" --top-netlist "$out/pimc_top_eco/layout/final.v" \
+      --branch-spef "$out/pimc_branch_eco/parasitics/$rc.spef" --top-spef "$out/pimc_top_eco/parasitics/$rc.spef" \
+      --out "build/own_checks/flat_timing_eco_$corner"
+  done
+  step slvt_eco python3 scripts/check_slvt.py --branch "$eco_branch/6_final.v" --top "$eco_top/6_final.v" \
+    --out build/own_checks/slvt_eco
+  step scan_shift_eco python3 scripts/scan_shift/run.py --branch-netlist "$eco_branch/6_final.v" \
+    --top-netlist "$eco_top/6_final.v" --build build/own_sim/scan_shift_eco
+  step reset_xcheck_eco python3 scripts/reset_xcheck/run.py \
+    --branch-netlist build/eco/flow/results/asap7/pimc_branch/eco_synth/1_2_yosys.v --build build/own_sim/reset_xcheck_eco
+fi
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
