@@ -37,6 +37,7 @@ SIM_DFF = """primitive sim_dff (q, clk, d);
 endprimitive
 """
 INSTANCE = re.compile(r"^[ \t]*(\\?\S+)[ \t]+(\\\S+|\w+)[ \t]*\(", re.M)
+GATES = {"and", "or", "not", "buf", "nand", "nor", "xor", "xnor"}
 KEYWORDS = {"module", "input", "output", "inout", "wire", "reg", "assign", "endmodule", "supply0", "supply1"}
 
 
@@ -93,6 +94,23 @@ def write_models(build):
     physical.write_text("".join(lines))
     files.append(physical)
     return files, names
+
+
+def combinational_cells(files):
+    """Cell name to its model text and output pins, for every cell built of gate primitives alone."""
+    cells = {}
+    for path in files:
+        for part in re.split(r"(?=^module\s)", Path(path).read_text(), flags=re.M):
+            if not part.startswith("module") or storage_cell(part):
+                continue
+            body = part[:part.index("endmodule") + len("endmodule")]
+            gates = set(re.findall(r"^\s*(\w+)\s*\(", body, re.M))
+            if not gates <= GATES:
+                continue
+            outputs = re.findall(r"^\s*output\s+([\w\s,]+);", body, re.M)
+            pins = {pin.strip() for group in outputs for pin in group.split(",")}
+            cells[MODULE.search(body)[1]] = (body + "\n", pins)
+    return cells
 
 
 def netlist_cells(path):

@@ -68,6 +68,8 @@ module reset_tb;
   );
 
   integer failures = 0;
+  integer unknown_flops = 0;
+  integer unknown_seen = 0;
   integer core_cycles = 24;
   real    core_release;
   reg     watching = 1'b0;
@@ -143,8 +145,9 @@ module reset_tb;
 
   // a broken reset leaves thousands of flops unknown, and the run only slows down from there
   always @(posedge core_clk) begin
-    if (failures > FAILURE_LIMIT) begin
-      $display("XCHECK FAILED with %0d failures, stopped early", failures);
+    if (failures > FAILURE_LIMIT || unknown_flops > PROOF_LIMIT) begin
+      $display("XCHECK FAILED with %0d failures and %0d reset flops unknown, stopped early", failures,
+               unknown_flops);
       $finish;
     end
   end
@@ -324,8 +327,11 @@ module reset_tb;
     $display("XCHECK core_rst_n low %0d core cycles (%0.1f ps), fabric_rst_n low %0.1f ps", core_cycles,
              core_release, FABRIC_RELEASE);
     $display("XCHECK %0d register reads, %0d of %0d samples cleaned", reads, cleaned, SAMPLES);
-    if (failures == 0) begin
+    // reset flops left unknown are judged by the proof that run.py runs after the simulation
+    if (failures == 0 && unknown_seen == 0) begin
       $display("XCHECK PASS");
+    end else if (failures == 0) begin
+      $display("XCHECK PROOF NEEDED for the reset flops unknown above");
     end else begin
       $display("XCHECK FAILED with %0d failures", failures);
     end
