@@ -168,12 +168,16 @@ proc ports_surplus_hold {setup_margin hold_margin} {
       }
     }
   }
+  # A buffer goes where the worst hold slack through it, over both corners, keeps the margin after
+  # its delay at the fast corner (the earliest arrivals are the fast corner's). Where the slow
+  # corner binds instead, the hold repair that follows puts buffers back; a search through the
+  # buffer at each corner took over 25 minutes for 110 candidates.
   dict for {name pins} $candidates {
     lassign $pins output input
-    set hold_slack [get_property $output slack_min]
-    set delay [expr {[get_property $output arrival_max_rise] - [get_property $input arrival_max_rise]}]
-    set delay [expr {max($delay, [get_property $output arrival_max_fall] - [get_property $input arrival_max_fall])}]
-    if {![string is double -strict $hold_slack] || $hold_slack - $delay < $hold_margin} {
+    set fast [expr {max([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise],
+      [get_property $output arrival_min_fall] - [get_property $input arrival_min_fall])}]
+    set worst [get_property $output slack_min]
+    if {![string is double -strict $worst] || $worst - $fast < $hold_margin} {
       continue
     }
     remove_buffers $name
