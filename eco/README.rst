@@ -21,7 +21,7 @@ that copy, in this order.
        adaptation engine's unit checks with the leak, and the cases that the
        patched model writes for them (``model/gen_vectors.py``)
 
-With all three applied, the 33 bench runs of the ECO design pass. The frozen
+With all three applied, the 32 bench runs of the ECO design pass. The frozen
 bench's ``regs`` run writes all ones to 0x014 and expects it to read zero, so
 on the ECO design it passes only with ``tests.patch``, which gives the field's
 clamped read-back of 17.

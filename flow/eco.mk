@@ -59,9 +59,6 @@ ECO_VIEWS_INPUTS = $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef $(ECO_
 eco: eco-views eco-abstract-check
 
 # The frozen tree stays as it is: the patches go to a copy of the sources, with a design file for it.
-# The bench's README is left out of tests.patch, since its hunk there predates the README's
-# regs_access paragraph and no longer applies; no build or check reads that file.
-ECO_PATCH_SKIP = tb/README.rst
 
 eco-source:
 	$(call ECO_STEP,source,$(ECO_SOURCE_INPUTS),$(ECO_SOURCE)/designs/pimc_branch.json,eco-source-run)
@@ -71,8 +68,7 @@ eco-source-run:
 	mkdir -p $(ECO_SOURCE)/designs
 	cp -r $(ECO_ROOT)/rtl $(ECO_ROOT)/model $(ECO_ROOT)/tests $(ECO_ROOT)/tb $(ECO_SOURCE)/
 	for patch in $(ECO_PATCHES); do \
-		awk '/^diff /{skip = ($$NF == "b/$(ECO_PATCH_SKIP)")} !skip' $$patch | \
-		patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_SOURCE) || \
+		patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || \
 			{ echo "eco-source: $$patch does not apply"; rm -rf $(ECO_SOURCE); exit 1; }; \
 	done
 	python3 $(ECO_STAGE_DIR)/design.py --root $(ECO_ROOT) --source $(ECO_SOURCE) --out $(ECO_SOURCE)/designs

@@ -79,6 +79,7 @@ module pimc_tb;
   `include "pimc_tb_util.svh"
   `include "pimc_tb_core.svh"
   `include "pimc_tb_ahb.svh"
+  `include "pimc_tb_updates.svh"
   `include "pimc_tb_flows.svh"
   `include "pimc_tb_access.svh"
   `include "pimc_tb_tests.svh"

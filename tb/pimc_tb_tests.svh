@@ -929,6 +929,10 @@
 
   task automatic run_test();
     case (test_name)
+      "update_step": begin
+        run_case(case_name);
+        test_known_updates();
+      end
       "regs": test_regs();
       "access": test_access();
       // one run of both, since the sign-off takes at most twelve runs
