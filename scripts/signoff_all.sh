@@ -66,12 +66,13 @@ step floorplan python3 scripts/check_floorplan.py
 step scan_shift python3 scripts/scan_shift/run.py
 step reset_xcheck python3 scripts/reset_xcheck/run.py
 
-# the ECO design: the partition's stage on the frozen database, the top's GDS merged with it, both
-# levels' sign-off, and the own checks on the ECO netlists
+# the ECO design: the partition's stage on the frozen database, the [frozen] table of its sign-off
+# configuration written from the stage's changes (unchanged when the frozen database is rebuilt
+# alike), the top's GDS merged with it, both levels' sign-off, and the own checks on the ECO netlists
 if [ "${SIGNOFF_SKIP_ECO:-0}" != 1 ]; then
   eco_branch=build/eco/flow/results/asap7/pimc_branch/eco
   eco_top=build/flow/results/asap7/pimc_top/eco
-  step eco_flow make eco top-eco
+  step eco_flow make eco eco-except top-eco
   step signoff_pimc_branch_eco signoff run signoff/pimc_branch_eco.toml "${record[@]}" -j "${SIGNOFF_TOP_JOBS:-9}" \
     --out "$out/pimc_branch_eco"
   step signoff_pimc_top_eco signoff run signoff/pimc_top_eco.toml "${record[@]}" -j "${SIGNOFF_TOP_JOBS:-9}" \
