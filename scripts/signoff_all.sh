@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# Sign-off of both levels on their final databases: signoff run on each, then the own checks of
-# scripts/README.rst. Every step runs; the script fails when any step fails. A signoff verdict of
-# OPEN (every failure listed in signoff/pending) counts as a pass of that step, FAIL or ERROR not.
+# Sign-off of both levels on their final databases, frozen and ECO: signoff run on each, then the
+# own checks of scripts/README.rst. Every step runs; the script fails when any step fails. A signoff
+# verdict of OPEN (every failure listed in signoff/pending) counts as a pass of that step, FAIL or
+# ERROR not.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -13,45 +14,75 @@ if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
 fi
 logs=$out/logs
 mkdir -p "$logs"
-passed=0
-failed=0
+results=$logs/results.txt
+: >"$results"
+eco=1
+if [ "${SIGNOFF_SKIP_ECO:-0}" = 1 ]; then
+  eco=0
+fi
 
+# one line a step in the results file, since the chains below run in subshells
 step() {
   local name=$1
   shift
   local start=$SECONDS
   "$@" >"$logs/$name.log" 2>&1
   local status=$?
+  local line
   if [ "$status" -eq 0 ]; then
-    passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - start)) s)"
+    line="PASS $name ($((SECONDS - start)) s)"
   else
-    failed=$((failed + 1))
-    echo "FAIL $name ($((SECONDS - start)) s), see $logs/$name.log"
+    line="FAIL $name ($((SECONDS - start)) s), see $logs/$name.log"
   fi
+  echo "$line"
   tail -n 2 "$logs/$name.log" | sed 's/^/    /'
+  echo "$line" >>"$results"
+  return "$status"
 }
 
-# the partition's sign-off runs beside the top's flow, which needs only the partition's views
-branch_start=$SECONDS
-signoff run signoff/pimc_branch.toml "${record[@]}" -j "${SIGNOFF_BRANCH_JOBS:-5}" --out "$out/pimc_branch" \
-  >"$logs/signoff_pimc_branch.log" 2>&1 &
+# The partition's sign-off and the ECO stage need only the frozen partition, so they run beside
+# the top's flow. The ECO partition's sign-off and the frozen bench on it follow the stage.
+step signoff_pimc_branch signoff run signoff/pimc_branch.toml "${record[@]}" -j "${SIGNOFF_BRANCH_JOBS:-5}" \
+  --out "$out/pimc_branch" &
 branch_pid=$!
+
+eco_pid=
+if [ "$eco" = 1 ]; then
+  (
+    if ! step eco_flow make eco eco-except; then
+      echo "FAIL signoff_pimc_branch_eco and frozen_bench_eco, not run after the ECO stage failed" | tee -a "$results"
+      exit 1
+    fi
+    step signoff_pimc_branch_eco signoff run signoff/pimc_branch_eco.toml "${record[@]}" -j "${SIGNOFF_BRANCH_JOBS:-5}" \
+      --out "$out/pimc_branch_eco"
+    step frozen_bench_eco signoff run signoff/pimc_branch_frozen_bench.toml --only bench,gatesim \
+      --out "$out/pimc_branch_frozen_bench"
+  ) &
+  eco_pid=$!
+fi
+
 if [ "${SIGNOFF_SKIP_TOP_FLOW:-0}" != 1 ]; then
   step top_flow make top-final top-bumps TOP_CORES="${TOP_CORES:-8}"
 fi
 wait "$branch_pid"
-branch_status=$?
-if [ "$branch_status" -eq 0 ]; then
-  passed=$((passed + 1))
-  echo "PASS signoff_pimc_branch ($((SECONDS - branch_start)) s)"
-else
-  failed=$((failed + 1))
-  echo "FAIL signoff_pimc_branch ($((SECONDS - branch_start)) s), see $logs/signoff_pimc_branch.log"
-fi
-tail -n 2 "$logs/signoff_pimc_branch.log" | sed 's/^/    /'
 
-step signoff_pimc_top signoff run signoff/pimc_top.toml "${record[@]}" -j "${SIGNOFF_TOP_JOBS:-9}" --out "$out/pimc_top"
+# the top's sign-off, and beside it the top's ECO GDS and sign-off once the ECO partition's own run
+# has ended, since the top's levels check reads that run's report
+step signoff_pimc_top signoff run signoff/pimc_top.toml "${record[@]}" -j "${SIGNOFF_TOP_JOBS:-6}" \
+  --out "$out/pimc_top" &
+top_pid=$!
+if [ "$eco" = 1 ]; then
+  wait "$eco_pid"
+  if step top_eco_flow make top-eco; then
+    step signoff_pimc_top_eco signoff run signoff/pimc_top_eco.toml "${record[@]}" -j "${SIGNOFF_TOP_JOBS:-6}" \
+      --out "$out/pimc_top_eco"
+  else
+    echo "FAIL signoff_pimc_top_eco, not run after the top's ECO GDS failed" | tee -a "$results"
+  fi
+fi
+wait "$top_pid"
+
+# own checks of the frozen design
 step ir_sum python3 scripts/check_ir_sum.py "$out/pimc_branch/report.json" "$out/pimc_top/report.json"
 # flat timing on the netlists and the per-corner extraction that signoff run wrote for each level
 for corner in slow fast; do
@@ -66,19 +97,10 @@ step floorplan python3 scripts/check_floorplan.py
 step scan_shift python3 scripts/scan_shift/run.py
 step reset_xcheck python3 scripts/reset_xcheck/run.py
 
-# the ECO design: the partition's stage on the frozen database, the [frozen] table of its sign-off
-# configuration written from the stage's changes (unchanged when the frozen database is rebuilt
-# alike), the top's GDS merged with it, both levels' sign-off, and the own checks on the ECO netlists
-if [ "${SIGNOFF_SKIP_ECO:-0}" != 1 ]; then
+# own checks of the ECO design
+if [ "$eco" = 1 ]; then
   eco_branch=build/eco/flow/results/asap7/pimc_branch/eco
   eco_top=build/flow/results/asap7/pimc_top/eco
-  step eco_flow make eco eco-except top-eco
-  step signoff_pimc_branch_eco signoff run signoff/pimc_branch_eco.toml "${record[@]}" -j "${SIGNOFF_TOP_JOBS:-9}" \
-    --out "$out/pimc_branch_eco"
-  step signoff_pimc_top_eco signoff run signoff/pimc_top_eco.toml "${record[@]}" -j "${SIGNOFF_TOP_JOBS:-9}" \
-    --out "$out/pimc_top_eco"
-  step frozen_bench_eco signoff run signoff/pimc_branch_frozen_bench.toml --only bench,gatesim \
-    --out "$out/pimc_branch_frozen_bench"
   step ir_sum_eco python3 scripts/check_ir_sum.py "$out/pimc_branch_eco/report.json" "$out/pimc_top_eco/report.json" \
     --out build/own_checks/ir_sum_eco
   for corner in slow fast; do
@@ -96,5 +118,7 @@ if [ "${SIGNOFF_SKIP_ECO:-0}" != 1 ]; then
     --branch-netlist build/eco/flow/results/asap7/pimc_branch/eco_synth/1_2_yosys.v --build build/own_sim/reset_xcheck_eco
 fi
 
+passed=$(grep -c '^PASS' "$results")
+failed=$(grep -c '^FAIL' "$results")
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
