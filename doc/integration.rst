@@ -211,6 +211,14 @@ are those of the cycle that ends at the sixth rising ``core_clk`` edge that
 samples it high. In ``scan_mode`` the reset synchronizer is bypassed by the
 port.
 
+In a four-state gate-level simulation of the partition netlist, four bits of
+the adaptation engine's QR age counters (``u_adapt.qr_age[1][1]``,
+``[1][2]``, ``[3][2]`` and ``[3][3]``) stay X through reset until their first
+load. Synthesis merged their hold path with the reset, so under reset their D
+input reduces to QN and not QN, which is 0 in hardware and X in a simulator
+while QN is X. A two-state proof shows the reset value at each of them
+(``scripts/reset_xcheck``), and no port or register read goes X.
+
 SRAM views
 ----------
 
