@@ -146,6 +146,9 @@ proc ports_balance {limit margin} {
 # global routing moved its clocks; the rx_valid path kept seven (about 250 ps at SS) and then missed
 # setup by 42.4 ps with 174 ps of hold slack left at SS and 68 ps at FF.
 proc ports_surplus_hold {setup_margin hold_margin} {
+  # the pins' hold slack is read only once a hold search has set the required times; without it
+  # the flow removed 12 buffers where the same database read after one removed 88
+  report_worst_slack -min -digits 1
   set removed {}
   set paths [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
     -slack_max $setup_margin -sort_by_slack]
