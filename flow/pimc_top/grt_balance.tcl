@@ -128,14 +128,14 @@ estimate_parasitics -global_routing
 
 # Port registers and the surplus hold buffers (flow/pimc_top/grt_ports.tcl). Global-routing
 # parasitics read the port registers' clock spread as 35.6 ps where sign-off read 49.2 ps against
-# its 45.2 ps limit, so the spread is held here to 32.7 ps (45.2 x 35.6 / 49.2), less a 5 ps
+# its 45.2 ps limit, so the spread is held here to 32.7 ps (45.2 x 35.6 / 49.2), less an 8 ps
 # margin. They read the worst input path's setup as -7.5 ps where sign-off read -42.4 ps, so hold
 # buffers are looked for on every path within 50 ps of a miss, and one is taken out only where
 # 25 ps of hold (the repair's 15 ps and 10 ps for the extraction) stays on every path through it.
 source $::env(TOP_ROOT)/flow/pimc_top/grt_ports.tcl
 estimate_parasitics -placement
 estimate_parasitics -global_routing
-if {[ports_balance 32.7 5] > 0} {
+if {[ports_balance 32.7 8] > 0} {
   estimate_parasitics -placement
   grt_route
   estimate_parasitics -global_routing
