@@ -89,11 +89,11 @@ foreach inst [$block getInsts] {
   set before_nets([$inst getName]) $nets
 }
 
-# ROUTE_REPAIR_FULL=1 routes every net again, as the fallback below does
+# ROUTE_REPAIR_FULL=1 routes every net again, as the fallback below does. The resizer takes the
+# parasitics of the nets that it changes from the incremental global route, and without one it
+# crashed on its first setup move.
 set ::full_route [expr {[env_var_exists_and_non_empty ROUTE_REPAIR_FULL] && $::env(ROUTE_REPAIR_FULL)}]
-if {$::full_route} {
-  global_route -start_incremental
-}
+global_route -start_incremental
 
 # clock gates in front of the SRAMs, resized after the tree already (post_cts.tcl); a database
 # from before that change gets them here
@@ -209,13 +209,12 @@ proc repair_route_all {block label} {
 # special wires (flow/pimc_branch/held_route/held_route.tcl). The full route of every net took 81
 # min on 12 threads for 238 new cells.
 if {$new + $changed + $removed == 0} {
-  if {$::full_route} {
-    global_route -end_incremental
-  }
+  global_route -end_incremental
   repair_log "no cell changed, routing kept"
 } elseif {$::full_route} {
   repair_route_all $block all
 } else {
+  global_route -end_incremental
   set ::held_prefix repair
   set ::held_results $::env(REPAIR_RESULTS)
   set ::held_own_cells $own
