@@ -3,7 +3,9 @@ FLOW_HOME ?= /opt/orfs/flow
 
 BRANCH_CONFIG := $(PROJECT_ROOT)/flow/pimc_branch/config.mk
 BRANCH_WORK ?= $(PROJECT_ROOT)/build/flow
-BRANCH_CORES ?= 6
+# runs repeat exactly only at one thread count, and the ECO's [frozen] table names the frozen
+# database's cells, so the partition's flow keeps one
+BRANCH_CORES ?= 8
 BRANCH_RESULTS = $(BRANCH_WORK)/results/asap7/pimc_branch/base
 
 # the platform sets DONT_USE_CELLS over the design's, so it goes on the command line. DFFHQx4 has
@@ -86,6 +88,7 @@ branch-final: branch-route
 # the base run's 5_route.odb only, so the base run's own finish stage (9 min) is not run before it.
 BRANCH_REPAIR = $(BRANCH_WORK)/results/asap7/pimc_branch/repair
 BRANCH_REPAIR_INPUTS = $(PROJECT_ROOT)/flow/pimc_branch/route_repair.tcl $(PROJECT_ROOT)/flow/pimc_branch/sram_gates.tcl $(PROJECT_ROOT)/constraints/pimc_branch.sdc \
+	$(PROJECT_ROOT)/flow/pimc_branch/held_route/held_route.tcl $(PROJECT_ROOT)/flow/pimc_branch/held_route/patches.py \
 	$(PROJECT_ROOT)/flow/flow.mk $(BRANCH_RESULTS)/5_route.odb
 
 .PHONY: branch-repair branch-repair-run branch-views-run

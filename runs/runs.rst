@@ -141,3 +141,22 @@ Runs
      - 0 (global route)
      - pass (58 of 289 windows)
      - structure fails on the scan input buffers' net names (runs/closing_run.rst)
+   * - rebuild 2, pimc_branch (0576978, route repair from 5d61cfb)
+     - pimc_branch
+     - GDS, route repair, views; signoff run (runs/rebuild_2.rst)
+     - +4.0 ps (flow's extraction after the route repair)
+     - 0
+     - +5.1 ps at FF (flow's extraction)
+     - 0 (global route)
+     - 0 router markers after detailed route and after the held route repair
+     - 95,147 cells at global route; detailed route 1 h 49 min on 8 threads, route repair 37 min
+       on 10
+   * - pimc_top trials 1 and 2 (closing run 1's top, from its tree)
+     - pimc_top
+     - GDS, signoff --only slack,clocks,electrical
+     - -44.2 ps, -43.6 ps (rx_valid, signoff)
+     - -0.35 ns, -0.15 ns (signoff)
+     - +3.1 ps, +1.9 ps at FF (signoff)
+     - 0 (global route)
+     - not run
+     - port-register clock spread 43.0 ps and 41.4 ps at SS, passing (runs/rebuild_2.rst)

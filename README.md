@@ -20,46 +20,40 @@ datapath east beside the pin edge.
 ## Status
 
 The design is not signed off. Both levels have been built at full size (TAPS = 2) to GDS and
-judged by `signoff run` in full on databases that predate the present sources (records in
-runs/pimc_branch_route_repair.rst and runs/pimc_top_final.rst). Since then the sources changed at
-each cause that those runs showed, and the figures below name the run that measured them.
+judged by `signoff run` in full; the figures below name the run that measured them.
 
-- The partition's route repair extracts as sign-off does (without the cuts' resistance the same
-  database read -23.4 ps of input hold at FF against sign-off's -9.4 ps) and writes its database
-  before the extraction that drops the router's patches. Synthesis maps register arrays before
-  its memory passes, so flops keep their RTL names, and the rtl check proved 12,893 of 12,899
-  registers on a netlist synthesized so (runs/pimc_branch_closure.rst).
-- The spine's input stages load through a data enable that follows the hold-off count, the output
-  stage is ungated, the register bus is registered beside each partition (read data one core
-  cycle later, doc/interface.rst), and the radio neighbours' latency is set for each corner. A
-  trial top on the last partition views passed the electrical checks, read +8.9 ps of hold at FF
-  and a port-register clock spread of 40.3 ps, and missed setup at SS by 44.6 ps on the data
-  enable, which `rtl/port_capture.sv` then removed (runs/pimc_top_trial.rst).
-- The first closing run (`make signoff` from an empty build folder on 46a2457) took the partition
-  to GDS, route repair and views, and its full sign-off passed every check but structure: setup
-  +17.4 ps at SS, output setup +13.1 ps, hold +7.9 ps at FF, routing, DRC, LVS and the RTL proof
-  all pass. Structure fails on the scan input buffers, whose net names the written netlist joins
-  to the ports (a fault of the scan stitching, since fixed in flow/common/scan.tcl for the next full
-  run). On the same run the
-  top passed electrical, hold (+2.2 ps at FF) and most checks, and missed setup by 42.4 ps at SS
-  on radio-referenced inputs behind the flow's hold buffers, the port-register clock spread by
-  4 ps, and structure on the same scan buffer fault (runs/closing_run.rst). Its DRC, IR, flat
-  timing and the other own checks had not ended when this was written.
+- The first closing run (`make signoff` from an empty build folder on 46a2457) passed every
+  partition check but structure, where the scan stitching's input buffers left their net names
+  joined to the ports in the written netlist. The top missed setup by 42.4 ps at SS on
+  radio-referenced inputs behind the tree stage's hold buffers, the port-register clock spread by
+  4 ps, and structure on the same scan buffers (runs/closing_run.rst).
+- The partition was built again with the stitching fixed and a route repair that routes only its
+  new cells' nets around the held wiring of the others (37 min on 10 threads, against 81 min for
+  every net). It reached GDS and views with 0 router markers (runs/rebuild_2.rst), and its
+  sign-off is recorded there as far as it ran.
+- Two trials of the top's global-route step on closing run 1's top brought the port-register clock
+  spread to 43.0 and 41.4 ps (limit 45.2 ps). Setup on rx_valid still missed by 43.6 ps, because
+  the step kept the surplus hold buffers: inside the flow it read 21.4 ps of hold slack through
+  them where a fresh session read 54.2 ps. The cause is open.
+- The own reset check proves, in two-state logic, the 16 flops that stay X in the four-state
+  simulation through the netlist's reconvergent hold paths; the mutation check catches 28 of 30 at
+  both levels after the bench's single-update trials (`signoff run --only mutants` on 737f9e5).
 
-What misses stands in `signoff/pending` with its figure from the last full run. The late change
-(weight leakage at branch offset 0x014) is specified and reviewed, and its model, RTL and tests
-stand as patches in `eco/`. Its stage on the routed database (`make eco`, flow/eco.mk) has run
-end to end on an earlier routed partition and is not yet signed off; the top's stage
-(`make top-eco`, which merges the ECO partition's GDS into the frozen top) has not run, and its
-sign-off configuration is not written yet. `make handoff` writes the
-hand-off views, and doc/integration.rst describes the block for chip integration.
+What misses stands in `signoff/pending`. The late change (weight leakage at branch offset 0x014) is
+specified and reviewed, and its model, RTL and tests stand as patches in `eco/`. Its stage on the
+routed database (`make eco`) has run end to end on an earlier routed partition; its sign-off
+configurations (`signoff/pimc_branch_eco.toml`, `signoff/pimc_top_eco.toml` and the frozen bench on
+the ECO design, `signoff/pimc_branch_frozen_bench.toml`) are written, and `make signoff` builds and
+judges the ECO design beside the frozen one. None of the ECO's sign-off runs has been made yet.
+`make handoff` writes the hand-off views, and doc/integration.rst describes the block for chip
+integration.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | clean sample interval | 9 cycles | 9 cycles | `signoff run --only bench`, workload run |
 | RX latency, rx_data to clean_data | at most 9 cycles | 6 cycles | same |
 | converged cancellation, workload case (rx over clean) | none | 34.8 dB (bench), 32.5 to 38.8 dB per branch (model) | same; tests/cases/README.rst |
-| mutants caught, all / control | 85% / 70% | partition 86.7% / 80% (26 of 30, 16 of 20); top 86.7% / 90% (26 of 30, 18 of 20) | runs/pimc_branch_route_repair.rst, runs/pimc_top_final.rst (full runs) |
+| mutants caught, all / control | 85% / 70% | partition 93.3% / 85% (28 of 30, 17 of 20); top 93.3% / 90% (28 of 30, 18 of 20); adapt_engine line 695 is not reached by any test (tb/README.rst) | `signoff run --only mutants` on 737f9e5, both levels |
 | RTL coverage, lines / branches | 90% / 90% | partition 100% / 99.8%; top 100% / 99.6% | same |
 | partition cells | planned 100,000 at TAPS = 2 (first estimate 26,000, about 118,000 in all), signoff holds files.synth to 1.5 times it | 89,810 counted by signoff (97,722 synthesized); whole design about 374,000, because adders and multipliers map to simple cells (doc/plan.rst, Size and floorplan) | runs/pimc_branch_route_repair.rst |
 | spine cells (synthesized) | 42,000 (1.5 x 28,000) | 14,579 | runs/pimc_top_place.rst |
@@ -73,10 +67,10 @@ hand-off views, and doc/integration.rst describes the block for chip integration
 | top setup WNS at SS, placed on the routed partition | within about 45 ps | +20.8 ps (ideal top clocks) | runs/pimc_top_place.rst |
 | top setup and hold, func and shift, SS/TT/FF, extracted | met | closing run 1: setup -42.4 ps at SS on 13 radio-referenced inputs (hold buffers from the flow on rx_valid), hold +2.2 ps at FF; open | runs/closing_run.rst |
 | top electrical | met | met (closing run 1) | runs/closing_run.rst |
-| top port-register clock spread at SS | at most 45.2 ps (5%) | 49.2 ps, 5 of 428 over (closing run 1; 53.1 ps with 256 over before) | runs/closing_run.rst |
+| top port-register clock spread at SS | at most 45.2 ps (5%) | 41.4 ps, 0 of 428 over (top trial 2 on closing run 1's views; 49.2 ps in closing run 1) | runs/rebuild_2.rst |
 | top tree to the partition clock pins (plan share, revised) | at most 220 ps (first 300 ps) | 186.2 ps (flow final report, extracted) | runs/pimc_top_final.rst |
 | scan shift through every chain, both levels | passes | 4 partition chains of 3,066 flops; 3 spine chains (1,472, 1,473, 59) and 16 partition chains at the top | scripts/scan_shift/run.py on the route repair's and the top's netlists |
-| no control output unknown after the minimum reset | passes | 0 of 6,655 reset flops unknown, 12 of 12 samples | scripts/reset_xcheck/run.py |
+| no control output unknown after the minimum reset | passes | passes: no port or register read unknown, 16 of 7,859 reset flops X only through four-state pessimism and proved reset, 12 of 12 samples | scripts/reset_xcheck/run.py on closing run 1's top and rebuild 2's partition netlists |
 | setup and hold flat, all modes, SS and FF, extracted | met | setup -8.3 ps at SS (cfg_rdata into the bridge), -27.6 ps at FF (rx_valid to a clock-gate enable), open; hold +5.8 ps at FF, +34.2 ps at SS | runs/pimc_branch_route_repair.rst, scripts/flat_timing/run.py |
 | insertion delay, top port to every sink | at most 595 ps | 573.5 ps at SS, 360.1 ps at FF | runs/pimc_branch_route_repair.rst, scripts/flat_timing/run.py |
 | SLVT share of cells | at most 32% | 0% (RVT and LVT only) | scripts/check_slvt.py on the route repair's and the top's netlists |
