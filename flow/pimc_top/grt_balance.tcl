@@ -11,6 +11,13 @@
 source $::env(TOP_ROOT)/flow/pimc_top/clock_balance_procs.tcl
 set ::balance_parasitics -global_routing
 set ::top_partition_clock_pins [balance_partitions]
+
+# The stage reads the tree stage's written SDC, whose port budgets count from the register that
+# stood at the mean arrival then. The budgets are read again from the design's SDC, here and after
+# each clock change below, as sign-off reads them: against the stale reference the flow read the
+# rx_valid path's hold slack as 23.9 ps where a fresh reading gave 54.2 ps.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 
 set ::grt_block [ord::get_db_block]
@@ -108,6 +115,7 @@ if {$round > 0} {
   # The stages were moved outside the resizer, and the estimator keeps their nets on its list of
   # changed nets until a placement estimate: repair on global-routing parasitics stops with EST-0104
   # while they stand there.
+  read_sdc $::env(TOP_SDC)
   estimate_parasitics -placement
   estimate_parasitics -global_routing
   repair_timing_helper
@@ -137,6 +145,7 @@ source $::env(TOP_ROOT)/flow/pimc_top/grt_ports.tcl
 estimate_parasitics -placement
 estimate_parasitics -global_routing
 if {[ports_balance 32.7 8] > 0} {
+  read_sdc $::env(TOP_SDC)
   estimate_parasitics -placement
   grt_route
   estimate_parasitics -global_routing
@@ -145,10 +154,10 @@ if {[ports_surplus_hold 50 25] > 0} {
   estimate_parasitics -placement
   grt_route
   estimate_parasitics -global_routing
-  repair_timing_helper
-  detailed_placement
-  grt_route
-  estimate_parasitics -global_routing
 }
+repair_timing_helper
+detailed_placement
+grt_route
+estimate_parasitics -global_routing
 
 write_guides $::env(RESULTS_DIR)/route.guide

@@ -175,17 +175,21 @@ proc ports_surplus_hold {setup_margin hold_margin} {
   # its delay at the fast corner (the earliest arrivals are the fast corner's). Where the slow
   # corner binds instead, the hold repair that follows puts buffers back; a search through the
   # buffer at each corner took over 25 minutes for 110 candidates.
+  set report [open $::env(REPORTS_DIR)/surplus_hold.rpt w]
+  puts $report "buffer worst_hold_slack_ps fast_delay_ps removed"
   dict for {name pins} $candidates {
     lassign $pins output input
     set fast [expr {max([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise],
       [get_property $output arrival_min_fall] - [get_property $input arrival_min_fall])}]
     set worst [get_property $output slack_min]
-    if {![string is double -strict $worst] || $worst - $fast < $hold_margin} {
-      continue
+    set remove [expr {[string is double -strict $worst] && $worst - $fast >= $hold_margin}]
+    puts $report [format "%s %s %.1f %d" $name $worst $fast $remove]
+    if {$remove} {
+      remove_buffers $name
+      lappend removed $name
     }
-    remove_buffers $name
-    lappend removed $name
   }
+  close $report
   utl::info FLW 956 "hold: [llength $removed] of [dict size $candidates] hold buffers on [llength $paths] setup paths within $setup_margin ps removed"
   return [llength $removed]
 }
