@@ -60,6 +60,44 @@ every wire, and held nets keep their wiring, so the database would have gone out
 stage now extracts the base run in an OpenROAD session of its own, and 62,158 nets' patches were
 then read back before the held route.
 
+``signoff run signoff/pimc_branch.toml -j 10`` then judged the rebuilt partition (from 07:36):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack, func and shift, SS TT FF
+     - pass: setup +17.6 ps at SS (cfg_rdata[9] out), hold +34.9 ps at SS and +5.1 ps at FF
+   * - structure
+     - pass on the design; the check fails only on the two pending rows of closing run 1's scan
+       buffer fault, which nothing fails under now (the rows are removed)
+   * - drc, lvs
+     - pass; lvs gds/wires finds every database shape in the GDS, so the held route repair kept
+       the router's patches
+   * - rtl, equiv, gatesim, bench, coverage, mutants, power, ir, electrical, grid, crossings,
+       macros, placement, size, design, parasitics, corners, exceptions, constrained, sdc
+     - pass
+   * - clocks
+     - fail: clock-pin slew 61.9 ps at TT against 60 ps on 8 of 12,264 pins (u_adapt/u_snapshot
+       store[2]), in func and shift; 57.5 ps in closing run 1
+   * - routing
+     - fail: 6 markers in 4 rules, M2 and M3 corner spacing (one beside the clock leaf
+       clknet_leaf_29_core_clk_regs) and M3 end-of-line spacing and keep-out between two u_fir
+       nets at the pin edge. The router itself reported none, since it held the untouched nets as
+       special wires, which it steps around without these end-of-line and corner rules; closing
+       run 1's full reroute left none
+
+The verdict was SIGNOFF FAIL on structure (the two stale rows), routing and clocks, with 26 checks
+passing.
+
+The own checks that need only the partition ran on its netlists.
+``scripts/scan_shift/run.py --design pimc_branch`` shifted all four chains of 3,066 flops with 0
+errors in 143 s, where closing run 1's netlist had stopped on the double-driven scan inputs.
+``scripts/reset_xcheck/run.py`` (closing run 1's top netlist and this run's partition netlist)
+passed in 116 s: no port or register read was unknown, and the 16 ``qr_age`` flops that stay X
+through the netlist's reconvergent hold paths were proved reset.
+
 Top
 ---
 
@@ -107,5 +145,5 @@ global-route stage it removed 11: there the worst hold slack through rx_valid's 
 design's SDC again in the stage, so that the input budgets count from a register at the present
 mean, did not change that. The cause is not found.
 
-Not covered here: the partition's sign-off (below, as far as it ran), the top on the new partition
-views, and the top's DRC and own checks.
+Not covered here: the top on the new partition views, the top's DRC and own checks, flat timing,
+and the ECO design, which has not been built on this partition.

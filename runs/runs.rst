@@ -144,11 +144,11 @@ Runs
    * - rebuild 2, pimc_branch (0576978, route repair from 5d61cfb)
      - pimc_branch
      - GDS, route repair, views; signoff run (runs/rebuild_2.rst)
-     - +4.0 ps (flow's extraction after the route repair)
+     - +17.6 ps (signoff)
      - 0
-     - +5.1 ps at FF (flow's extraction)
+     - +5.1 ps at FF (signoff)
      - 0 (global route)
-     - 0 router markers after detailed route and after the held route repair
+     - DRC pass; 6 routing markers from the held route repair; clock-pin slew 61.9 ps at TT
      - 95,147 cells at global route; detailed route 1 h 49 min on 8 threads, route repair 37 min
        on 10
    * - pimc_top trials 1 and 2 (closing run 1's top, from its tree)

@@ -29,8 +29,10 @@ judged by `signoff run` in full; the figures below name the run that measured th
   4 ps, and structure on the same scan buffers (runs/closing_run.rst).
 - The partition was built again with the stitching fixed and a route repair that routes only its
   new cells' nets around the held wiring of the others (37 min on 10 threads, against 81 min for
-  every net). It reached GDS and views with 0 router markers (runs/rebuild_2.rst), and its
-  sign-off is recorded there as far as it ran.
+  every net). Its sign-off passed 26 checks, among them setup (+17.6 ps at SS), hold (+5.1 ps at
+  FF), structure, scan shift, DRC and LVS, and failed on 6 routing markers that the held route
+  left beside held wires and on a clock-pin slew of 61.9 ps at TT against 60 ps
+  (runs/rebuild_2.rst).
 - Two trials of the top's global-route step on closing run 1's top brought the port-register clock
   spread to 43.0 and 41.4 ps (limit 45.2 ps). Setup on rx_valid still missed by 43.6 ps, because
   the step kept the surplus hold buffers: inside the flow it read 21.4 ps of hold slack through
@@ -60,10 +62,10 @@ integration.
 | partition starting utilization | 54% | 53.97% | runs/pimc_branch_place.rst |
 | partition setup WNS at SS, placed | within about 45 ps | +18.2 ps | runs/pimc_branch_place.rst, fd70344 |
 | spine setup WNS at SS, placed | within about 45 ps | -14.3 ps between spine registers, -49.1 ps on the radio-referenced RX input before the tree | runs/pimc_top_place.rst |
-| partition setup and hold, func and shift, SS/TT/FF, extracted | met | met: setup +17.4 ps at SS, output setup +13.1 ps at SS (cfg_rdata), hold +7.9 ps at FF | runs/closing_run.rst, signoff slack |
+| partition setup and hold, func and shift, SS/TT/FF, extracted | met | met: setup +17.6 ps at SS (cfg_rdata output), hold +5.1 ps at FF (rebuild 2; +17.4 and +7.9 ps in closing run 1) | runs/rebuild_2.rst, signoff slack |
 | partition electrical (slew, ports) | met | met (the SRAM clock gates resized by the route repair) | runs/pimc_branch_route_repair.rst |
 | partition clock latency (plan share, revised once from the routed trees) | at most 370 ps (first 250 ps) | 339.0 ps at SS to the latest register (mean 307.0 ps) | runs/closing_run.rst, views |
-| partition clock-pin slew at TT | at most 60 ps | 57.5 ps | runs/pimc_branch_route_repair.rst, signoff clocks |
+| partition clock-pin slew at TT | at most 60 ps | 61.9 ps on 8 of 12,264 pins (rebuild 2; 57.5 ps before), open | runs/rebuild_2.rst, signoff clocks |
 | top setup WNS at SS, placed on the routed partition | within about 45 ps | +20.8 ps (ideal top clocks) | runs/pimc_top_place.rst |
 | top setup and hold, func and shift, SS/TT/FF, extracted | met | closing run 1: setup -42.4 ps at SS on 13 radio-referenced inputs (hold buffers from the flow on rx_valid), hold +2.2 ps at FF; open | runs/closing_run.rst |
 | top electrical | met | met (closing run 1) | runs/closing_run.rst |
