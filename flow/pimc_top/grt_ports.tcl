@@ -66,10 +66,12 @@ proc ports_clock_source {net} {
 }
 
 # Port registers further than the spread limit less a margin from the group's mean arrival move to
-# the nearest leaf of the same gate or root whose registers arrive close to the mean. The tree
+# the nearest leaf of the same gate or root whose registers arrive close to the mean, if one lies
+# within reach. A register moved 34 um to another leaf made that leaf's registers late in the stage
+# (rx_valid's hold slack read 21.4 ps there, 54.2 ps once the net was routed again). The tree
 # builder balances all registers of the spine, and a few of these ended up to 4 ps beyond sign-off's
 # limit at SS (49.2 ps against 45.2 ps).
-proc ports_balance {limit margin} {
+proc ports_balance {limit margin reach} {
   ports_clock_pins
   set registers [ports_registers]
   if {[llength $registers] < 100} {
@@ -128,8 +130,8 @@ proc ports_balance {limit margin} {
         set best_distance $distance
       }
     }
-    if {$best eq ""} {
-      utl::warn FLW 954 [format "clock: no leaf near the mean for %s (%.1f ps)" [$inst getName] $arrival]
+    if {$best eq "" || $best_distance > $reach * [[ord::get_db_block] getDbUnitsPerMicron]} {
+      utl::warn FLW 954 [format "clock: no leaf near the mean within %.0f um of %s (%.1f ps)" $reach [$inst getName] $arrival]
       continue
     }
     $clock disconnect
