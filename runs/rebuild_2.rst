@@ -143,7 +143,10 @@ buffer. On the same database read in a session of its own, the rule of trial 2 r
 global-route stage it removed 11: there the worst hold slack through rx_valid's first buffer read
 21.4 ps, and 54.2 ps when the stage's own result was read again in a fresh session. Reading the
 design's SDC again in the stage, so that the input budgets count from a register at the present
-mean, did not change that. The cause is not found.
+mean, did not change that. Part of the gap came from the spread step itself: it had moved
+``u_accept/tx_overrun`` to a leaf 34 um away, which made that leaf's registers late inside the
+stage. With moves limited to 10 um the reading rose to 30.3 ps and 12 buffers went (a run of the
+global-route stage alone); the rest of the gap to the fresh reading is not explained.
 
 Not covered here: the top on the new partition views, the top's DRC and own checks, flat timing,
 and the ECO design, which has not been built on this partition.
