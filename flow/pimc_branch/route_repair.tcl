@@ -225,7 +225,15 @@ if {$new + $changed + $removed == 0} {
   set held [held_hold $block $touched $patches]
   global_route -congestion_iterations 5 -allow_congestion \
     -congestion_report_file $::env(REPAIR_RESULTS)/repair_held_congestion.rpt
-  if {[catch {held_route $block held touched $held} message]} {
+  # the router's checker then finds what it missed beside held wires, and those nets are routed
+  # again (held_mend); markers that stand are left to sign-off's routing check
+  if {[catch {
+    held_route $block held touched $held
+    set standing [held_mend $block held]
+    if {$standing > 0} {
+      repair_log "$standing routing markers stand after the held route's mending"
+    }
+  } message]} {
     # nets still held on a stopped route give up their special wires and detached wiring
     repair_log "route of the changed nets failed ($message); every net is routed again"
     dict for {net wire} $held {

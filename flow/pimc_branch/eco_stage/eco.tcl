@@ -511,6 +511,11 @@ held_release $block touched [dict keys $free] $patches
 set held [held_hold $block $touched $patches]
 global_route -congestion_iterations 5 -allow_congestion -congestion_report_file $results/eco_congestion.rpt -verbose
 held_route $block cones touched $held
+# what the router missed beside held wires, routed again (held_mend)
+set standing [held_mend $block cones]
+if {$standing > 0} {
+  eco_log "$standing routing markers stand after the held route's mending"
+}
 
 # The database goes out ahead of any extraction, which drops the router's patches; the extraction
 # for the repair follows.

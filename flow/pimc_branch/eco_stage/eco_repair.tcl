@@ -120,6 +120,11 @@ if {[dict size $repaired] > 0} {
   set held [held_hold $block $touched $patches]
   global_route -congestion_iterations 5 -allow_congestion -congestion_report_file $results/eco_repair_congestion.rpt -verbose
   held_route $block repair touched $held
+  # what the router missed beside held wires, routed again (held_mend)
+  set standing [held_mend $block repair]
+  if {$standing > 0} {
+    eco_log "$standing routing markers stand after the held route's mending"
+  }
 }
 
 write_db $results/eco_repaired.odb

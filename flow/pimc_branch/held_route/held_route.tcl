@@ -27,10 +27,10 @@ proc held_own {name} {
 # The other nets' wiring as special wires of their net, for the route. The detailed router loads
 # every routed net into its workers, and on this partition that took 15 GB at a tenth of its first
 # pass (FIXED wiring alike); special wires it only steps around. Boxes are written whole, with a
-# shape type that the router reads without adding end extensions. Returns the boxes that reach a
-# cell's pins: M1, M2 and the cuts between them, and with create 0 makes no special wire. The
-# router's patches (RECT) come from the DEF, since the decoder's getRect takes no arguments that Tcl
-# can pass.
+# shape type that the router reads without adding end extensions. Returns the shapes on M1 and M2
+# and the cuts below and above M2, each as its layer (V1 or V2 for a cut) and box, and with create
+# 0 makes no special wire. The router's patches (RECT) come from the DEF, since the decoder's
+# getRect takes no arguments that Tcl can pass.
 proc held_special_wire {net wire create} {
   set low {}
   if {$create} {
@@ -82,7 +82,7 @@ proc held_special_wire {net wire create} {
             odb::dbSBox_create $swire $layer {*}$box COREWIRE $direction
           }
           if {[$layer getName] in {M1 M2}} {
-            lappend low $box
+            lappend low [list [$layer getName] {*}$box]
           }
         }
         set point [list $x $y $ext]
@@ -94,7 +94,8 @@ proc held_special_wire {net wire create} {
           odb::dbSBox_create $swire $via $x $y COREWIRE
         }
         if {[[$via getBottomLayer] getName] in {M1 M2}} {
-          lappend low [list [expr {$x - 40}] [expr {$y - 40}] [expr {$x + 40}] [expr {$y + 40}]]
+          set cut [expr {[[$via getBottomLayer] getName] eq "M1" ? "V1" : "V2"}]
+          lappend low [list $cut [expr {$x - 40}] [expr {$y - 40}] [expr {$x + 40}] [expr {$y + 40}]]
         }
         set layer [expr {[[$via getBottomLayer] getName] eq [$layer getName] ? [$via getTopLayer] : [$via getBottomLayer]}]
       }
@@ -120,7 +121,15 @@ proc held_patches {} {
 
 # Held wires on M1 or M2 over a new or resized cell are routed again: such a wire crossed a filler's
 # place, where the cell now stands, and would short its pins or close their access. Each such net
-# loses its wire and is routed again with the changed nets.
+# loses its wire and is routed again with the changed nets. A clock net is released only where its
+# M1 wiring or an M1 to M2 via lies over the cell itself: in rebuild 2, 54 of 507 clock nets were
+# routed again for M2 wires near new cells, mostly longer, and the worst clock-pin slew at TT
+# (61.9 ps) was on one of them. An M2 wire over a cell shorts nothing, since the cells' pins are on
+# M1.
+proc held_clock_net {net} {
+  return [expr {[$net getSigType] eq "CLOCK" || [string match clknet* [$net getName]]}]
+}
+
 proc held_release {block touched_name free patches} {
   upvar $touched_name touched
   set unit [$block getDbUnitsPerMicron]
@@ -138,28 +147,33 @@ proc held_release {block touched_name free patches} {
   }
 
   set released 0
+  set clocks 0
   foreach net [$block getNets] {
     if {[dict exists $touched [$net getName]] || [$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
+    set clock [held_clock_net $net]
     set boxes [held_special_wire $net $wire 0]
     if {[dict exists $patches [$net getName]]} {
       foreach patch [dict get $patches [$net getName]] {
         lassign $patch layer x1 y1 x2 y2
         if {$layer in {M1 M2}} {
-          lappend boxes [list $x1 $y1 $x2 $y2]
+          lappend boxes [list $layer $x1 $y1 $x2 $y2]
         }
       }
     }
     set crossing 0
     foreach box $boxes {
-      lassign $box x1 y1 x2 y2
+      lassign $box layer x1 y1 x2 y2
+      # a clock net's shape must lie over the cell itself, without the margin
+      if {$clock && $layer ni {M1 V1}} continue
+      set inset [expr {$clock ? $margin : 0}]
       for {set column [expr {$x1 / $step}]} {$column <= $x2 / $step} {incr column} {
         for {set row [expr {$y1 / $step}]} {$row <= $y2 / $step} {incr row} {
           if {![dict exists $bins "$column $row"]} continue
           foreach cell [dict get $bins "$column $row"] {
             lassign $cell left bottom right top
-            if {$x1 < $right && $x2 > $left && $y1 < $top && $y2 > $bottom} {
+            if {$x1 < $right - $inset && $x2 > $left + $inset && $y1 < $top - $inset && $y2 > $bottom + $inset} {
               set crossing 1
             }
           }
@@ -170,9 +184,10 @@ proc held_release {block touched_name free patches} {
       odb::dbWire_destroy $wire
       dict set touched [$net getName] 1
       incr released
+      incr clocks $clock
     }
   }
-  held_log "$released held nets crossing new cells routed again"
+  held_log "$released held nets crossing new cells routed again, $clocks of them clock nets"
 }
 
 # The nets that keep their wiring become special nets for the route, their wires detached; returns
@@ -325,4 +340,134 @@ proc held_destroy_wires {block names} {
     }
   }
   return $count
+}
+
+# The router steps round special wires without their corner and end-of-line rules, so a changed
+# net can end too near a held one: rebuild 2's route repair left 6 such markers, which only
+# sign-off's check found. This check runs the router's checker on the written database in a session
+# of its own, in three overlapping strips (the whole block at once took over 48 GB) and at two tile
+# sizes; a bare check also marks false violations at its tiles' edges, so a marker counts only if
+# both tile sizes find it. Returns the markers, each as its type, layer, box and sources.
+proc held_check {block label} {
+  set results $::held_results
+  set odb $results/${::held_prefix}_${label}_check.odb
+  write_db $odb
+  set unit [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set width [$die dx]
+  set overlap [expr {2 * $unit}]
+  set strips {}
+  for {set i 0} {$i < 3} {incr i} {
+    set x1 [expr {$i == 0 ? [$die xMin] - $overlap : [$die xMin] + $i * $width / 3 - $overlap}]
+    set x2 [expr {$i == 2 ? [$die xMax] + $overlap : [$die xMin] + ($i + 1) * $width / 3 + $overlap}]
+    lappend strips [list $x1 [expr {[$die yMin] - $overlap}] $x2 [expr {[$die yMax] + $overlap}]]
+  }
+  set script $results/${::held_prefix}_${label}_check.tcl
+  set stream [open $script w]
+  puts $stream "read_db $odb"
+  puts $stream "set block \[ord::get_db_block\]"
+  puts $stream "set die \[\$block getDieArea\]"
+  puts $stream "set grid \[\$block getGCellGrid\]"
+  foreach tile {13.1 17.0} {
+    set step [expr {int($tile * $unit / 7)}]
+    puts $stream "\$grid resetGrid"
+    puts $stream "\$grid addGridPatternX \[\$die xMin\] \[expr {\[\$die dx\] / $step}\] $step"
+    puts $stream "\$grid addGridPatternY \[\$die yMin\] \[expr {\[\$die dy\] / $step}\] $step"
+    set index 0
+    foreach strip $strips {
+      incr index
+      puts $stream "drt::check_drc -box {$strip} -output_file $results/${::held_prefix}_${label}_check_${tile}_$index.rpt -marker_name check_${tile}_$index"
+    }
+  }
+  close $stream
+  exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) $script \
+    > $results/${::held_prefix}_${label}_check.log 2>@ stderr
+  file delete $odb
+
+  set found [dict create]
+  foreach tile {13.1 17.0} {
+    for {set index 1} {$index <= 3} {incr index} {
+      set report $results/${::held_prefix}_${label}_check_${tile}_$index.rpt
+      if {![file exists $report]} {
+        error "$::held_prefix: no routing check report $report"
+      }
+      foreach marker [held_markers $report] {
+        dict set found $marker $tile 1
+      }
+    }
+  }
+  set markers {}
+  dict for {marker tiles} $found {
+    if {[dict size $tiles] == 2} {
+      lappend markers $marker
+    }
+  }
+  held_log "routing check $label: [llength $markers] markers at both tile sizes, [dict size $found] at either"
+  return $markers
+}
+
+# markers of a checker's report, each as its type, layer, box and list of sources
+proc held_markers {report} {
+  set stream [open $report r]
+  set text [read $stream]
+  close $stream
+  set markers {}
+  foreach {match kind sources box layer} [regexp -all -inline \
+      {violation type: ([^\n]*)\n\s*srcs:([^\n]*)\n\s*bbox = ([^\n]*) on Layer (\S+)} $text] {
+    # names keep the report's escapes, as the database spells them
+    lappend markers [list [string trim $kind] $layer [string trim $box] [lsort [regexp -all -inline {\S+} $sources]]]
+  }
+  if {[llength $markers] != [regexp -all {violation type:} $text]} {
+    error "$::held_prefix: unparsed markers in $report"
+  }
+  return $markers
+}
+
+# Markers after a held route are mended by routing their nets again around the rest: a marker's
+# signal nets (or its clock nets, where it has no other) lose their wiring, and the rest is held.
+# Up to three rounds; the markers that stand are logged for sign-off's check to judge.
+proc held_mend {block label} {
+  for {set round 1} {$round <= 3} {incr round} {
+    set markers [held_check $block ${label}_$round]
+    if {[llength $markers] == 0} {
+      return 0
+    }
+    set touched [dict create]
+    foreach marker $markers {
+      lassign $marker kind layer box sources
+      set signal {}
+      set clock {}
+      foreach source $sources {
+        lassign [split $source :] type name
+        if {$type eq "iterm"} {
+          set iterm [$block findITerm $name]
+          set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+        } elseif {$type eq "net"} {
+          set net [$block findNet $name]
+        } else {
+          continue
+        }
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {[held_clock_net $net]} {
+          lappend clock $net
+        } else {
+          lappend signal $net
+        }
+      }
+      foreach net [expr {[llength $signal] > 0 ? $signal : $clock}] {
+        dict set touched [$net getName] 1
+      }
+      held_log "marker $kind on $layer at $box: [join $sources { }]"
+    }
+    if {[dict size $touched] == 0} {
+      held_log "routing check $label: no signal or clock net to route again on [llength $markers] markers"
+      return [llength $markers]
+    }
+    held_log "round $round: [held_destroy_wires $block [dict keys $touched]] nets of [llength $markers] markers routed again"
+    set held [held_hold $block $touched [held_patches]]
+    global_route -congestion_iterations 5 -allow_congestion
+    held_route $block ${label}_mend$round touched $held
+  }
+  set markers [held_check $block ${label}_last]
+  return [llength $markers]
 }
