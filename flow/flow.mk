@@ -31,7 +31,8 @@ BRANCH_SYNTH_INPUTS = $(shell python3 $(PROJECT_ROOT)/flow/common/rtl_files.py p
 # not clean a finished run
 # The route repair's and the views' scripts are inputs of those later stages alone (below), so a
 # change in them leaves the routed base run standing.
-BRANCH_FLOW_INPUTS = $(filter-out $(PROJECT_ROOT)/flow/pimc_branch/route_repair.tcl $(PROJECT_ROOT)/flow/pimc_branch/views.tcl, \
+BRANCH_FLOW_INPUTS = $(filter-out $(PROJECT_ROOT)/flow/pimc_branch/route_repair.tcl $(PROJECT_ROOT)/flow/pimc_branch/route_repair_hook.tcl \
+	$(PROJECT_ROOT)/flow/pimc_branch/views.tcl, \
 	$(wildcard $(PROJECT_ROOT)/flow/pimc_branch/*.tcl $(PROJECT_ROOT)/flow/pimc_branch/*.py \
 	$(PROJECT_ROOT)/flow/pimc_branch/*.mk $(PROJECT_ROOT)/flow/common/*.tcl $(PROJECT_ROOT)/flow/common/*.py)) \
 	$(PROJECT_ROOT)/constraints/pimc_branch.sdc $(PROJECT_ROOT)/flow/flow.mk
@@ -87,7 +88,8 @@ branch-final: branch-route
 # 5_route, then its own finish stage and GDS. Its results are the partition's final ones. It reads
 # the base run's 5_route.odb only, so the base run's own finish stage (9 min) is not run before it.
 BRANCH_REPAIR = $(BRANCH_WORK)/results/asap7/pimc_branch/repair
-BRANCH_REPAIR_INPUTS = $(PROJECT_ROOT)/flow/pimc_branch/route_repair.tcl $(PROJECT_ROOT)/flow/pimc_branch/sram_gates.tcl $(PROJECT_ROOT)/constraints/pimc_branch.sdc \
+BRANCH_REPAIR_INPUTS = $(PROJECT_ROOT)/flow/pimc_branch/route_repair.tcl $(PROJECT_ROOT)/flow/pimc_branch/route_repair_hook.tcl \
+	$(PROJECT_ROOT)/flow/pimc_branch/sram_gates.tcl $(PROJECT_ROOT)/constraints/pimc_branch.sdc \
 	$(PROJECT_ROOT)/flow/pimc_branch/held_route/held_route.tcl $(PROJECT_ROOT)/flow/pimc_branch/held_route/patches.py \
 	$(PROJECT_ROOT)/flow/flow.mk $(BRANCH_RESULTS)/5_route.odb
 
@@ -98,10 +100,15 @@ branch-repair: branch-route
 		{ $(MAKE) --no-print-directory -f $(PROJECT_ROOT)/Makefile branch-repair-run && \
 		$(STAGE_STAMP) --stamp $(BRANCH_STAMPS).repair --inputs $(BRANCH_REPAIR_INPUTS) --record; }
 
+# REPAIR_PORT_HOLD_MARGIN: input-port hold with room for the routing that follows
+# (constraints/pimc_branch.sdc)
 branch-repair-run:
 	rm -rf $(BRANCH_REPAIR) $(BRANCH_WORK)/logs/asap7/pimc_branch/repair $(BRANCH_WORK)/reports/asap7/pimc_branch/repair
 	mkdir -p $(BRANCH_REPAIR)
 	$(BRANCH_MAKE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/pimc_branch/route_repair.tcl REPAIR_RESULTS=$(BRANCH_REPAIR) \
+		REPAIR_INPUT=$(BRANCH_RESULTS)/5_route.odb REPAIR_SDC=$(PROJECT_ROOT)/constraints/pimc_branch.sdc \
+		REPAIR_OUTPUT=$(BRANCH_REPAIR)/5_route.odb REPAIR_OUTPUT_SDC=$(BRANCH_REPAIR)/5_route.sdc \
+		REPAIR_HOOK=$(PROJECT_ROOT)/flow/pimc_branch/route_repair_hook.tcl REPAIR_PORT_HOLD_MARGIN=7 \
 		RUN_LOG_NAME_STEM=5_4_route_repair
 	$(BRANCH_MAKE) FLOW_VARIANT=repair do-finish
 	$(BRANCH_MAKE) FLOW_VARIANT=repair do-gds

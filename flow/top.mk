@@ -27,6 +27,7 @@ TOP_SYNTH_INPUTS = $(TOP_ROOT)/rtl $(TOP_ROOT)/constraints/pimc_top.sdc $(TOP_CO
 	$(TOP_ROOT)/flow/pimc_top/spine_rtl.py $(TOP_ROOT)/flow/top.mk
 TOP_FLOW_INPUTS = $(wildcard $(TOP_ROOT)/flow/pimc_top/*.tcl $(TOP_ROOT)/flow/pimc_top/*.py $(TOP_ROOT)/flow/pimc_top/*.mk \
 	$(TOP_ROOT)/flow/common/*.tcl $(TOP_ROOT)/flow/common/*.py) $(TOP_ROOT)/constraints/pimc_top.sdc \
+	$(TOP_ROOT)/flow/pimc_branch/route_repair.tcl $(wildcard $(TOP_ROOT)/flow/pimc_branch/held_route/*) \
 	$(TOP_ROOT)/flow/top.mk $(TOP_BRANCH_VIEWS)/pimc_branch.lef $(TOP_BRANCH_VIEWS)/pimc_branch_slow.lib \
 	$(TOP_BRANCH_VIEWS)/pimc_branch_typical.lib $(TOP_BRANCH_VIEWS)/pimc_branch_fast.lib \
 	$(TOP_BRANCH_VIEWS)/pimc_branch_slow.clock
@@ -72,7 +73,18 @@ top-image: top-place
 top-cts: top-place
 	$(TOP_MAKE) cts
 
+# The detailed route's database is repaired on its extracted routing (flow/pimc_branch/route_repair.tcl
+# with the top's hook) and written again before the fill; the stamp file, newer than the database,
+# marks it done.
+TOP_ROUTE_REPAIRED = $(TOP_RESULTS)/5_2_route.repaired
 top-route: top-cts
+	$(TOP_MAKE) $(TOP_RESULTS)/5_2_route.odb
+	if [ ! $(TOP_ROUTE_REPAIRED) -nt $(TOP_RESULTS)/5_2_route.odb ]; then \
+		$(TOP_MAKE) run RUN_SCRIPT=$(TOP_ROOT)/flow/pimc_branch/route_repair.tcl \
+			REPAIR_RESULTS=$(TOP_WORK)/reports/asap7/pimc_top/base REPAIR_INPUT=$(TOP_RESULTS)/5_2_route.odb \
+			REPAIR_SDC=$(TOP_ROOT)/constraints/pimc_top.sdc REPAIR_OUTPUT=$(TOP_RESULTS)/5_2_route.odb \
+			REPAIR_HOOK=$(TOP_ROOT)/flow/pimc_top/route_repair_hook.tcl RUN_LOG_NAME_STEM=5_2_route_repair && \
+		touch $(TOP_ROUTE_REPAIRED); fi
 	$(TOP_MAKE) route
 
 .PHONY: top-final

@@ -1,10 +1,15 @@
-# Route repair of the partition: the SRAM clock gates resized, then setup and hold repaired
-# against the port budgets of constraints/pimc_branch.sdc on the extracted routing, and the new or
-# resized cells placed with the rest locked. Their nets are routed again around the wiring of the
-# others. It writes 5_route.odb and 5_route.sdc of the repair variant, whose finish stage gives
-# 6_final and the GDS.
+# Route repair of a routed database, at either level: setup and hold repaired against the port
+# budgets on the extracted routing, and the new or resized cells placed with the rest locked. Their
+# nets are routed again around the wiring of the others. The partition's stage (flow/flow.mk) first
+# resizes the SRAM clock gates and writes 5_route.odb and 5_route.sdc of its repair variant, whose
+# finish stage gives 6_final and the GDS; the top's (flow/top.mk) first takes out surplus hold
+# buffers and writes its detailed route's database again.
 #
-# Inputs: RESULTS_DIR (the base run), REPAIR_RESULTS (the repair variant's results folder), BRANCH_SDC.
+# Inputs: REPAIR_INPUT (the routed database), REPAIR_SDC, REPAIR_RESULTS (the folder of the stage's
+# reports), REPAIR_OUTPUT (the database written), optionally REPAIR_OUTPUT_SDC, REPAIR_HOOK (a
+# script sourced ahead of the repairs), REPAIR_PORT_HOLD_MARGIN (the partition SDC's input-port hold
+# margin).
+set ::repair_dir [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
 set_thread_count $::env(NUM_CORES)
 
@@ -12,20 +17,16 @@ proc repair_log {args} {
   puts "route repair: [join $args { }]"
 }
 
-# design and constraints: load_design without its SDC, since the stage SDC of the base run holds
-# the earlier budgets
+# design: the SDC is read once the extracted parasitics are, since the port budgets count from the
+# register nearest the mean clock arrival as the parasitics at reading time place it
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_route.odb
+read_db $::env(REPAIR_INPUT)
 set ::clock_tree_built 1
-# input-port hold with room for the routing that follows (constraints/pimc_branch.sdc)
-set ::port_hold_margin 7
-read_sdc $::env(BRANCH_SDC)
-if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
-  source $::env(PLATFORM_DIR)/derate.tcl
+if {[env_var_exists_and_non_empty REPAIR_PORT_HOLD_MARGIN]} {
+  set ::port_hold_margin $::env(REPAIR_PORT_HOLD_MARGIN)
 }
 source $::env(LAYER_PARASITICS_FILE)
-set_propagated_clock [all_clocks]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
@@ -45,7 +46,7 @@ file mkdir $::env(REPAIR_RESULTS)
 set spef $::env(REPAIR_RESULTS)/repair_before.spef
 set script $::env(REPAIR_RESULTS)/repair_extract.tcl
 set stream [open $script w]
-puts $stream "read_db $::env(RESULTS_DIR)/5_route.odb"
+puts $stream "read_db $::env(REPAIR_INPUT)"
 puts $stream "foreach {layer ohms} {$cuts} { \[\[ord::get_db_tech\] findLayer \$layer\] setResistance \$ohms }"
 puts $stream "extract_parasitics -ext_model_file $::env(RCX_RULES)"
 puts $stream "write_spef $spef"
@@ -54,6 +55,11 @@ exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) $
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
+read_sdc $::env(REPAIR_SDC)
+if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
+  source $::env(PLATFORM_DIR)/derate.tcl
+}
+set_propagated_clock [all_clocks]
 
 # worst slack and total negative slack at either side; a report that fails is logged, not fatal
 proc repair_report {label} {
@@ -93,12 +99,14 @@ foreach inst [$block getInsts] {
 # parasitics of the nets that it changes from the incremental global route, and without one it
 # crashed on its first setup move.
 set ::full_route [expr {[env_var_exists_and_non_empty ROUTE_REPAIR_FULL] && $::env(ROUTE_REPAIR_FULL)}]
-global_route -start_incremental
 
-# clock gates in front of the SRAMs, resized after the tree already (post_cts.tcl); a database
-# from before that change gets them here
-source $::env(PROJECT_ROOT)/flow/pimc_branch/sram_gates.tcl
-::resize_sram_gates
+# The level's own step ahead of the repairs, before the incremental global route: a buffer that the
+# top's step took out with it open stopped the router (GRT-0703, no segment at a pin), since the
+# merged net's guides did not reach its new pins.
+if {[env_var_exists_and_non_empty REPAIR_HOOK]} {
+  source $::env(REPAIR_HOOK)
+}
+global_route -start_incremental
 
 # the repairs: setup at the revised output budget, hold at the revised input budgets
 repair_timing_helper -setup
@@ -218,7 +226,7 @@ if {$new + $changed + $removed == 0} {
   set ::held_prefix repair
   set ::held_results $::env(REPAIR_RESULTS)
   set ::held_own_cells $own
-  source $::env(PROJECT_ROOT)/flow/pimc_branch/held_route/held_route.tcl
+  source $::repair_dir/held_route/held_route.tcl
   repair_log "wires destroyed on [held_destroy_wires $block [dict keys $touched]] of [dict size $touched] changed nets"
   set patches [held_patches]
   held_release $block touched [dict keys $own] $patches
@@ -230,8 +238,8 @@ if {$new + $changed + $removed == 0} {
   if {[catch {
     held_route $block held touched $held
     set standing [held_mend $block held]
-    if {$standing > 0} {
-      repair_log "$standing routing markers stand after the held route's mending"
+    if {$standing != 0} {
+      repair_log "routing markers stand after the held route's mending ($standing; -1: a round stopped)"
     }
   } message]} {
     # nets still held on a stopped route give up their special wires and detached wiring
@@ -261,8 +269,10 @@ check_antennas -report_file $::env(REPAIR_RESULTS)/repair_antennas.log
 # The database is written before the last extraction: extract_parasitics drops the router's
 # patch shapes from the wires (a run that wrote after it had no patch left, and sign-off's routing
 # check found 21,793 minimum-area misses on M2).
-write_db $::env(REPAIR_RESULTS)/5_route.odb
-write_sdc -no_timestamp $::env(REPAIR_RESULTS)/5_route.sdc
+write_db $::env(REPAIR_OUTPUT)
+if {[env_var_exists_and_non_empty REPAIR_OUTPUT_SDC]} {
+  write_sdc -no_timestamp $::env(REPAIR_OUTPUT_SDC)
+}
 
 # timing on the new extraction, for the log only
 extract_parasitics -ext_model_file $::env(RCX_RULES)

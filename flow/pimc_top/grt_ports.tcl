@@ -147,11 +147,13 @@ proc ports_balance {limit margin reach} {
 # margin at every corner. The tree's hold repair inserted them before the spine's balance after
 # global routing moved its clocks; the rx_valid path kept seven (about 250 ps at SS) and then missed
 # setup by 42.4 ps with 174 ps of hold slack left at SS and 68 ps at FF.
-proc ports_surplus_hold {setup_margin hold_margin} {
+proc ports_surplus_hold {setup_margin hold_margin {report_name surplus_hold.rpt}} {
   # the pins' hold slack is read only once a hold search has set the required times; without it
   # the flow removed 12 buffers where the same database read after one removed 88
   report_worst_slack -min -digits 1
   set removed {}
+  # the nets on the buffers taken out, for a caller that routes them again
+  set ::ports_surplus_nets {}
   set paths [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
     -slack_max $setup_margin -sort_by_slack]
   set candidates [dict create]
@@ -177,7 +179,7 @@ proc ports_surplus_hold {setup_margin hold_margin} {
   # its delay at the fast corner (the earliest arrivals are the fast corner's). Where the slow
   # corner binds instead, the hold repair that follows puts buffers back; a search through the
   # buffer at each corner took over 25 minutes for 110 candidates.
-  set report [open $::env(REPORTS_DIR)/surplus_hold.rpt w]
+  set report [open $::env(REPORTS_DIR)/$report_name w]
   puts $report "buffer worst_hold_slack_ps fast_delay_ps removed"
   dict for {name pins} $candidates {
     lassign $pins output input
@@ -187,6 +189,11 @@ proc ports_surplus_hold {setup_margin hold_margin} {
     set remove [expr {[string is double -strict $worst] && $worst - $fast >= $hold_margin}]
     puts $report [format "%s %s %.1f %d" $name $worst $fast $remove]
     if {$remove} {
+      foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+          lappend ::ports_surplus_nets [[$iterm getNet] getName]
+        }
+      }
       remove_buffers $name
       lappend removed $name
     }

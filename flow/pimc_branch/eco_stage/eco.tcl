@@ -513,8 +513,8 @@ global_route -congestion_iterations 5 -allow_congestion -congestion_report_file 
 held_route $block cones touched $held
 # what the router missed beside held wires, routed again (held_mend)
 set standing [held_mend $block cones]
-if {$standing > 0} {
-  eco_log "$standing routing markers stand after the held route's mending"
+if {$standing != 0} {
+  eco_log "routing markers stand after the held route's mending ($standing; -1: a round stopped)"
 }
 
 # The database goes out ahead of any extraction, which drops the router's patches; the extraction

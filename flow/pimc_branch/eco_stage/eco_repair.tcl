@@ -122,8 +122,8 @@ if {[dict size $repaired] > 0} {
   held_route $block repair touched $held
   # what the router missed beside held wires, routed again (held_mend)
   set standing [held_mend $block repair]
-  if {$standing > 0} {
-    eco_log "$standing routing markers stand after the held route's mending"
+  if {$standing != 0} {
+    eco_log "routing markers stand after the held route's mending ($standing; -1: a round stopped)"
   }
 }
 

@@ -28,10 +28,10 @@ proc held_own {name} {
 # every routed net into its workers, and on this partition that took 15 GB at a tenth of its first
 # pass (FIXED wiring alike); special wires it only steps around. Boxes are written whole, with a
 # shape type that the router reads without adding end extensions. Returns the shapes on M1 and M2
-# and the cuts below and above M2, each as its layer (V1 or V2 for a cut) and box, and with create
-# 0 makes no special wire. The router's patches (RECT) come from the DEF, since the decoder's
+# and the cuts below and above M2 (with every, on all layers), each as its layer (V1, V2 or V for a
+# cut) and box, and with create 0 makes no special wire. The router's patches (RECT) come from the DEF, since the decoder's
 # getRect takes no arguments that Tcl can pass.
-proc held_special_wire {net wire create} {
+proc held_special_wire {net wire create {every 0}} {
   set low {}
   if {$create} {
     set swire [odb::dbSWire_create $net ROUTED]
@@ -81,7 +81,7 @@ proc held_special_wire {net wire create} {
           if {$create} {
             odb::dbSBox_create $swire $layer {*}$box COREWIRE $direction
           }
-          if {[$layer getName] in {M1 M2}} {
+          if {$every || [$layer getName] in {M1 M2}} {
             lappend low [list [$layer getName] {*}$box]
           }
         }
@@ -93,8 +93,8 @@ proc held_special_wire {net wire create} {
         if {$create} {
           odb::dbSBox_create $swire $via $x $y COREWIRE
         }
-        if {[[$via getBottomLayer] getName] in {M1 M2}} {
-          set cut [expr {[[$via getBottomLayer] getName] eq "M1" ? "V1" : "V2"}]
+        if {$every || [[$via getBottomLayer] getName] in {M1 M2}} {
+          set cut [expr {[[$via getBottomLayer] getName] eq "M1" ? "V1" : ([[$via getBottomLayer] getName] eq "M2" ? "V2" : "V")}]
           lappend low [list $cut [expr {$x - 40}] [expr {$y - 40}] [expr {$x + 40}] [expr {$y + 40}]]
         }
         set layer [expr {[[$via getBottomLayer] getName] eq [$layer getName] ? [$via getTopLayer] : [$via getBottomLayer]}]
@@ -424,15 +424,20 @@ proc held_markers {report} {
 }
 
 # Markers after a held route are mended by routing their nets again around the rest: a marker's
-# signal nets (or its clock nets, where it has no other) lose their wiring, and the rest is held.
-# Up to three rounds; the markers that stand are logged for sign-off's check to judge.
+# signal nets (or its clock nets, where it has no other), and the signal nets with wiring within
+# 1 um of it, lose their wiring, and the rest is held. In rebuild 3, mending only the marker's two
+# nets stopped the router (DRT-0053): its checker patched a held neighbour, which its worker does not
+# route. Up to three rounds; a round that fails gives the held nets their wiring back and ends the
+# mending. The markers that stand are logged for sign-off's check to judge.
 proc held_mend {block label} {
+  set unit [$block getDbUnitsPerMicron]
   for {set round 1} {$round <= 3} {incr round} {
     set markers [held_check $block ${label}_$round]
     if {[llength $markers] == 0} {
       return 0
     }
     set touched [dict create]
+    set boxes {}
     foreach marker $markers {
       lassign $marker kind layer box sources
       set signal {}
@@ -457,16 +462,66 @@ proc held_mend {block label} {
       foreach net [expr {[llength $signal] > 0 ? $signal : $clock}] {
         dict set touched [$net getName] 1
       }
+      if {[regexp {\(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $box match x1 y1 x2 y2]} {
+        lappend boxes [list [expr {round(($x1 - 1) * $unit)}] [expr {round(($y1 - 1) * $unit)}] \
+          [expr {round(($x2 + 1) * $unit)}] [expr {round(($y2 + 1) * $unit)}]]
+      } else {
+        error "$::held_prefix: no box in marker $marker"
+      }
       held_log "marker $kind on $layer at $box: [join $sources { }]"
     }
-    if {[dict size $touched] == 0} {
-      held_log "routing check $label: no signal or clock net to route again on [llength $markers] markers"
-      return [llength $markers]
+    # signal nets with wiring beside a marker
+    set near 0
+    foreach net [$block getNets] {
+      if {[dict exists $touched [$net getName]] || [$net isSpecial] || [held_clock_net $net]
+          || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+      foreach shape [held_special_wire $net [$net getWire] 0 1] {
+        lassign $shape layer x1 y1 x2 y2
+        foreach box $boxes {
+          lassign $box left bottom right top
+          if {$x1 < $right && $x2 > $left && $y1 < $top && $y2 > $bottom} {
+            dict set touched [$net getName] 1
+            incr near
+            break
+          }
+        }
+        if {[dict exists $touched [$net getName]]} break
+      }
     }
-    held_log "round $round: [held_destroy_wires $block [dict keys $touched]] nets of [llength $markers] markers routed again"
-    set held [held_hold $block $touched [held_patches]]
+    # the nets' wiring is kept aside, for a round that fails
+    set patches [held_patches]
+    set saved [dict create]
+    foreach name [dict keys $touched] {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        set wire [$net getWire]
+        $wire detach
+        dict set saved $net $wire
+      }
+    }
+    held_log "round $round: [dict size $saved] nets of [llength $markers] markers, $near of them beside, routed again"
+    set held [held_hold $block $touched $patches]
     global_route -congestion_iterations 5 -allow_congestion
-    held_route $block ${label}_mend$round touched $held
+    if {[catch {held_route $block ${label}_mend$round touched $held} message]} {
+      dict for {net wire} $held {
+        if {[$net isSpecial]} {
+          $net destroySWires
+          $net clearSpecial
+          $wire attach $net
+        }
+      }
+      dict for {net wire} $saved {
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        $wire attach $net
+      }
+      held_log "round $round stopped ($message); the wiring before it stands and the mending ends"
+      return -1
+    }
+    dict for {net wire} $saved {
+      odb::dbWire_destroy $wire
+    }
   }
   set markers [held_check $block ${label}_last]
   return [llength $markers]
