@@ -234,12 +234,11 @@ if {$new + $changed + $removed == 0} {
   global_route -congestion_iterations 5 -allow_congestion \
     -congestion_report_file $::env(REPAIR_RESULTS)/repair_held_congestion.rpt
   # the router's checker then finds what it missed beside held wires, and those nets are routed
-  # again (held_mend); markers that stand are left to sign-off's routing check
+  # again (held_mend); markers that stand send the stage to the full route below
   if {[catch {
-    held_route $block held touched $held
-    set standing [held_mend $block held]
+    set standing [held_route_mended $block held touched $held]
     if {$standing != 0} {
-      repair_log "routing markers stand after the held route's mending ($standing; -1: a round stopped)"
+      error "routing markers stand after the held route's mending ($standing; -1: a round stopped)"
     }
   } message]} {
     # nets still held on a stopped route give up their special wires and detached wiring

@@ -510,9 +510,8 @@ set patches [held_patches]
 held_release $block touched [dict keys $free] $patches
 set held [held_hold $block $touched $patches]
 global_route -congestion_iterations 5 -allow_congestion -congestion_report_file $results/eco_congestion.rpt -verbose
-held_route $block cones touched $held
 # what the router missed beside held wires, routed again (held_mend)
-set standing [held_mend $block cones]
+set standing [held_route_mended $block cones touched $held]
 if {$standing != 0} {
   eco_log "routing markers stand after the held route's mending ($standing; -1: a round stopped)"
 }

@@ -119,9 +119,8 @@ if {[dict size $repaired] > 0} {
   held_release $block touched [dict keys $repaired] $patches
   set held [held_hold $block $touched $patches]
   global_route -congestion_iterations 5 -allow_congestion -congestion_report_file $results/eco_repair_congestion.rpt -verbose
-  held_route $block repair touched $held
   # what the router missed beside held wires, routed again (held_mend)
-  set standing [held_mend $block repair]
+  set standing [held_route_mended $block repair touched $held]
   if {$standing != 0} {
     eco_log "routing markers stand after the held route's mending ($standing; -1: a round stopped)"
   }

@@ -322,9 +322,27 @@ proc held_route {block label touched_name held} {
   }
   held_log "detailed route $label: $violations violations on changed nets, $standing among held nets alone"
   if {$violations > 0} {
+    set ::held_violations [held_markers $drc]
     write_db $results/${::held_prefix}_${label}_failed.odb
     error "$::held_prefix: $violations routing violations on changed nets, see $drc"
   }
+}
+
+# The held route, then the mending (held_mend). Violations that the router leaves on changed nets
+# (a short on M3 beside a held net at the top) are mended as the checker's markers are. Returns
+# the markers that stand, or -1 where a mending round stopped.
+proc held_route_mended {block label touched_name held} {
+  upvar $touched_name touched
+  set ::held_violations {}
+  set markers {}
+  if {[catch {held_route $block $label touched $held} message]} {
+    if {[llength $::held_violations] == 0} {
+      error $message
+    }
+    held_log "$message; their nets and those beside them are routed again"
+    set markers $::held_violations
+  }
+  return [held_mend $block $label $markers]
 }
 
 # wires of the nets whose pins changed
@@ -429,10 +447,12 @@ proc held_markers {report} {
 # nets stopped the router (DRT-0053): its checker patched a held neighbour, which its worker does not
 # route. Up to three rounds; a round that fails gives the held nets their wiring back and ends the
 # mending. The markers that stand are logged for sign-off's check to judge.
-proc held_mend {block label} {
+proc held_mend {block label {markers {}}} {
   set unit [$block getDbUnitsPerMicron]
   for {set round 1} {$round <= 3} {incr round} {
-    set markers [held_check $block ${label}_$round]
+    if {$round > 1 || [llength $markers] == 0} {
+      set markers [held_check $block ${label}_$round]
+    }
     if {[llength $markers] == 0} {
       return 0
     }
