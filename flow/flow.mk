@@ -101,24 +101,29 @@ branch-repair: branch-route
 		$(STAGE_STAMP) --stamp $(BRANCH_STAMPS).repair --inputs $(BRANCH_REPAIR_INPUTS) --record; }
 
 # REPAIR_PORT_HOLD_MARGIN: input-port hold with room for the routing that follows
-# (constraints/pimc_branch.sdc)
+# (constraints/pimc_branch.sdc). A held route that fails stops the stage, which runs again with
+# every net routed (ROUTE_REPAIR_FULL=1).
+BRANCH_REPAIR_ARGS = RUN_SCRIPT=$(PROJECT_ROOT)/flow/pimc_branch/route_repair.tcl REPAIR_RESULTS=$(BRANCH_REPAIR) \
+	REPAIR_INPUT=$(BRANCH_RESULTS)/5_route.odb REPAIR_SDC=$(PROJECT_ROOT)/constraints/pimc_branch.sdc \
+	REPAIR_OUTPUT=$(BRANCH_REPAIR)/5_route.odb REPAIR_OUTPUT_SDC=$(BRANCH_REPAIR)/5_route.sdc \
+	REPAIR_HOOK=$(PROJECT_ROOT)/flow/pimc_branch/route_repair_hook.tcl REPAIR_PORT_HOLD_MARGIN=7
 branch-repair-run:
 	rm -rf $(BRANCH_REPAIR) $(BRANCH_WORK)/logs/asap7/pimc_branch/repair $(BRANCH_WORK)/reports/asap7/pimc_branch/repair
 	mkdir -p $(BRANCH_REPAIR)
-	$(BRANCH_MAKE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/pimc_branch/route_repair.tcl REPAIR_RESULTS=$(BRANCH_REPAIR) \
-		REPAIR_INPUT=$(BRANCH_RESULTS)/5_route.odb REPAIR_SDC=$(PROJECT_ROOT)/constraints/pimc_branch.sdc \
-		REPAIR_OUTPUT=$(BRANCH_REPAIR)/5_route.odb REPAIR_OUTPUT_SDC=$(BRANCH_REPAIR)/5_route.sdc \
-		REPAIR_HOOK=$(PROJECT_ROOT)/flow/pimc_branch/route_repair_hook.tcl REPAIR_PORT_HOLD_MARGIN=7 \
-		RUN_LOG_NAME_STEM=5_4_route_repair
+	$(BRANCH_MAKE) run $(BRANCH_REPAIR_ARGS) RUN_LOG_NAME_STEM=5_4_route_repair || \
+		$(BRANCH_MAKE) run $(BRANCH_REPAIR_ARGS) ROUTE_REPAIR_FULL=1 RUN_LOG_NAME_STEM=5_4_route_repair_full
 	$(BRANCH_MAKE) FLOW_VARIANT=repair do-finish
 	$(BRANCH_MAKE) FLOW_VARIANT=repair do-gds
 
-# timing models at each corner in a session of its own, and the abstract, of the repair variant
+# timing models at each corner in a session of its own, and the abstract, of the repair variant;
+# the three sessions run side by side, and any that fails fails the step
 branch-views: branch-repair
 	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/Makefile branch-views-run
 
 branch-views-run:
+	pids=""; \
 	for corner in slow typical fast; do \
 		$(BRANCH_MAKE) FLOW_VARIANT=repair run RUN_SCRIPT=$(PROJECT_ROOT)/flow/pimc_branch/views.tcl \
-			VIEW_CORNER=$$corner RUN_LOG_NAME_STEM=7_views_$$corner || exit 1; \
-	done
+			VIEW_CORNER=$$corner RUN_LOG_NAME_STEM=7_views_$$corner & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status

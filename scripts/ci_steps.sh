@@ -31,7 +31,7 @@ step() {
   report "$name" $? $((SECONDS - start))
 }
 
-# the partition's flow runs beside the function checks, on its own six threads
+# the partition's flow runs beside the function checks, on its own BRANCH_CORES threads (flow/flow.mk)
 place_start=$SECONDS
 make branch-place >build/ci/branch_place.log 2>&1 &
 place_pid=$!

@@ -170,8 +170,8 @@ foreach name [array names before] {
 }
 repair_log "cells: $new new, $changed resized or moved, $removed removed; [dict size $touched] nets on them"
 
-# Every signal wire destroyed and routed again from the guides, for ROUTE_REPAIR_FULL or when the
-# routing of the changed nets alone fails. The detailed router reroutes a net that has a guide
+# Every signal wire destroyed and routed again from the guides, for ROUTE_REPAIR_FULL, which make
+# sets when the routing of the changed nets alone fails. The detailed router reroutes a net that has a guide
 # whether or not it has a wire, and an old wire left beside the new route shorted with it (2.2
 # million violations in the first pass of a trial that kept the wires of untouched nets), so the
 # guides of untouched nets are cleared or kept with their wires destroyed.
@@ -233,27 +233,13 @@ if {$new + $changed + $removed == 0} {
   set held [held_hold $block $touched $patches]
   global_route -congestion_iterations 5 -allow_congestion \
     -congestion_report_file $::env(REPAIR_RESULTS)/repair_held_congestion.rpt
-  # the router's checker then finds what it missed beside held wires, and those nets are routed
-  # again (held_mend); markers that stand send the stage to the full route below
-  if {[catch {
-    set standing [held_route_mended $block held touched $held]
-    if {$standing != 0} {
-      error "routing markers stand after the held route's mending ($standing; -1: a round stopped)"
-    }
-  } message]} {
-    # nets still held on a stopped route give up their special wires and detached wiring
-    repair_log "route of the changed nets failed ($message); every net is routed again"
-    dict for {net wire} $held {
-      if {[$net isSpecial]} {
-        $net destroySWires
-        $net clearSpecial
-        odb::dbWire_destroy $wire
-      }
-    }
-    foreach net [$block getNets] {
-      $net clearGuides
-    }
-    repair_route_all $block all
+  # The router's checker then finds what it missed beside held wires, and those nets are routed
+  # again (held_mend). A route that fails or leaves markers stops the stage, and make runs it again
+  # with ROUTE_REPAIR_FULL=1: a full route in the same session, after the held one, found no guides
+  # for most nets (DRT-0218) on both levels.
+  set standing [held_route_mended $block held touched $held]
+  if {$standing != 0} {
+    error "route repair: routing markers stand after the held route's mending ($standing; -1: a round stopped)"
   }
 }
 
