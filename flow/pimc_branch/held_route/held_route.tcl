@@ -222,6 +222,60 @@ proc held_hold {block touched patches} {
   return $held
 }
 
+# Guides for nets routed again after the first route: each net's pins' box, two gcells wider on
+# every side, on every layer up to the top routing layer, read as a guide file. A second global
+# route in the same session gave guides that missed the nets' pins (DRT-0218) on both levels.
+proc held_guides {block names} {
+  set grid [$block getGCellGrid]
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+  set step_x [expr {[lindex $xs 1] - [lindex $xs 0]}]
+  set step_y [expr {[lindex $ys 1] - [lindex $ys 0]}]
+  set die [$block getDieArea]
+  set top [[[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+  set layers {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= $top} {
+      lappend layers [$layer getName]
+    }
+  }
+  set file $::held_results/${::held_prefix}_guides.txt
+  set stream [open $file w]
+  set count 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set boxes {}
+    foreach iterm [$net getITerms] {
+      lappend boxes [$iterm getBBox]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend boxes [$bterm getBBox]
+    }
+    if {[llength $boxes] < 2} continue
+    set x1 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+    set y1 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+    set x2 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+    set y2 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+    set x0 [lindex $xs 0]
+    set y0 [lindex $ys 0]
+    set x1 [expr {max([$die xMin], $x0 + (($x1 - $x0) / $step_x - 2) * $step_x)}]
+    set y1 [expr {max([$die yMin], $y0 + (($y1 - $y0) / $step_y - 2) * $step_y)}]
+    set x2 [expr {min([$die xMax], $x0 + (($x2 - $x0) / $step_x + 3) * $step_x)}]
+    set y2 [expr {min([$die yMax], $y0 + (($y2 - $y0) / $step_y + 3) * $step_y)}]
+    puts $stream $name
+    puts $stream "("
+    foreach layer $layers {
+      puts $stream "$x1 $y1 $x2 $y2 $layer"
+    }
+    puts $stream ")"
+    incr count
+  }
+  close $stream
+  read_guides $file
+  held_log "guides for $count nets from their pins' boxes"
+}
+
 # Routes the changed nets around the held ones, and gives the held ones their wiring back. A pin
 # without an access point (DRT-1231) stops the router on a net that was not changed: that net is
 # given a guide by a new global route and routed again with the changed ones.
@@ -269,6 +323,7 @@ proc held_route {block label touched_name held} {
     if {$message ne "DRT-1231" || [llength $pins] == 0 || $round == 4} {
       error "$::held_prefix: detailed route stopped: $message"
     }
+    set released {}
     foreach {match pin} $pins {
       set iterm [$block findITerm $pin]
       if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
@@ -280,9 +335,10 @@ proc held_route {block label touched_name held} {
         dict unset held $net
       }
       dict set touched [$net getName] 1
+      lappend released [$net getName]
       held_log "DRT-1231 on $pin: [$net getName] routed again"
     }
-    global_route -congestion_iterations 5 -allow_congestion
+    held_guides $block $released
   }
 
   dict for {net wire} $held {
@@ -521,7 +577,7 @@ proc held_mend {block label {markers {}}} {
     }
     held_log "round $round: [dict size $saved] nets of [llength $markers] markers, $near of them beside, routed again"
     set held [held_hold $block $touched $patches]
-    global_route -congestion_iterations 5 -allow_congestion
+    held_guides $block [dict keys $touched]
     if {[catch {held_route $block ${label}_mend$round touched $held} message]} {
       dict for {net wire} $held {
         if {[$net isSpecial]} {
