@@ -5,7 +5,8 @@ FLOW_HOME ?= /opt/orfs/flow
 
 ECO_CONFIG := $(ECO_ROOT)/flow/pimc_branch/config.mk
 ECO_STAGE_DIR := $(ECO_ROOT)/flow/pimc_branch/eco_stage
-ECO_HELD_ROUTE := $(ECO_ROOT)/flow/pimc_branch/held_route/held_route.tcl $(ECO_ROOT)/flow/pimc_branch/held_route/patches.py
+ECO_HELD_ROUTE := $(wildcard $(ECO_ROOT)/flow/pimc_branch/held_route/*) $(ECO_ROOT)/flow/common/mend.mk
+include $(ECO_ROOT)/flow/common/mend.mk
 ECO_BUILD ?= $(ECO_ROOT)/build/eco
 ECO_SOURCE = $(ECO_BUILD)/src
 ECO_WORK = $(ECO_BUILD)/flow
@@ -104,6 +105,7 @@ eco-route-run:
 	$(ECO_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=$(ECO_STAGE_DIR)/eco.tcl ECO_FROZEN=$(ECO_FROZEN) \
 		ECO_PLAN=$(ECO_RESULTS)/eco_plan.tcl RUN_LOG_NAME_STEM=6_eco_route
 	test -f $(ECO_RESULTS)/eco_routed.odb
+	$(call held_mend,$(ECO_MAKE) FLOW_VARIANT=eco,$(ECO_RESULTS)/eco_routed.odb,$(ECO_RESULTS),eco_cones,6_eco_route_mend)
 
 eco-repair: eco-route
 	$(call ECO_STEP,repair,$(ECO_REPAIR_INPUTS),$(ECO_RESULTS)/eco_repaired.odb,eco-repair-run)
@@ -112,6 +114,7 @@ eco-repair-run:
 	rm -f $(ECO_RESULTS)/eco_repaired.odb
 	$(ECO_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=$(ECO_STAGE_DIR)/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco_repair
 	test -f $(ECO_RESULTS)/eco_repaired.odb
+	$(call held_mend,$(ECO_MAKE) FLOW_VARIANT=eco,$(ECO_RESULTS)/eco_repaired.odb,$(ECO_RESULTS),eco_repair,6_eco_repair_mend)
 
 eco-final: eco-repair
 	$(call ECO_STEP,final,$(ECO_FINAL_INPUTS),$(ECO_RESULTS)/6_final.gds,eco-final-run)

@@ -1,5 +1,10 @@
-PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+# set once, before any include changes the list of makefiles
+ifeq ($(origin PROJECT_ROOT),undefined)
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+endif
 FLOW_HOME ?= /opt/orfs/flow
+
+include $(PROJECT_ROOT)/flow/common/mend.mk
 
 BRANCH_CONFIG := $(PROJECT_ROOT)/flow/pimc_branch/config.mk
 BRANCH_WORK ?= $(PROJECT_ROOT)/build/flow
@@ -90,7 +95,7 @@ branch-final: branch-route
 BRANCH_REPAIR = $(BRANCH_WORK)/results/asap7/pimc_branch/repair
 BRANCH_REPAIR_INPUTS = $(PROJECT_ROOT)/flow/pimc_branch/route_repair.tcl $(PROJECT_ROOT)/flow/pimc_branch/route_repair_hook.tcl \
 	$(PROJECT_ROOT)/flow/pimc_branch/sram_gates.tcl $(PROJECT_ROOT)/constraints/pimc_branch.sdc \
-	$(PROJECT_ROOT)/flow/pimc_branch/held_route/held_route.tcl $(PROJECT_ROOT)/flow/pimc_branch/held_route/patches.py \
+	$(wildcard $(PROJECT_ROOT)/flow/pimc_branch/held_route/*) $(PROJECT_ROOT)/flow/common/mend.mk \
 	$(PROJECT_ROOT)/flow/flow.mk $(BRANCH_RESULTS)/5_route.odb
 
 .PHONY: branch-repair branch-repair-run branch-views-run
@@ -112,6 +117,7 @@ branch-repair-run:
 	mkdir -p $(BRANCH_REPAIR)
 	$(BRANCH_MAKE) run $(BRANCH_REPAIR_ARGS) RUN_LOG_NAME_STEM=5_4_route_repair || \
 		$(BRANCH_MAKE) run $(BRANCH_REPAIR_ARGS) ROUTE_REPAIR_FULL=1 RUN_LOG_NAME_STEM=5_4_route_repair_full
+	$(call held_mend,$(BRANCH_MAKE),$(BRANCH_REPAIR)/5_route.odb,$(BRANCH_REPAIR),repair,5_5_route_mend)
 	$(BRANCH_MAKE) FLOW_VARIANT=repair do-finish
 	$(BRANCH_MAKE) FLOW_VARIANT=repair do-gds
 

@@ -2,6 +2,8 @@ TOP_MK_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 TOP_ROOT ?= $(abspath $(TOP_MK_DIR)/..)
 FLOW_HOME ?= /opt/orfs/flow
 
+include $(TOP_ROOT)/flow/common/mend.mk
+
 TOP_CONFIG := $(TOP_ROOT)/flow/pimc_top/config.mk
 TOP_WORK ?= $(TOP_ROOT)/build/flow
 TOP_CORES ?= 4
@@ -28,6 +30,7 @@ TOP_SYNTH_INPUTS = $(TOP_ROOT)/rtl $(TOP_ROOT)/constraints/pimc_top.sdc $(TOP_CO
 TOP_FLOW_INPUTS = $(wildcard $(TOP_ROOT)/flow/pimc_top/*.tcl $(TOP_ROOT)/flow/pimc_top/*.py $(TOP_ROOT)/flow/pimc_top/*.mk \
 	$(TOP_ROOT)/flow/common/*.tcl $(TOP_ROOT)/flow/common/*.py) $(TOP_ROOT)/constraints/pimc_top.sdc \
 	$(TOP_ROOT)/flow/pimc_branch/route_repair.tcl $(wildcard $(TOP_ROOT)/flow/pimc_branch/held_route/*) \
+	$(TOP_ROOT)/flow/common/mend.mk \
 	$(TOP_ROOT)/flow/top.mk $(TOP_BRANCH_VIEWS)/pimc_branch.lef $(TOP_BRANCH_VIEWS)/pimc_branch_slow.lib \
 	$(TOP_BRANCH_VIEWS)/pimc_branch_typical.lib $(TOP_BRANCH_VIEWS)/pimc_branch_fast.lib \
 	$(TOP_BRANCH_VIEWS)/pimc_branch_slow.clock
@@ -86,6 +89,7 @@ top-route: top-cts
 	if [ ! $(TOP_ROUTE_REPAIRED) -nt $(TOP_RESULTS)/5_2_route.odb ]; then \
 		{ $(TOP_MAKE) run $(TOP_REPAIR_ARGS) RUN_LOG_NAME_STEM=5_2_route_repair || \
 		$(TOP_MAKE) run $(TOP_REPAIR_ARGS) ROUTE_REPAIR_FULL=1 RUN_LOG_NAME_STEM=5_2_route_repair_full; } && \
+		{ $(call held_mend,$(TOP_MAKE),$(TOP_RESULTS)/5_2_route.odb,$(TOP_WORK)/reports/asap7/pimc_top/base,repair,5_2_route_mend); } && \
 		touch $(TOP_ROUTE_REPAIRED); fi
 	$(TOP_MAKE) route
 

@@ -233,14 +233,10 @@ if {$new + $changed + $removed == 0} {
   set held [held_hold $block $touched $patches]
   global_route -congestion_iterations 5 -allow_congestion \
     -congestion_report_file $::env(REPAIR_RESULTS)/repair_held_congestion.rpt
-  # The router's checker then finds what it missed beside held wires, and those nets are routed
-  # again (held_mend). A route that fails or leaves markers stops the stage, and make runs it again
-  # with ROUTE_REPAIR_FULL=1: a full route in the same session, after the held one, found no guides
-  # for most nets (DRT-0218) on both levels.
-  set standing [held_route_mended $block held touched $held]
-  if {$standing != 0} {
-    error "route repair: routing markers stand after the held route's mending ($standing; -1: a round stopped)"
-  }
+  # What the router leaves, and what its checker finds beside held wires, is mended in sessions
+  # of their own (held_route/route_mend.tcl, run by make). A route that stops ends the stage, and
+  # make runs it again with ROUTE_REPAIR_FULL=1.
+  held_route $block held touched $held
 }
 
 filler_placement $::env(FILL_CELLS)

@@ -510,11 +510,9 @@ set patches [held_patches]
 held_release $block touched [dict keys $free] $patches
 set held [held_hold $block $touched $patches]
 global_route -congestion_iterations 5 -allow_congestion -congestion_report_file $results/eco_congestion.rpt -verbose
-# what the router missed beside held wires, routed again (held_mend)
-set standing [held_route_mended $block cones touched $held]
-if {$standing != 0} {
-  eco_log "routing markers stand after the held route's mending ($standing; -1: a round stopped)"
-}
+# what the router leaves, and its checker finds beside held wires, is mended by make in sessions
+# of their own (held_route/route_mend.tcl)
+held_route $block cones touched $held
 
 # The database goes out ahead of any extraction, which drops the router's patches; the extraction
 # for the repair follows.

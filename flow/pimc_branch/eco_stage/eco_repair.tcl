@@ -119,11 +119,9 @@ if {[dict size $repaired] > 0} {
   held_release $block touched [dict keys $repaired] $patches
   set held [held_hold $block $touched $patches]
   global_route -congestion_iterations 5 -allow_congestion -congestion_report_file $results/eco_repair_congestion.rpt -verbose
-  # what the router missed beside held wires, routed again (held_mend)
-  set standing [held_route_mended $block repair touched $held]
-  if {$standing != 0} {
-    eco_log "routing markers stand after the held route's mending ($standing; -1: a round stopped)"
-  }
+  # what the router leaves, and its checker finds beside held wires, is mended by make in sessions
+  # of their own (held_route/route_mend.tcl)
+  held_route $block repair touched $held
 }
 
 write_db $results/eco_repaired.odb

@@ -222,60 +222,6 @@ proc held_hold {block touched patches} {
   return $held
 }
 
-# Guides for nets routed again after the first route: each net's pins' box, two gcells wider on
-# every side, on every layer up to the top routing layer, read as a guide file. A second global
-# route in the same session gave guides that missed the nets' pins (DRT-0218) on both levels.
-proc held_guides {block names} {
-  set grid [$block getGCellGrid]
-  set xs [$grid getGridX]
-  set ys [$grid getGridY]
-  set step_x [expr {[lindex $xs 1] - [lindex $xs 0]}]
-  set step_y [expr {[lindex $ys 1] - [lindex $ys 0]}]
-  set die [$block getDieArea]
-  set top [[[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
-  set layers {}
-  foreach layer [[ord::get_db_tech] getLayers] {
-    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= $top} {
-      lappend layers [$layer getName]
-    }
-  }
-  set file $::held_results/${::held_prefix}_guides.txt
-  set stream [open $file w]
-  set count 0
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
-    set boxes {}
-    foreach iterm [$net getITerms] {
-      lappend boxes [$iterm getBBox]
-    }
-    foreach bterm [$net getBTerms] {
-      lappend boxes [$bterm getBBox]
-    }
-    if {[llength $boxes] < 2} continue
-    set x1 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
-    set y1 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
-    set x2 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
-    set y2 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
-    set x0 [lindex $xs 0]
-    set y0 [lindex $ys 0]
-    set x1 [expr {max([$die xMin], $x0 + (($x1 - $x0) / $step_x - 2) * $step_x)}]
-    set y1 [expr {max([$die yMin], $y0 + (($y1 - $y0) / $step_y - 2) * $step_y)}]
-    set x2 [expr {min([$die xMax], $x0 + (($x2 - $x0) / $step_x + 3) * $step_x)}]
-    set y2 [expr {min([$die yMax], $y0 + (($y2 - $y0) / $step_y + 3) * $step_y)}]
-    puts $stream $name
-    puts $stream "("
-    foreach layer $layers {
-      puts $stream "$x1 $y1 $x2 $y2 $layer"
-    }
-    puts $stream ")"
-    incr count
-  }
-  close $stream
-  read_guides $file
-  held_log "guides for $count nets from their pins' boxes"
-}
-
 # Routes the changed nets around the held ones, and gives the held ones their wiring back. A pin
 # without an access point (DRT-1231) stops the router on a net that was not changed: that net is
 # given a guide by a new global route and routed again with the changed ones.
@@ -306,39 +252,23 @@ proc held_route {block label touched_name held} {
   append_env_var args dbProcessNode -db_process_node 1
   append_env_var args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
   append_env_var args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-  for {set round 1} {$round <= 4} {incr round} {
-    foreach net [$block getNets] {
-      if {![dict exists $touched [$net getName]]} {
-        $net clearGuides
-      }
+  foreach net [$block getNets] {
+    if {![dict exists $touched [$net getName]]} {
+      $net clearGuides
     }
-    set log $results/${::held_prefix}_${label}_route_$round.log
-    if {![catch {tee -file $log [list detailed_route {*}$args]} message]} break
-    set pins {}
-    if {[file exists $log]} {
-      set stream [open $log r]
-      set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $stream]]
-      close $stream
+  }
+  set log $results/${::held_prefix}_${label}_route.log
+  if {[catch {tee -file $log [list detailed_route {*}$args]} message]} {
+    # The router works once a session: a second detailed_route after a stop, or after a first
+    # route, found no guides for most nets (DRT-0218) or lost a net (DRT-0053). A stop (DRT-1231,
+    # a pin without an access point) gives the held nets their wiring back and ends the stage, which
+    # make runs again with every net routed.
+    dict for {net wire} $held {
+      $net destroySWires
+      $net clearSpecial
+      $wire attach $net
     }
-    if {$message ne "DRT-1231" || [llength $pins] == 0 || $round == 4} {
-      error "$::held_prefix: detailed route stopped: $message"
-    }
-    set released {}
-    foreach {match pin} $pins {
-      set iterm [$block findITerm $pin]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-      set net [$iterm getNet]
-      if {[dict exists $held $net]} {
-        $net destroySWires
-        $net clearSpecial
-        odb::dbWire_destroy [dict get $held $net]
-        dict unset held $net
-      }
-      dict set touched [$net getName] 1
-      lappend released [$net getName]
-      held_log "DRT-1231 on $pin: [$net getName] routed again"
-    }
-    held_guides $block $released
+    error "$::held_prefix: detailed route stopped: $message"
   }
 
   dict for {net wire} $held {
@@ -376,29 +306,9 @@ proc held_route {block label touched_name held} {
       }
     }
   }
+  # violations are left to the mending rounds (route_mend.tcl), whose check finds them too
   held_log "detailed route $label: $violations violations on changed nets, $standing among held nets alone"
-  if {$violations > 0} {
-    set ::held_violations [held_markers $drc]
-    write_db $results/${::held_prefix}_${label}_failed.odb
-    error "$::held_prefix: $violations routing violations on changed nets, see $drc"
-  }
-}
-
-# The held route, then the mending (held_mend). Violations that the router leaves on changed nets
-# (a short on M3 beside a held net at the top) are mended as the checker's markers are. Returns
-# the markers that stand, or -1 where a mending round stopped.
-proc held_route_mended {block label touched_name held} {
-  upvar $touched_name touched
-  set ::held_violations {}
-  set markers {}
-  if {[catch {held_route $block $label touched $held} message]} {
-    if {[llength $::held_violations] == 0} {
-      error $message
-    }
-    held_log "$message; their nets and those beside them are routed again"
-    set markers $::held_violations
-  }
-  return [held_mend $block $label $markers]
+  return $violations
 }
 
 # wires of the nets whose pins changed
@@ -497,108 +407,76 @@ proc held_markers {report} {
   return $markers
 }
 
-# Markers after a held route are mended by routing their nets again around the rest: a marker's
-# signal nets (or its clock nets, where it has no other), and the signal nets with wiring within
-# 1 um of it, lose their wiring, and the rest is held. In rebuild 3, mending only the marker's two
-# nets stopped the router (DRT-0053): its checker patched a held neighbour, which its worker does not
-# route. Up to three rounds; a round that fails gives the held nets their wiring back and ends the
-# mending. The markers that stand are logged for sign-off's check to judge.
-proc held_mend {block label {markers {}}} {
+# One round of mending, in a session of its own (route_mend.tcl), since the router works once a
+# session: the router's checker finds the markers (held_check), which include the router's own
+# violations left on changed nets, and a marker's signal nets (or its clock nets, where it has no
+# other) and the signal nets with wiring within 2 um of it lose their wiring and are routed again
+# around the rest. Returns the number of markers found before the round; with check_only, nothing
+# is routed.
+proc held_mend_round {block label check_only} {
   set unit [$block getDbUnitsPerMicron]
-  for {set round 1} {$round <= 3} {incr round} {
-    if {$round > 1 || [llength $markers] == 0} {
-      set markers [held_check $block ${label}_$round]
-    }
-    if {[llength $markers] == 0} {
-      return 0
-    }
-    set touched [dict create]
-    set boxes {}
+  set markers [held_check $block $label]
+  if {[llength $markers] == 0 || $check_only} {
     foreach marker $markers {
-      lassign $marker kind layer box sources
-      set signal {}
-      set clock {}
-      foreach source $sources {
-        lassign [split $source :] type name
-        if {$type eq "iterm"} {
-          set iterm [$block findITerm $name]
-          set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
-        } elseif {$type eq "net"} {
-          set net [$block findNet $name]
-        } else {
-          continue
-        }
-        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-        if {[held_clock_net $net]} {
-          lappend clock $net
-        } else {
-          lappend signal $net
-        }
-      }
-      foreach net [expr {[llength $signal] > 0 ? $signal : $clock}] {
-        dict set touched [$net getName] 1
-      }
-      if {[regexp {\(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $box match x1 y1 x2 y2]} {
-        lappend boxes [list [expr {round(($x1 - 1) * $unit)}] [expr {round(($y1 - 1) * $unit)}] \
-          [expr {round(($x2 + 1) * $unit)}] [expr {round(($y2 + 1) * $unit)}]]
+      held_log "marker stands: $marker"
+    }
+    return [llength $markers]
+  }
+  set touched [dict create]
+  set boxes {}
+  foreach marker $markers {
+    lassign $marker kind layer box sources
+    set signal {}
+    set clock {}
+    foreach source $sources {
+      lassign [split $source :] type name
+      if {$type eq "iterm"} {
+        set iterm [$block findITerm $name]
+        set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+      } elseif {$type eq "net"} {
+        set net [$block findNet $name]
       } else {
-        error "$::held_prefix: no box in marker $marker"
+        continue
       }
-      held_log "marker $kind on $layer at $box: [join $sources { }]"
-    }
-    # signal nets with wiring beside a marker
-    set near 0
-    foreach net [$block getNets] {
-      if {[dict exists $touched [$net getName]] || [$net isSpecial] || [held_clock_net $net]
-          || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-      foreach shape [held_special_wire $net [$net getWire] 0 1] {
-        lassign $shape layer x1 y1 x2 y2
-        foreach box $boxes {
-          lassign $box left bottom right top
-          if {$x1 < $right && $x2 > $left && $y1 < $top && $y2 > $bottom} {
-            dict set touched [$net getName] 1
-            incr near
-            break
-          }
-        }
-        if {[dict exists $touched [$net getName]]} break
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      if {[held_clock_net $net]} {
+        lappend clock $net
+      } else {
+        lappend signal $net
       }
     }
-    # the nets' wiring is kept aside, for a round that fails
-    set patches [held_patches]
-    set saved [dict create]
-    foreach name [dict keys $touched] {
-      set net [$block findNet $name]
-      if {[$net getWire] ne "NULL"} {
-        set wire [$net getWire]
-        $wire detach
-        dict set saved $net $wire
-      }
+    foreach net [expr {[llength $signal] > 0 ? $signal : $clock}] {
+      dict set touched [$net getName] 1
     }
-    held_log "round $round: [dict size $saved] nets of [llength $markers] markers, $near of them beside, routed again"
-    set held [held_hold $block $touched $patches]
-    held_guides $block [dict keys $touched]
-    if {[catch {held_route $block ${label}_mend$round touched $held} message]} {
-      dict for {net wire} $held {
-        if {[$net isSpecial]} {
-          $net destroySWires
-          $net clearSpecial
-          $wire attach $net
+    if {![regexp {\(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $box match x1 y1 x2 y2]} {
+      error "$::held_prefix: no box in marker $marker"
+    }
+    lappend boxes [list [expr {round(($x1 - 2) * $unit)}] [expr {round(($y1 - 2) * $unit)}] \
+      [expr {round(($x2 + 2) * $unit)}] [expr {round(($y2 + 2) * $unit)}]]
+    held_log "marker $kind on $layer at $box: [join $sources { }]"
+  }
+  # signal nets with wiring beside a marker
+  set near 0
+  foreach net [$block getNets] {
+    if {[dict exists $touched [$net getName]] || [$net isSpecial] || [held_clock_net $net]
+        || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    foreach shape [held_special_wire $net [$net getWire] 0 1] {
+      lassign $shape layer x1 y1 x2 y2
+      foreach box $boxes {
+        lassign $box left bottom right top
+        if {$x1 < $right && $x2 > $left && $y1 < $top && $y2 > $bottom} {
+          dict set touched [$net getName] 1
+          incr near
+          break
         }
       }
-      dict for {net wire} $saved {
-        if {[$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-        $wire attach $net
-      }
-      held_log "round $round stopped ($message); the wiring before it stands and the mending ends"
-      return -1
-    }
-    dict for {net wire} $saved {
-      odb::dbWire_destroy $wire
+      if {[dict exists $touched [$net getName]]} break
     }
   }
-  set markers [held_check $block ${label}_last]
+  set patches [held_patches]
+  held_log "$label: [held_destroy_wires $block [dict keys $touched]] nets of [llength $markers] markers, $near of them beside, routed again"
+  set held [held_hold $block $touched $patches]
+  global_route -congestion_iterations 5 -allow_congestion
+  held_route $block $label touched $held
   return [llength $markers]
 }
