@@ -106,8 +106,8 @@ branch-repair: branch-route
 		$(STAGE_STAMP) --stamp $(BRANCH_STAMPS).repair --inputs $(BRANCH_REPAIR_INPUTS) --record; }
 
 # REPAIR_PORT_HOLD_MARGIN: input-port hold with room for the routing that follows
-# (constraints/pimc_branch.sdc). A held route that fails stops the stage, which runs again with
-# every net routed (ROUTE_REPAIR_FULL=1).
+# (constraints/pimc_branch.sdc). A held route that stops, or markers that stand after its mending
+# (flow/common/mend.mk), send the stage to a run that routes every net (ROUTE_REPAIR_FULL=1).
 BRANCH_REPAIR_ARGS = RUN_SCRIPT=$(PROJECT_ROOT)/flow/pimc_branch/route_repair.tcl REPAIR_RESULTS=$(BRANCH_REPAIR) \
 	REPAIR_INPUT=$(BRANCH_RESULTS)/5_route.odb REPAIR_SDC=$(PROJECT_ROOT)/constraints/pimc_branch.sdc \
 	REPAIR_OUTPUT=$(BRANCH_REPAIR)/5_route.odb REPAIR_OUTPUT_SDC=$(BRANCH_REPAIR)/5_route.sdc \
@@ -115,9 +115,9 @@ BRANCH_REPAIR_ARGS = RUN_SCRIPT=$(PROJECT_ROOT)/flow/pimc_branch/route_repair.tc
 branch-repair-run:
 	rm -rf $(BRANCH_REPAIR) $(BRANCH_WORK)/logs/asap7/pimc_branch/repair $(BRANCH_WORK)/reports/asap7/pimc_branch/repair
 	mkdir -p $(BRANCH_REPAIR)
-	$(BRANCH_MAKE) run $(BRANCH_REPAIR_ARGS) RUN_LOG_NAME_STEM=5_4_route_repair || \
+	{ $(BRANCH_MAKE) run $(BRANCH_REPAIR_ARGS) RUN_LOG_NAME_STEM=5_4_route_repair && \
+		{ $(call held_mend,$(BRANCH_MAKE) MEND_STRICT=1,$(BRANCH_REPAIR)/5_route.odb,$(BRANCH_REPAIR),repair,5_5_route_mend); }; } || \
 		$(BRANCH_MAKE) run $(BRANCH_REPAIR_ARGS) ROUTE_REPAIR_FULL=1 RUN_LOG_NAME_STEM=5_4_route_repair_full
-	$(call held_mend,$(BRANCH_MAKE),$(BRANCH_REPAIR)/5_route.odb,$(BRANCH_REPAIR),repair,5_5_route_mend)
 	$(BRANCH_MAKE) FLOW_VARIANT=repair do-finish
 	$(BRANCH_MAKE) FLOW_VARIANT=repair do-gds
 

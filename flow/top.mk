@@ -78,7 +78,8 @@ top-cts: top-place
 
 # The detailed route's database is repaired on its extracted routing (flow/pimc_branch/route_repair.tcl
 # with the top's hook) and written again before the fill; the stamp file, newer than the database,
-# marks it done. A held route that fails stops the step, which runs again with every net routed.
+# marks it done. A held route that stops, or markers that stand after its mending, send the step to
+# a run from the routed database that routes every net.
 TOP_ROUTE_REPAIRED = $(TOP_RESULTS)/5_2_route.repaired
 TOP_REPAIR_ARGS = RUN_SCRIPT=$(TOP_ROOT)/flow/pimc_branch/route_repair.tcl \
 	REPAIR_RESULTS=$(TOP_WORK)/reports/asap7/pimc_top/base REPAIR_INPUT=$(TOP_RESULTS)/5_2_route.odb \
@@ -87,9 +88,11 @@ TOP_REPAIR_ARGS = RUN_SCRIPT=$(TOP_ROOT)/flow/pimc_branch/route_repair.tcl \
 top-route: top-cts
 	$(TOP_MAKE) $(TOP_RESULTS)/5_2_route.odb
 	if [ ! $(TOP_ROUTE_REPAIRED) -nt $(TOP_RESULTS)/5_2_route.odb ]; then \
-		{ $(TOP_MAKE) run $(TOP_REPAIR_ARGS) RUN_LOG_NAME_STEM=5_2_route_repair || \
-		$(TOP_MAKE) run $(TOP_REPAIR_ARGS) ROUTE_REPAIR_FULL=1 RUN_LOG_NAME_STEM=5_2_route_repair_full; } && \
-		{ $(call held_mend,$(TOP_MAKE),$(TOP_RESULTS)/5_2_route.odb,$(TOP_WORK)/reports/asap7/pimc_top/base,repair,5_2_route_mend); } && \
+		cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_unrepaired.odb && \
+		{ { $(TOP_MAKE) run $(TOP_REPAIR_ARGS) RUN_LOG_NAME_STEM=5_2_route_repair && \
+		{ $(call held_mend,$(TOP_MAKE) MEND_STRICT=1,$(TOP_RESULTS)/5_2_route.odb,$(TOP_WORK)/reports/asap7/pimc_top/base,repair,5_2_route_mend); }; } || \
+		{ cp $(TOP_RESULTS)/5_2_route_unrepaired.odb $(TOP_RESULTS)/5_2_route.odb && \
+		$(TOP_MAKE) run $(TOP_REPAIR_ARGS) ROUTE_REPAIR_FULL=1 RUN_LOG_NAME_STEM=5_2_route_repair_full; }; } && \
 		touch $(TOP_ROUTE_REPAIRED); fi
 	$(TOP_MAKE) route
 

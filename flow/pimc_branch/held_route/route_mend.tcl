@@ -2,7 +2,8 @@
 # OpenROAD session of its own. It writes the database again only when it routed something.
 #
 # Inputs: MEND_DB (read and written), MEND_RESULTS (reports), MEND_PREFIX (of the logs and reports),
-# MEND_LABEL, MEND_CHECK_ONLY (1: the last round, which only counts the markers that stand).
+# MEND_LABEL, MEND_CHECK_ONLY (1: the last round, which only counts the markers that stand),
+# MEND_STRICT (1: markers that stand in the last round fail it).
 source $::env(SCRIPTS_DIR)/load.tcl
 set_thread_count $::env(NUM_CORES)
 read_db $::env(MEND_DB)
@@ -22,3 +23,6 @@ if {$found == 0} {
   close [open $clean w]
 }
 puts "mend: $found markers before round $::env(MEND_LABEL)[expr {$check_only ? ", which only counts them" : ""}]"
+if {$check_only && $found > 0 && [env_var_exists_and_non_empty MEND_STRICT] && $::env(MEND_STRICT)} {
+  error "mend: $found routing markers stand"
+}
