@@ -22,7 +22,12 @@ file delete $clean
 if {$found == 0} {
   close [open $clean w]
 }
-puts "mend: $found markers before round $::env(MEND_LABEL)[expr {$check_only ? ", which only counts them" : ""}]"
+set label $::env(MEND_LABEL)
+if {$check_only} {
+  puts "mend: $found markers stand at round $label, which only counts them"
+} else {
+  puts "mend: $found markers before round $label"
+}
 if {$check_only && $found > 0 && [env_var_exists_and_non_empty MEND_STRICT] && $::env(MEND_STRICT)} {
   error "mend: $found routing markers stand"
 }
