@@ -1,8 +1,7 @@
 # Mending of a held route's markers, one round a session (flow/pimc_branch/held_route/route_mend.tcl):
 # a round that checks and routes a marker's nets again, and a second that only counts what stands.
-# A round that finds nothing ends the loop. In this partition's dense corner each round left one or
-# two new corner-spacing markers beside held wires, so more rounds did not converge; with
-# MEND_STRICT=1, markers that stand fail the loop, and the caller routes every net instead.
+# A round that finds nothing ends the loop. With MEND_STRICT=1, markers that stand fail the loop,
+# and the caller routes every net instead.
 HELD_MEND_SCRIPT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../pimc_branch/held_route/route_mend.tcl)
 
 # $(call held_mend,FLOW MAKE COMMAND,DATABASE,RESULTS FOLDER,PREFIX,LOG STEM)

@@ -409,10 +409,13 @@ proc held_markers {report} {
 
 # One round of mending, in a session of its own (route_mend.tcl), since the router works once a
 # session: the router's checker finds the markers (held_check), which include the router's own
-# violations left on changed nets, and a marker's signal nets (or its clock nets, where it has no
-# other) and the signal nets with wiring within 2 um of it lose their wiring and are routed again
-# around the rest. Returns the number of markers found before the round; with check_only, nothing
-# is routed.
+# violations left on changed nets. A marker's signal nets (or its clock nets, where it has no other)
+# lose their wiring and are routed again; the signal nets with wiring within 3 um of it keep theirs
+# as ordinary routed nets without guides, which the router checks with every rule and leaves in
+# place; the rest is held. Routing the neighbours again too left one or two new corner-spacing
+# markers beside held wires in each of two rounds on the partition; keeping them as ordinary nets
+# left none after one round (4 nets routed, 332 kept). Returns the number of markers found before
+# the round; with check_only, nothing is routed.
 proc held_mend_round {block label check_only} {
   set unit [$block getDbUnitsPerMicron]
   set markers [held_check $block $label]
@@ -451,12 +454,12 @@ proc held_mend_round {block label check_only} {
     if {![regexp {\(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $box match x1 y1 x2 y2]} {
       error "$::held_prefix: no box in marker $marker"
     }
-    lappend boxes [list [expr {round(($x1 - 2) * $unit)}] [expr {round(($y1 - 2) * $unit)}] \
-      [expr {round(($x2 + 2) * $unit)}] [expr {round(($y2 + 2) * $unit)}]]
+    lappend boxes [list [expr {round(($x1 - 3) * $unit)}] [expr {round(($y1 - 3) * $unit)}] \
+      [expr {round(($x2 + 3) * $unit)}] [expr {round(($y2 + 3) * $unit)}]]
     held_log "marker $kind on $layer at $box: [join $sources { }]"
   }
-  # signal nets with wiring beside a marker
-  set near 0
+  # signal nets with wiring beside a marker, kept as ordinary routed nets
+  set kept [dict create]
   foreach net [$block getNets] {
     if {[dict exists $touched [$net getName]] || [$net isSpecial] || [held_clock_net $net]
         || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
@@ -465,18 +468,21 @@ proc held_mend_round {block label check_only} {
       foreach box $boxes {
         lassign $box left bottom right top
         if {$x1 < $right && $x2 > $left && $y1 < $top && $y2 > $bottom} {
-          dict set touched [$net getName] 1
-          incr near
+          dict set kept [$net getName] 1
           break
         }
       }
-      if {[dict exists $touched [$net getName]]} break
+      if {[dict exists $kept [$net getName]]} break
     }
   }
   set patches [held_patches]
-  held_log "$label: [held_destroy_wires $block [dict keys $touched]] nets of [llength $markers] markers, $near of them beside, routed again"
-  set held [held_hold $block $touched $patches]
+  held_log "$label: [held_destroy_wires $block [dict keys $touched]] nets of [llength $markers] markers routed again, [dict size $kept] beside them kept as ordinary nets"
+  set unheld [dict merge $touched $kept]
+  set held [held_hold $block $unheld $patches]
   global_route -congestion_iterations 5 -allow_congestion
+  foreach name [dict keys $kept] {
+    [$block findNet $name] clearGuides
+  }
   held_route $block $label touched $held
   return [llength $markers]
 }
