@@ -9,8 +9,9 @@ include $(PROJECT_ROOT)/flow/common/mend.mk
 BRANCH_CONFIG := $(PROJECT_ROOT)/flow/pimc_branch/config.mk
 BRANCH_WORK ?= $(PROJECT_ROOT)/build/flow
 # runs repeat exactly only at one thread count, and the ECO's [frozen] table names the frozen
-# database's cells, so the partition's flow keeps one
-BRANCH_CORES ?= 8
+# database's cells, so the partition's flow keeps one. Nothing runs beside the partition's flow in
+# make signoff, so it takes 14 of the 15 cores: at 8, rebuild 2 took 4 h 48 min to its views.
+BRANCH_CORES ?= 14
 BRANCH_RESULTS = $(BRANCH_WORK)/results/asap7/pimc_branch/base
 
 # the platform sets DONT_USE_CELLS over the design's, so it goes on the command line. DFFHQx4 has
