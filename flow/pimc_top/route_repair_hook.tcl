@@ -6,10 +6,23 @@
 # is timed against the neighbours' fixed 595 ps, so the global-route step kept the seven hold
 # buffers whose 250 ps then missed setup by 43.6 ps at sign-off.
 # The nets that merged lose their wires and guides, and are routed again with the repair's nets.
+# On paths that miss setup on the extracted routing, a buffer also goes where 15 ps of hold (the
+# repair's margin) stays: rebuild 3's top kept rx_valid's four trunk buffers, whose paths read
+# 30.9 ps of hold at the fast corner here (38.6 ps at sign-off) with about 14 ps a buffer, and
+# missed setup by 7.9 ps at sign-off. The slack is read again after each removal: on that routed
+# top the rule took out u_accept/hold9173 alone (the other three then read 14.6 ps), and the flow's
+# setup went from -9.3 to +11.4 ps before routing, hold staying at +13.7 ps.
 source $::env(TOP_ROOT)/flow/pimc_top/grt_ports.tcl
+set merged {}
 if {[ports_surplus_hold 50 25 surplus_hold_routed.rpt] > 0} {
+  set merged $::ports_surplus_nets
+}
+if {[ports_surplus_hold 0 15 surplus_hold_missed.rpt] > 0} {
+  lappend merged {*}$::ports_surplus_nets
+}
+if {[llength $merged] > 0} {
   set block [ord::get_db_block]
-  foreach name [lsort -unique $::ports_surplus_nets] {
+  foreach name [lsort -unique $merged] {
     set net [$block findNet $name]
     if {$net eq "NULL"} continue
     $net clearGuides
