@@ -160,3 +160,22 @@ Runs
      - 0 (global route)
      - not run
      - port-register clock spread 43.0 ps and 41.4 ps at SS, passing (runs/rebuild_2.rst)
+   * - rebuild 3, pimc_branch (route repair of rebuild 2's base run, 6508dec to 240de05)
+     - pimc_branch
+     - GDS, route repair, mending, views; signoff run twice (runs/rebuild_3.rst)
+     - +12.1 ps (signoff)
+     - 0
+     - +9.4 ps at FF (signoff)
+     - 0 (global route)
+     - DRC pass; clock-pin slew passes; routing 2 markers after two mending rounds, 0 after a
+       third that kept the neighbours as ordinary nets
+     - 200 route-repair cells; held route 31 min on 8 threads
+   * - rebuild 3, pimc_top (from synthesis on rebuild 2's views, route repair of 5698435)
+     - pimc_top
+     - GDS, route repair, one mending round, signoff run (runs/rebuild_3.rst)
+     - -7.9 ps (rx_valid, signoff)
+     - -17.0 ps (signoff)
+     - passes (signoff)
+     - 0 (global route)
+     - routing 4 markers at one place; port-register clock spread 49.3 ps
+     - 233 surplus hold buffers taken out on the extracted routing, setup from -48.7 ps

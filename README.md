@@ -10,12 +10,11 @@ and subtract it, and adapt the FIR weights by a streaming Givens QR array on
 CORDIC pipelines with preconditioned LMS. Each branch cleans one sample every
 9 core cycles (122.88 Msps).
 
-![pimc_branch after its route repair](runs/pimc_branch_route_repair.png)
+![pimc_branch after its route repair, rebuild 3](runs/pimc_branch_rebuild_3.png)
 
-![pimc_top after routing](runs/pimc_top_route.png)
-
-The partition after the route repair of its last full run: adaptation engine west, SRAM column,
-datapath east beside the pin edge.
+The partition after the route repair of rebuild 3 (runs/rebuild_3.rst), cells by unit: adaptation
+engine west, SRAM column, datapath east beside the pin edge. The top of the same rebuild, its
+spine between the four partitions, is in runs/pimc_top_rebuild_3.png.
 
 ## Status
 
@@ -23,27 +22,35 @@ The design is not signed off. Both levels have been built at full size (TAPS = 2
 judged by `signoff run` in full; the figures below name the run that measured them.
 
 - The first closing run (`make signoff` from an empty build folder on 46a2457) passed every
-  partition check but structure, where the scan stitching's input buffers left their net names
-  joined to the ports in the written netlist. The top missed setup by 42.4 ps at SS on
-  radio-referenced inputs behind the tree stage's hold buffers, the port-register clock spread by
-  4 ps, and structure on the same scan buffers (runs/closing_run.rst).
-- The partition was built again with the stitching fixed and a route repair that routes only its
-  new cells' nets around the held wiring of the others (37 min on 10 threads, against 81 min for
-  every net). Its sign-off passed 26 checks, among them setup (+17.6 ps at SS), hold (+5.1 ps at
-  FF), structure, scan shift, DRC and LVS, and failed on 6 routing markers that the held route
-  left beside held wires and on a clock-pin slew of 61.9 ps at TT against 60 ps
-  (runs/rebuild_2.rst).
-- Two trials of the top's global-route step on closing run 1's top brought the port-register clock
-  spread to 43.0 and 41.4 ps (limit 45.2 ps). Setup on rx_valid still missed by 43.6 ps, because
-  the step kept the surplus hold buffers: inside the flow it read 21.4 ps of hold slack through
-  them where a fresh session read 54.2 ps. The cause is open.
+  partition check but structure (the scan stitching's input buffers); the top missed setup by
+  42.4 ps on radio-referenced inputs, the port-register clock spread and structure
+  (runs/closing_run.rst). Rebuild 2 fixed the partition's structure and brought in a route repair
+  that routes only its new cells' nets around the held wiring of the others; its sign-off failed on
+  6 routing markers and a clock-pin slew of 61.9 ps at TT (runs/rebuild_2.rst).
+- Rebuild 3 traced both to the held route and ran the partition's route repair and the top again,
+  stage by stage (runs/rebuild_3.rst): clock nets are no longer routed again for M2 wires near new
+  cells (slew then passes), the router's checker finds what the router leaves beside held wires,
+  and a mending round in a session of its own routes those nets again with their neighbours kept
+  as ordinary nets. Its first sign-off (after two mending rounds) passed 27 checks, setup
+  +12.1 ps at SS and hold +9.4 ps at FF among them, with 2 routing markers left; after a third
+  round the routing check found none, and the next sign-off failed only on the pending row of
+  those markers, under which nothing failed any more (28 checks passing, every check of the
+  design); a run without the row was started at the end of the record.
+- The top's input setup miss came from global-routing parasitics that placed the capture clock of
+  rx_valid's registers 64.5 ps late; the top now takes out surplus hold buffers and repairs timing on
+  its extracted routing, after detailed routing. Rebuild 3's top missed setup by 7.9 ps on 3
+  rx_valid endpoints at sign-off (from -48.7 ps before that repair), its port-register clock
+  spread by 4.1 ps, and routing by 4 markers at one place; its structure now passes. A rule for
+  the remaining rx_valid buffers is written and not yet run through routing.
 - The own reset check proves, in two-state logic, the 16 flops that stay X in the four-state
   simulation through the netlist's reconvergent hold paths; the mutation check catches 28 of 30 at
-  both levels after the bench's single-update trials (`signoff run --only mutants` on 737f9e5).
+  both levels (`signoff run --only mutants` on 737f9e5, again in rebuild 3's partition sign-off).
 
 What misses stands in `signoff/pending`. The late change (weight leakage at branch offset 0x014) is
 specified and reviewed, and its model, RTL and tests stand as patches in `eco/`. Its stage on the
-routed database (`make eco`) has run end to end on an earlier routed partition; its sign-off
+routed database (`make eco`) has run end to end on an earlier routed partition; on rebuild 3's
+partition its held route had not finished its first pass after 60 min on 4 threads when it was
+stopped (runs/rebuild_3.rst). Its sign-off
 configurations (`signoff/pimc_branch_eco.toml`, `signoff/pimc_top_eco.toml` and the frozen bench on
 the ECO design, `signoff/pimc_branch_frozen_bench.toml`) are written, and `make signoff` builds and
 judges the ECO design beside the frozen one. None of the ECO's sign-off runs has been made yet.
@@ -62,14 +69,14 @@ integration.
 | partition starting utilization | 54% | 53.97% | runs/pimc_branch_place.rst |
 | partition setup WNS at SS, placed | within about 45 ps | +18.2 ps | runs/pimc_branch_place.rst, fd70344 |
 | spine setup WNS at SS, placed | within about 45 ps | -14.3 ps between spine registers, -49.1 ps on the radio-referenced RX input before the tree | runs/pimc_top_place.rst |
-| partition setup and hold, func and shift, SS/TT/FF, extracted | met | met: setup +17.6 ps at SS (cfg_rdata output), hold +5.1 ps at FF (rebuild 2; +17.4 and +7.9 ps in closing run 1) | runs/rebuild_2.rst, signoff slack |
+| partition setup and hold, func and shift, SS/TT/FF, extracted | met | met: setup +12.1 ps at SS, hold +9.4 ps at FF (rebuild 3; +17.6 and +5.1 ps in rebuild 2) | runs/rebuild_3.rst, signoff slack |
 | partition electrical (slew, ports) | met | met (the SRAM clock gates resized by the route repair) | runs/pimc_branch_route_repair.rst |
 | partition clock latency (plan share, revised once from the routed trees) | at most 370 ps (first 250 ps) | 339.0 ps at SS to the latest register (mean 307.0 ps) | runs/closing_run.rst, views |
-| partition clock-pin slew at TT | at most 60 ps | 61.9 ps on 8 of 12,264 pins (rebuild 2; 57.5 ps before), open | runs/rebuild_2.rst, signoff clocks |
+| partition clock-pin slew at TT | at most 60 ps | met (rebuild 3, clock nets held in the route repair; 61.9 ps in rebuild 2) | runs/rebuild_3.rst, signoff clocks |
 | top setup WNS at SS, placed on the routed partition | within about 45 ps | +20.8 ps (ideal top clocks) | runs/pimc_top_place.rst |
-| top setup and hold, func and shift, SS/TT/FF, extracted | met | closing run 1: setup -42.4 ps at SS on 13 radio-referenced inputs (hold buffers from the flow on rx_valid), hold +2.2 ps at FF; open | runs/closing_run.rst |
-| top electrical | met | met (closing run 1) | runs/closing_run.rst |
-| top port-register clock spread at SS | at most 45.2 ps (5%) | 41.4 ps, 0 of 428 over (top trial 2 on closing run 1's views; 49.2 ps in closing run 1) | runs/rebuild_2.rst |
+| top setup and hold, func and shift, SS/TT/FF, extracted | met | rebuild 3: setup -7.9 ps at SS on rx_valid, 3 of 7,329 endpoints (-42.4 ps in closing run 1), hold met; open | runs/rebuild_3.rst |
+| top electrical | met | met (rebuild 3) | runs/rebuild_3.rst |
+| top port-register clock spread at SS | at most 45.2 ps (5%) | 49.3 ps, 32 of 428 over (rebuild 3; 41.4 ps in a trial on closing run 1's tree); open | runs/rebuild_3.rst |
 | top tree to the partition clock pins (plan share, revised) | at most 220 ps (first 300 ps) | 186.2 ps (flow final report, extracted) | runs/pimc_top_final.rst |
 | scan shift through every chain, both levels | passes | 4 partition chains of 3,066 flops; 3 spine chains (1,472, 1,473, 59) and 16 partition chains at the top | scripts/scan_shift/run.py on the route repair's and the top's netlists |
 | no control output unknown after the minimum reset | passes | passes: no port or register read unknown, 16 of 7,859 reset flops X only through four-state pessimism and proved reset, 12 of 12 samples | scripts/reset_xcheck/run.py on closing run 1's top and rebuild 2's partition netlists |
@@ -78,8 +85,8 @@ integration.
 | SLVT share of cells | at most 32% | 0% (RVT and LVT only) | scripts/check_slvt.py on the route repair's and the top's netlists |
 | channel between partitions | at most 12 um | 4.1 um | runs/pimc_top_place.rst |
 | static IR drop per rail | at most 2.5% (0.5% partition, 2.0% top) | VDD 0.308% + 1.451% = 1.758%, VSS 0.300% + 1.394% = 1.694%, each SRAM at 2.5 mW, top on the bump model | runs/pimc_top_final.rst, scripts/check_ir_sum.py |
-| partition routing and DRC after the route repair | clean | Min_Area and corner-spacing misses in routing and the deck, 17 M2 shapes missing from the GDS (the stage wrote its database after the extraction that drops the router's patches; fixed in the stage, to be run again); open | runs/pimc_branch_route_repair.rst |
-| top DRC | clean | passes with the base run's partition GDS; fails with the route repair's (the partition's misses); open | runs/pimc_top_final.rst |
+| partition routing and DRC after the route repair | clean | rebuild 3: DRC and LVS pass; routing clean after a third mending round (2 corner-spacing markers after the second) | runs/rebuild_3.rst |
+| top routing and DRC | clean | rebuild 3: 4 routing markers at one place on M3 after the held route's mending round; the deck finds nothing judged, but the top's GDS holds an earlier state of the partition than the partition's own GDS file, so drc and lvs fail on that mismatch; open | runs/rebuild_3.rst |
 | partition port budgets revised from flat timing | once | cfg_addr 460, cfg_wdata 495, cfg_write 420, cfg_rdata 665 ps; hold basis_data -60, rx_data -50, basis_valid and core_rst_n -25, scan_in -20, rx_valid -15 ps | runs/pimc_branch_route_repair.rst, scripts/port_budget/run.py |
 
 ## RTL freeze
@@ -112,12 +119,12 @@ coverage check (90% of lines and of branches at each level) runs in CI through
 | `make model-checks` | the reference model's design-review checks |
 | `make bench` | every testbench run on the RTL, outside the sign-off tool |
 | `make branch-place`, `make top-place` | the flow of each level through global placement |
-| `make branch-repair` | the partition through its clock tree and routing (base run), then the route repair of `flow/pimc_branch/route_repair.tcl` on the routed database: setup and hold repaired on the sign-off's kind of extraction, placed incrementally and routed again when a cell changed; its finish stage and GDS (the `repair` variant, the partition's final results) |
+| `make branch-repair` | the partition through its clock tree and routing (base run), then the route repair of `flow/pimc_branch/route_repair.tcl` on the routed database: setup and hold repaired on the sign-off's kind of extraction, new cells placed with the rest locked, their nets routed around the held wiring of the others (`flow/pimc_branch/held_route/`), a mending round of what the router's checker then finds (`flow/common/mend.mk`), and every net routed again where markers stand; its finish stage and GDS (the `repair` variant, the partition's final results) |
 | `make branch-views` | `make branch-repair`, then the timing model of each corner, each in a session of its own, and the abstract, from the repair variant |
-| `make top-final` | the top through floorplan, placement, clock tree, routing and GDS, on the partition's views and GDS |
+| `make top-final` | the top through floorplan, placement, clock tree, routing and GDS, on the partition's views and GDS; its detailed route is repaired on its extracted routing (surplus hold buffers out, timing repaired) by the partition's route repair script with the top's hook |
 | `make top-bumps` | signoff's bump model of the top supply (`signoff/pimc_top_bumps.toml`), from the top's final M9 straps |
 | `make signoff` | the partition from its sources to its views, then `scripts/signoff_all.sh`: `signoff run` on the partition beside the top's flow and bump model, then on the top, and the own checks |
-| `make BRANCH_CORES=8 TOP_CORES=8 ...` | thread count of each level's flow (6 and 4 by default); a run repeats exactly at a fixed count |
+| `make BRANCH_CORES=14 TOP_CORES=8 ...` | thread count of each level's flow (14 and 4 by default; `make signoff` runs the top on 8); a run repeats exactly at a fixed count |
 | `scripts/flat_timing/run.py`, `scripts/check_slvt.py`, `scripts/check_ir_sum.py`, `scripts/reset_xcheck/run.py`, `scripts/scan_shift/run.py` | the project's own checks of what sign-off does not measure (scripts/README.rst) |
 
 `build/` holds every result and is not committed. It may be a link to a
