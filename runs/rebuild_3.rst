@@ -136,10 +136,8 @@ passing, every check of the design among them: setup +12.1 ps at SS, hold +9.4 p
 because the pending row of the markers, under which nothing fails now, was still listed), drc, lvs,
 rtl, gatesim, mutants and the rest. Figures: 96,031 cells synthesized, die 27,159 um2, cell area
 13,071 um2, 425,540 um of wire, 35.3 mW. The row is removed, and a sign-off run without it
-(``--out build/signoff/pimc_branch_r3``) was started at 14:23. When this record was written
-(15:02) every check of that run had passed, routing among them with no pending row, except
-mutants, which was still running (it took 52 min in the run before); its verdict is not part of
-this record.
+(``--out build/signoff/pimc_branch_r3``, 14:23 to 15:09) gave **SIGNOFF PASS pimc_branch: 29
+passed** (not applicable: frozen, antenna, rebuilt, levels, faults).
 
 The rebuilt partition is therefore clean on every check at full size for the first time, but from
 a sequence of steps by hand (rebuild 2's base run, the route repair, three mending rounds of two

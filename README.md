@@ -35,8 +35,8 @@ judged by `signoff run` in full; the figures below name the run that measured th
   +12.1 ps at SS and hold +9.4 ps at FF among them, with 2 routing markers left; after a third
   round the routing check found none, and the next sign-off failed only on the pending row of
   those markers, under which nothing failed any more (28 checks passing, every check of the
-  design); in a run without the row every check but mutants, still running when this was
-  written, had passed, so the partition's verdict is not yet recorded.
+  design); a run without the row gave SIGNOFF PASS on the partition (29 checks, 14:23 to 15:09).
+  It comes from steps run by hand; make's chain for them has not yet run end to end.
 - The top's input setup miss came from global-routing parasitics that placed the capture clock of
   rx_valid's registers 64.5 ps late; the top now takes out surplus hold buffers and repairs timing on
   its extracted routing, after detailed routing. Rebuild 3's top missed setup by 7.9 ps on 3
