@@ -50,6 +50,9 @@ RECORDS = {
 MAKE_ASSIGNMENT = re.compile(r"^(export\s+)?([A-Za-z_][A-Za-z0-9_]*)\s*(=|:=|\?=|\+=)\s*(.*)$")
 MAKE_EXPORT = re.compile(r"^export(\s+[A-Za-z_][A-Za-z0-9_]*)+\s*$")
 MAKE_RULE = re.compile(r"^[A-Za-z0-9_.%/$() -]+:([^=].*)?$")
+# conditionals and includes of a make file with rules; an assignment inside a conditional is read
+# as if the condition held
+MAKE_DIRECTIVE = re.compile(r"^-?(ifeq|ifneq|ifdef|ifndef|else|endif|include)(\s|$)")
 
 
 class Failures:
@@ -106,7 +109,8 @@ def read_make(path, rules):
             elif operator != "?=" or name not in values:
                 values[name] = value
             continue
-        if MAKE_EXPORT.match(line) or (rules and (line.startswith("\t") or MAKE_RULE.match(line))):
+        if MAKE_EXPORT.match(line) or (rules and (line.startswith("\t") or MAKE_RULE.match(line)
+                                             or MAKE_DIRECTIVE.match(line))):
             continue
         raise ValueError(f"{path}:{number}: unparsed line: {line!r}")
     return values
