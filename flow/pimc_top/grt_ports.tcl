@@ -2,17 +2,29 @@
 # core's port registers and the hold buffers that the tree's later balance left surplus. Hooks are
 # sourced inside a procedure, so what these share is global.
 
-# core_clk registers at the tx, rx and clean ports, as instances
+# Registers on the top's port paths, as sign-off's clock check takes them in function: every
+# register that a port other than a clock or a scan port reaches or that reaches a port, through
+# any logic. It holds each of them
+# within 5% of the period of its clock's mean arrival over all registers (the mean of the SDC's port
+# budgets), at the midpoint of early and late latency. Rebuild 3's flow had taken only the tx, rx
+# and clean registers and their own mean: the AHB read data registers, 32 of the 428, were then
+# 49.3 ps from the mean at SS where the limit is 45.2 ps, behind a clock gate that no step moved.
 proc ports_registers {} {
-  set inputs [get_ports {tx_valid tx_data[*] rx_valid rx_data[*]}]
-  set outputs [get_ports {clean_valid clean_data[*]}]
-  set pins {}
-  foreach path [find_timing_paths -path_delay max -from $inputs -group_path_count 100000 -endpoint_path_count 1] {
-    lappend pins [$path pin]
+  set inputs {}
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name ni {core_clk fabric_clk} && ![string match scan_* $name]} {
+      lappend inputs $port
+    }
   }
-  foreach path [find_timing_paths -path_delay max -to $outputs -group_path_count 100000 -endpoint_path_count 1] {
-    lappend pins [lindex [[$path path] pins] end]
+  set outputs {}
+  foreach port [all_outputs] {
+    if {![string match scan_* [get_full_name $port]]} {
+      lappend outputs $port
+    }
   }
+  set pins [concat [get_fanout -from $inputs -endpoints_only -flat] \
+    [get_fanin -to $outputs -startpoints_only -flat]]
   set names [dict create]
   foreach pin $pins {
     set iterm [sta::sta_to_db_pin $pin]
@@ -28,21 +40,52 @@ proc ports_registers {} {
   return [dict values $names]
 }
 
-# the timer's clock pin of each register, by its database terminal
-proc ports_clock_pins {} {
-  set ::ports_clock_pin [dict create]
-  foreach pin [all_registers -clock_pins] {
-    dict set ::ports_clock_pin [sta::sta_to_db_pin $pin] $pin
+# Latencies (ps) of core_clk at the slowest loaded corner, as the SDC's helper measures them:
+# midway between early and late, at each register's clock pin. Sets ::ports_latency (database
+# terminal to ps) and returns the mean over every register of the clock.
+proc ports_latencies {} {
+  lassign [::clock_arrival::measure core_clk] name pins means
+  if {![dict size $means]} {
+    utl::error FLW 957 "clock: core_clk has no measured latency"
   }
+  set corner ""
+  dict for {key value} $means {
+    if {$corner eq "" || $value > [dict get $means $corner]} {
+      set corner $key
+    }
+  }
+  set ::ports_corner $corner
+  set ::ports_latency [dict create]
+  dict for {pin corners} $pins {
+    dict set ::ports_latency [sta::sta_to_db_pin $pin] [expr {[dict get $corners $corner] * 1e12}]
+  }
+  return [expr {[dict get $means $corner] * 1e12}]
 }
 
-# latest arrival (ps) at a register's clock pin, over the loaded corners
-proc ports_arrival {inst} {
-  set arrival [get_property [dict get $::ports_clock_pin [$inst findITerm CLK]] arrival_max_rise]
-  if {![string is double -strict $arrival]} {
-    utl::error FLW 950 "clock: no arrival at [$inst getName]/CLK ($arrival)"
+# the timer's pin of a database terminal
+proc ports_sta_pin {iterm} {
+  set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  if {$pin eq "NULL" || $pin eq ""} {
+    utl::error FLW 961 "clock: no timer pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
-  return $arrival
+  return $pin
+}
+
+# latency (ps) at a pin of the clock tree at the corner of ports_latencies, midway as above
+proc ports_pin_latency {pin} {
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $times core_clk $::ports_corner]} {
+    return ""
+  }
+  return [expr {[dict get $times core_clk $::ports_corner] * 1e12}]
+}
+
+proc ports_arrival {inst} {
+  set iterm [$inst findITerm CLK]
+  if {![dict exists $::ports_latency $iterm]} {
+    utl::error FLW 950 "clock: no latency at [$inst getName]/CLK"
+  }
+  return [dict get $::ports_latency $iterm]
 }
 
 # the first cell above a clock net that is not a buffer: a clock gate, or the port (its name)
@@ -65,31 +108,133 @@ proc ports_clock_source {net} {
   utl::error FLW 951 "clock: no source found above [$net getName]"
 }
 
-# Port registers further than the spread limit less a margin from the group's mean arrival move to
-# the nearest leaf of the same gate or root whose registers arrive close to the mean, if one lies
-# within reach. A register moved 34 um to another leaf made that leaf's registers late in the stage
-# (rx_valid's hold slack read 21.4 ps there, 54.2 ps once the net was routed again). The tree
-# builder balances all registers of the spine, and a few of these ended up to 4 ps beyond sign-off's
-# limit at SS (49.2 ps against 45.2 ps).
-proc ports_balance {limit margin reach} {
-  ports_clock_pins
+proc ports_distance {iterm net} {
+  lassign [balance_pin_centre $iterm] x y
+  set box [$net getTermBBox]
+  return [expr {abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)}]
+}
+
+# A buffer whose output drives nothing is taken out, and so on up the tree.
+proc ports_prune {net} {
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+    set iterm [lindex [$net getITerms] 0]
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+      return
+    }
+    set above [[$inst findITerm A] getNet]
+    utl::info FLW 958 "clock: [$inst getName] drove nothing after the move and is removed"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $above
+  }
+}
+
+# Port registers further than the limit less a margin from the clock's mean latency. A clock gate
+# whose port registers all lie off the mean moves first: its clock pin goes to the clock net within
+# reach of it that brings their mean closest to the clock's mean (rebuild 3's AHB read data gate hung
+# behind two delay buffers of the spine's balance). A register still off the mean then moves to the
+# nearest leaf of the same gate or root whose registers arrive close to the mean, if one lies within
+# reach. A register moved 34 um to another leaf made that leaf's registers late in the stage
+# (rx_valid's hold slack read 21.4 ps there, 54.2 ps once the net was routed again).
+proc ports_balance {limit margin reach {gate_reach 30}} {
+  set mean [ports_latencies]
   set registers [ports_registers]
   if {[llength $registers] < 100} {
     utl::error FLW 952 "clock: only [llength $registers] port registers found"
   }
   set arrivals [dict create]
   foreach inst $registers {
-    dict set arrivals $inst [ports_arrival $inst]
+    if {[dict exists $::ports_latency [$inst findITerm CLK]]} {
+      dict set arrivals $inst [ports_arrival $inst]
+    }
   }
-  set mean [balance_mean [dict values $arrivals]]
   set worst 0.0
-  foreach inst $registers {
-    set worst [expr {max($worst, abs([dict get $arrivals $inst] - $mean))}]
+  dict for {inst arrival} $arrivals {
+    set worst [expr {max($worst, abs($arrival - $mean))}]
   }
-  utl::info FLW 953 [format "clock: %d port registers, mean %.1f ps, widest %.1f ps from it" \
-    [llength $registers] $mean $worst]
+  utl::info FLW 953 [format "clock: %d port registers of core_clk, clock mean %.1f ps at %s, widest %.1f ps from it" \
+    [dict size $arrivals] $mean $::ports_corner $worst]
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set moved 0
 
-  # leaves: clock nets that reach registers, with their registers' mean arrival and source
+  # clock gates whose port registers all lie beyond the limit less the margin on one side
+  set groups [dict create]
+  dict for {inst arrival} $arrivals {
+    set source [ports_clock_source [[$inst findITerm CLK] getNet]]
+    set gate [[ord::get_db_block] findInst $source]
+    if {$gate ne "NULL"} {
+      dict lappend groups $source [expr {$arrival - $mean}]
+    }
+  }
+  dict for {source offsets} $groups {
+    set low [tcl::mathfunc::min {*}$offsets]
+    set high [tcl::mathfunc::max {*}$offsets]
+    if {!($low > $limit - $margin || $high < -($limit - $margin))} {
+      continue
+    }
+    set gate [[ord::get_db_block] findInst $source]
+    set clock [$gate findITerm CLK]
+    set here [ports_pin_latency [ports_sta_pin $clock]]
+    set shift [balance_mean $offsets]
+    set above [ports_clock_source [$clock getNet]]
+    set best ""
+    set best_error 0
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getSigType] ne "CLOCK" || $net eq [$clock getNet]} {
+        continue
+      }
+      set driver ""
+      set load ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        } elseif {$load eq "" && ![[$iterm getInst] isBlock]} {
+          set load $iterm
+        }
+      }
+      if {$driver eq "" || $load eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]
+          || [string match partition_clk* [$net getName]]
+          || [ports_clock_source $net] ne $above || [ports_distance $clock $net] > $gate_reach * $units} {
+        continue
+      }
+      set there [ports_pin_latency [ports_sta_pin $load]]
+      if {$there eq ""} {
+        continue
+      }
+      set error [expr {abs($shift + $there - $here)}]
+      if {$best eq "" || $error < $best_error} {
+        set best $net
+        set best_error $error
+      }
+    }
+    if {$best eq "" || $best_error > $limit - 2 * $margin} {
+      utl::warn FLW 959 [format "clock: no net within %.0f um of %s brings its %d port registers (%.1f to %.1f ps off the mean) near the mean" \
+        $gate_reach $source [llength $offsets] $low $high]
+      continue
+    }
+    set old [$clock getNet]
+    $clock disconnect
+    $clock connect $best
+    ports_prune $old
+    incr moved
+    utl::info FLW 960 [format "clock: gate %s with %d port registers %.1f to %.1f ps off the mean moved to %s, %.1f ps off after the move" \
+      $source [llength $offsets] $low $high [$best getName] $best_error]
+  }
+  if {$moved > 0} {
+    # the gates' registers are read again on the changed tree, routed again after global routing
+    estimate_parasitics -placement
+    if {$::balance_parasitics eq "-global_routing"} {
+      grt_route
+      estimate_parasitics -global_routing
+    }
+    set mean [ports_latencies]
+    dict for {inst arrival} $arrivals {
+      dict set arrivals $inst [ports_arrival $inst]
+    }
+  }
+
+  # leaves: clock nets that reach registers, with their registers' mean latency and source
   set leaves {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK"} {
@@ -97,8 +242,8 @@ proc ports_balance {limit margin reach} {
     }
     set sinks {}
     foreach iterm [$net getITerms] {
-      if {[dict exists $::ports_clock_pin $iterm] && ![[$iterm getInst] isBlock]} {
-        lappend sinks [get_property [dict get $::ports_clock_pin $iterm] arrival_max_rise]
+      if {[dict exists $::ports_latency $iterm] && ![[$iterm getInst] isBlock]} {
+        lappend sinks [dict get $::ports_latency $iterm]
       }
     }
     if {[llength $sinks] < 2} {
@@ -107,15 +252,12 @@ proc ports_balance {limit margin reach} {
     lappend leaves [list $net [balance_mean $sinks] [ports_clock_source $net]]
   }
 
-  set moved 0
-  foreach inst $registers {
-    set arrival [dict get $arrivals $inst]
+  dict for {inst arrival} $arrivals {
     if {abs($arrival - $mean) <= $limit - $margin} {
       continue
     }
     set clock [$inst findITerm CLK]
     set source [ports_clock_source [$clock getNet]]
-    lassign [balance_pin_centre $clock] x y
     set best ""
     set best_distance 0
     foreach leaf $leaves {
@@ -123,14 +265,13 @@ proc ports_balance {limit margin reach} {
       if {$leaf_source ne $source || abs($leaf_mean - $mean) > $limit - 2 * $margin} {
         continue
       }
-      set box [$net getTermBBox]
-      set distance [expr {abs(($x - ([$box xMin] + [$box xMax]) / 2)) + abs(($y - ([$box yMin] + [$box yMax]) / 2))}]
+      set distance [ports_distance $clock $net]
       if {$best eq "" || $distance < $best_distance} {
         set best $net
         set best_distance $distance
       }
     }
-    if {$best eq "" || $best_distance > $reach * [[ord::get_db_block] getDbUnitsPerMicron]} {
+    if {$best eq "" || $best_distance > $reach * $units} {
       utl::warn FLW 954 [format "clock: no leaf near the mean within %.0f um of %s (%.1f ps)" $reach [$inst getName] $arrival]
       continue
     }
@@ -138,7 +279,7 @@ proc ports_balance {limit margin reach} {
     $clock connect $best
     incr moved
     utl::info FLW 955 [format "clock: %s at %.1f ps moved to %s, %.1f um away" [$inst getName] $arrival \
-      [$best getName] [expr {$best_distance / 1000.0}]]
+      [$best getName] [expr {$best_distance / double($units)}]]
   }
   return $moved
 }
