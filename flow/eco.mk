@@ -105,7 +105,8 @@ eco-route-run:
 	$(ECO_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=$(ECO_STAGE_DIR)/eco.tcl ECO_FROZEN=$(ECO_FROZEN) \
 		ECO_PLAN=$(ECO_RESULTS)/eco_plan.tcl RUN_LOG_NAME_STEM=6_eco_route
 	test -f $(ECO_RESULTS)/eco_routed.odb
-	$(call held_mend,$(ECO_MAKE) FLOW_VARIANT=eco,$(ECO_RESULTS)/eco_routed.odb,$(ECO_RESULTS),eco_cones,6_eco_route_mend)
+	$(call held_mend,$(ECO_MAKE) FLOW_VARIANT=eco,$(ECO_RESULTS)/eco_routed.odb,$(ECO_RESULTS),eco_cones,6_eco_route_mend) || \
+		{ [ $$? -eq 1 ] && echo "eco: routing markers stand after mending (eco_cones); sign-off judges them"; }
 
 eco-repair: eco-route
 	$(call ECO_STEP,repair,$(ECO_REPAIR_INPUTS),$(ECO_RESULTS)/eco_repaired.odb,eco-repair-run)
@@ -114,7 +115,8 @@ eco-repair-run:
 	rm -f $(ECO_RESULTS)/eco_repaired.odb
 	$(ECO_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=$(ECO_STAGE_DIR)/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco_repair
 	test -f $(ECO_RESULTS)/eco_repaired.odb
-	$(call held_mend,$(ECO_MAKE) FLOW_VARIANT=eco,$(ECO_RESULTS)/eco_repaired.odb,$(ECO_RESULTS),eco_repair,6_eco_repair_mend)
+	$(call held_mend,$(ECO_MAKE) FLOW_VARIANT=eco,$(ECO_RESULTS)/eco_repaired.odb,$(ECO_RESULTS),eco_repair,6_eco_repair_mend) || \
+		{ [ $$? -eq 1 ] && echo "eco: routing markers stand after mending (eco_repair); sign-off judges them"; }
 
 eco-final: eco-repair
 	$(call ECO_STEP,final,$(ECO_FINAL_INPUTS),$(ECO_RESULTS)/6_final.gds,eco-final-run)
