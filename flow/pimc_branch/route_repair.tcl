@@ -169,6 +169,18 @@ foreach name [array names before] {
   }
 }
 repair_log "cells: $new new, $changed resized or moved, $removed removed; [dict size $touched] nets on them"
+# nets that the level's hook changed without changing a cell (the top's clock pins moved to another
+# net of the tree)
+set hook_nets 0
+if {[info exists ::repair_hook_nets]} {
+  foreach name $::repair_hook_nets {
+    if {[$block findNet $name] ne "NULL"} {
+      dict set touched $name 1
+      incr hook_nets
+    }
+  }
+  repair_log "$hook_nets nets changed by the hook"
+}
 
 # Every signal wire destroyed and routed again from the guides, for ROUTE_REPAIR_FULL, which make
 # sets when the routing of the changed nets alone fails. The detailed router reroutes a net that has a guide
@@ -216,7 +228,7 @@ proc repair_route_all {block label} {
 # With cells changed, their nets are routed again around the others' wiring, which is held as
 # special wires (flow/pimc_branch/held_route/held_route.tcl). The full route of every net took 81
 # min on 12 threads for 238 new cells.
-if {$new + $changed + $removed == 0} {
+if {$new + $changed + $removed + $hook_nets == 0} {
   global_route -end_incremental
   repair_log "no cell changed, routing kept"
 } elseif {$::full_route} {

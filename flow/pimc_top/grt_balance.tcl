@@ -134,23 +134,17 @@ detailed_placement
 grt_route
 estimate_parasitics -global_routing
 
-# Port registers and the surplus hold buffers (flow/pimc_top/grt_ports.tcl). Port registers are
-# held within the limit of 5% of the period (45.2 ps) less an 8 ps margin of the clock's mean, as
-# sign-off measures both; a register moves only to a leaf within 10 um, a clock gate within 30 um.
-# Global-routing parasitics read the worst input path's setup as -7.5 ps where sign-off read
-# -42.4 ps, so hold buffers are looked for on every path within 50 ps of a miss, and one is taken
-# out where 25 ps of hold (the repair's 15 ps and 10 ps for the extraction) stays on the paths
-# through it at the fast corner. The repair that follows restores hold wherever the slow corner
-# binds instead.
+# Surplus hold buffers (flow/pimc_top/grt_ports.tcl). Global-routing parasitics read the worst
+# input path's setup as -7.5 ps where sign-off read -42.4 ps, so hold buffers are looked for on
+# every path within 50 ps of a miss, and one is taken out where 25 ps of hold (the repair's 15 ps
+# and 10 ps for the extraction) stays on the paths through it at the fast corner. The repair that
+# follows restores hold wherever the slow corner binds instead.
+# The port registers' clock is balanced in the route repair, on the extracted routing: here
+# global-routing parasitics read the widest port register 85.1 ps from the clock's mean in a trial
+# on rebuild 3's partition, where sign-off's extraction of rebuild 3's top read 49.3 ps.
 source $::env(TOP_ROOT)/flow/pimc_top/grt_ports.tcl
 estimate_parasitics -placement
 estimate_parasitics -global_routing
-if {[ports_balance 45.2 8 10] > 0} {
-  read_sdc $::env(TOP_SDC)
-  estimate_parasitics -placement
-  grt_route
-  estimate_parasitics -global_routing
-}
 if {[ports_surplus_hold 50 25] > 0} {
   estimate_parasitics -placement
   grt_route

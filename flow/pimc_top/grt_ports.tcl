@@ -130,7 +130,8 @@ proc ports_prune {net} {
   }
 }
 
-# Port registers further than the limit less a margin from the clock's mean latency. A clock gate
+# Port registers further than the limit less a margin from the clock's mean latency, read with the
+# parasitics named in ::balance_parasitics (-placement, -global_routing, or keep: those loaded). A clock gate
 # whose port registers all lie off the mean moves first: its clock pin goes to the clock net within
 # reach of it that brings their mean closest to the clock's mean (rebuild 3's AHB read data gate hung
 # behind two delay buffers of the spine's balance). A register still off the mean then moves to the
@@ -138,6 +139,8 @@ proc ports_prune {net} {
 # reach. A register moved 34 um to another leaf made that leaf's registers late in the stage
 # (rx_valid's hold slack read 21.4 ps there, 54.2 ps once the net was routed again).
 proc ports_balance {limit margin reach {gate_reach 30}} {
+  # the clock nets that lost or gained a pin, for a caller that routes them again
+  set ::ports_changed_nets {}
   set mean [ports_latencies]
   set registers [ports_registers]
   if {[llength $registers] < 100} {
@@ -214,6 +217,7 @@ proc ports_balance {limit margin reach {gate_reach 30}} {
       continue
     }
     set old [$clock getNet]
+    lappend ::ports_changed_nets [$old getName] [$best getName]
     $clock disconnect
     $clock connect $best
     ports_prune $old
@@ -222,8 +226,11 @@ proc ports_balance {limit margin reach {gate_reach 30}} {
       $source [llength $offsets] $low $high [$best getName] $best_error]
   }
   if {$moved > 0} {
-    # the gates' registers are read again on the changed tree, routed again after global routing
-    estimate_parasitics -placement
+    # the gates' registers are read again on the changed tree: with estimates, after a new
+    # estimate; on extracted routing, with the moved pin's net as extracted
+    if {$::balance_parasitics in {-placement -global_routing}} {
+      estimate_parasitics -placement
+    }
     if {$::balance_parasitics eq "-global_routing"} {
       grt_route
       estimate_parasitics -global_routing
@@ -275,6 +282,7 @@ proc ports_balance {limit margin reach {gate_reach 30}} {
       utl::warn FLW 954 [format "clock: no leaf near the mean within %.0f um of %s (%.1f ps)" $reach [$inst getName] $arrival]
       continue
     }
+    lappend ::ports_changed_nets [[$clock getNet] getName] [$best getName]
     $clock disconnect
     $clock connect $best
     incr moved

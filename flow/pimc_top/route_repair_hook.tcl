@@ -12,7 +12,29 @@
 # missed setup by 7.9 ps at sign-off. The slack is read again after each removal: on that routed
 # top the rule took out u_accept/hold9173 alone (the other three then read 14.6 ps), and the flow's
 # setup went from -9.3 to +11.4 ps before routing, hold staying at +13.7 ps.
+#
+# First the port registers' clock, on the same extracted routing: a clock gate whose port registers
+# all lie off the clock's mean moves to a nearer tree net, and a register still off it to a leaf
+# within 10 um (flow/pimc_top/grt_ports.tcl). The clock nets that lose or gain a pin are routed
+# again with the repair's nets (::repair_hook_nets). On rebuild 3's top, whose read-data gate hung
+# behind two delay buffers, sign-off read its 32 registers up to 49.3 ps from the mean (limit
+# 45.2 ps); the move here put them 6.9 ps from it.
+source $::env(TOP_ROOT)/flow/pimc_top/clock_balance_procs.tcl
 source $::env(TOP_ROOT)/flow/pimc_top/grt_ports.tcl
+set ::balance_parasitics keep
+set ::repair_hook_nets {}
+if {[ports_balance 45.2 8 10] > 0} {
+  set block [ord::get_db_block]
+  foreach name [lsort -unique $::ports_changed_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    $net clearGuides
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend ::repair_hook_nets $name
+  }
+}
 set merged {}
 if {[ports_surplus_hold 50 25 surplus_hold_routed.rpt] > 0} {
   set merged $::ports_surplus_nets
