@@ -108,10 +108,19 @@ proc ports_clock_source {net} {
   utl::error FLW 951 "clock: no source found above [$net getName]"
 }
 
+# distance from a pin to the nearest pin of a net: an upper net of the tree is joined near one of
+# its own sinks, wherever the centre of its box lies
 proc ports_distance {iterm net} {
   lassign [balance_pin_centre $iterm] x y
-  set box [$net getTermBBox]
-  return [expr {abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)}]
+  set nearest ""
+  foreach other [$net getITerms] {
+    lassign [balance_pin_centre $other] ox oy
+    set distance [expr {abs($x - $ox) + abs($y - $oy)}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  return [expr {$nearest eq "" ? inf : $nearest}]
 }
 
 # A buffer whose output drives nothing is taken out, and so on up the tree.
@@ -130,14 +139,200 @@ proc ports_prune {net} {
   }
 }
 
+# The clock input of a gate or a leaf buffer moves to the clock net within reach of it that brings
+# the mean of its port registers' offsets closest to the clock's mean: a net of the same source
+# (the port, or the gate above), driven by a buffer, off the partitions' trunk and not below the
+# cell itself. Returns 1 when the cell moved.
+proc ports_move_cell {cell pin_name offsets limit margin reach kind} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set low [tcl::mathfunc::min {*}$offsets]
+  set high [tcl::mathfunc::max {*}$offsets]
+  set clock [$cell findITerm $pin_name]
+  set here [ports_pin_latency [ports_sta_pin $clock]]
+  set shift [balance_mean $offsets]
+  set above [ports_clock_source [$clock getNet]]
+  set output ""
+  foreach iterm [$cell getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output [$iterm getNet]
+    }
+  }
+  set best ""
+  set best_error 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || $net eq [$clock getNet] || $net eq $output} {
+      continue
+    }
+    set driver ""
+    set load ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {$load eq "" && ![[$iterm getInst] isBlock]} {
+        set load $iterm
+      }
+    }
+    if {$driver eq "" || $load eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]
+        || [string match partition_clk* [$net getName]]
+        || [ports_distance $clock $net] > $reach * $units
+        || [ports_clock_source $net] ne $above || [ports_below $net $cell]} {
+      continue
+    }
+    set there [ports_pin_latency [ports_sta_pin $load]]
+    if {$there eq ""} {
+      continue
+    }
+    set error [expr {abs($shift + $there - $here)}]
+    if {$best eq "" || $error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+  }
+  if {$best eq "" || $best_error > $limit - 2 * $margin} {
+    utl::warn FLW 959 [format "clock: no net within %.0f um of %s %s brings its %d port registers (%.1f to %.1f ps off the mean) near the mean" \
+      $reach $kind [$cell getName] [llength $offsets] $low $high]
+    return 0
+  }
+  set old [$clock getNet]
+  lappend ::ports_changed_nets [$old getName] [$best getName]
+  $clock disconnect
+  $clock connect $best
+  ports_prune $old
+  utl::info FLW 960 [format "clock: %s %s with %d port registers %.1f to %.1f ps off the mean moved to %s, %.1f ps off after the move" \
+    $kind [$cell getName] [llength $offsets] $low $high [$best getName] $best_error]
+  return 1
+}
+
+# whether a net lies below a cell in the tree, through buffers
+proc ports_below {net cell} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    if {$driver eq $cell} {
+      return 1
+    }
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+# the latencies read again after moves on the tree (see ports_balance), into the caller's arrivals
+proc ports_reread {arrivals_name} {
+  upvar 1 $arrivals_name arrivals
+  if {$::balance_parasitics in {-placement -global_routing}} {
+    estimate_parasitics -placement
+  }
+  if {$::balance_parasitics eq "-global_routing"} {
+    grt_route
+    estimate_parasitics -global_routing
+  }
+  set mean [ports_latencies]
+  dict for {inst arrival} $arrivals {
+    dict set arrivals $inst [ports_arrival $inst]
+  }
+  return $mean
+}
+
+# A leaf buffer of their own for port registers of one clock net that no leaf near the mean reaches
+# (ports_balance). Returns 1 when the buffer was added.
+proc ports_new_leaf {net insts mean limit margin reach} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    utl::warn FLW 963 "clock: [$net getName] has no leaf buffer, no new leaf for its port registers"
+    return 0
+  }
+  # the leaf buffer's delay, from its input to the registers
+  set clocks [lmap inst $insts {$inst findITerm CLK}]
+  set arrival [balance_mean [lmap clock $clocks {dict get $::ports_latency $clock}]]
+  set delay [expr {$arrival - [ports_pin_latency [ports_sta_pin [$driver findITerm A]]]}]
+  set sx 0
+  set sy 0
+  foreach clock $clocks {
+    lassign [balance_pin_centre $clock] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  set x [expr {$sx / [llength $clocks]}]
+  set y [expr {$sy / [llength $clocks]}]
+  set above [ports_clock_source $net]
+  set best ""
+  set best_error 0
+  foreach candidate [$block getNets] {
+    if {[$candidate getSigType] ne "CLOCK" || $candidate eq $net} {
+      continue
+    }
+    set source ""
+    set load ""
+    set nearest inf
+    foreach iterm [$candidate getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set source $iterm
+      } elseif {$load eq "" && ![[$iterm getInst] isBlock]} {
+        set load $iterm
+      }
+      lassign [balance_pin_centre $iterm] ox oy
+      set nearest [expr {min($nearest, abs($x - $ox) + abs($y - $oy))}]
+    }
+    if {$source eq "" || $load eq "" || ![string match BUF* [[[$source getInst] getMaster] getName]]
+        || [string match partition_clk* [$candidate getName]] || $nearest > $reach * $units
+        || [ports_clock_source $candidate] ne $above} {
+      continue
+    }
+    set there [ports_pin_latency [ports_sta_pin $load]]
+    if {$there eq ""} {
+      continue
+    }
+    set error [expr {abs($there + $delay - $mean)}]
+    if {$best eq "" || $error < $best_error} {
+      set best $candidate
+      set best_error $error
+    }
+  }
+  if {$best eq "" || $best_error > $limit - 2 * $margin} {
+    utl::warn FLW 964 [format "clock: no net within %.0f um of %d port registers of %s gives a new leaf near the mean" \
+      $reach [llength $insts] [$net getName]]
+    return 0
+  }
+  set index [incr ::ports_leaf_count]
+  set output [balance_net port_clk_leaf_$index]
+  $output setSigType CLOCK
+  balance_buffer port_clkbuf_leaf_$index $x $y $best $output [[$driver getMaster] getName]
+  foreach clock $clocks {
+    $clock disconnect
+    $clock connect $output
+  }
+  lappend ::ports_changed_nets [$net getName] [$best getName] [$output getName]
+  utl::info FLW 965 [format "clock: port_clkbuf_leaf_%d on %s drives %d port registers of %s, %.1f ps off the mean after the move" \
+    $index [$best getName] [llength $insts] [$net getName] $best_error]
+  return 1
+}
+
 # Port registers further than the limit less a margin from the clock's mean latency, read with the
-# parasitics named in ::balance_parasitics (-placement, -global_routing, or keep: those loaded). A clock gate
-# whose port registers all lie off the mean moves first: its clock pin goes to the clock net within
-# reach of it that brings their mean closest to the clock's mean (rebuild 3's AHB read data gate hung
-# behind two delay buffers of the spine's balance). A register still off the mean then moves to the
-# nearest leaf of the same gate or root whose registers arrive close to the mean, if one lies within
-# reach. A register moved 34 um to another leaf made that leaf's registers late in the stage
-# (rx_valid's hold slack read 21.4 ps there, 54.2 ps once the net was routed again).
+# parasitics named in ::balance_parasitics (-placement, -global_routing, or keep: those loaded).
+# A clock gate whose port registers all lie off the mean moves first (rebuild 3's AHB read data gate
+# hung behind two delay buffers of the spine's balance), then a leaf buffer whose registers are
+# mostly port registers and lie off it (ports_move_cell). A register still off the mean then moves
+# to the nearest leaf of the same gate or root whose registers arrive close to the mean, if one
+# lies within reach. A register moved 34 um to another leaf made that leaf's registers late in the
+# stage (rx_valid's hold slack read 21.4 ps there, 54.2 ps once the net was routed again).
 proc ports_balance {limit margin reach {gate_reach 30}} {
   # the clock nets that lost or gained a pin, for a caller that routes them again
   set ::ports_changed_nets {}
@@ -173,72 +368,45 @@ proc ports_balance {limit margin reach {gate_reach 30}} {
   dict for {source offsets} $groups {
     set low [tcl::mathfunc::min {*}$offsets]
     set high [tcl::mathfunc::max {*}$offsets]
-    if {!($low > $limit - $margin || $high < -($limit - $margin))} {
-      continue
+    if {$low > $limit - $margin || $high < -($limit - $margin)} {
+      incr moved [ports_move_cell [[ord::get_db_block] findInst $source] CLK $offsets $limit $margin $gate_reach gate]
     }
-    set gate [[ord::get_db_block] findInst $source]
-    set clock [$gate findITerm CLK]
-    set here [ports_pin_latency [ports_sta_pin $clock]]
-    set shift [balance_mean $offsets]
-    set above [ports_clock_source [$clock getNet]]
-    set best ""
-    set best_error 0
-    foreach net [[ord::get_db_block] getNets] {
-      if {[$net getSigType] ne "CLOCK" || $net eq [$clock getNet]} {
-        continue
-      }
-      set driver ""
-      set load ""
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver $iterm
-        } elseif {$load eq "" && ![[$iterm getInst] isBlock]} {
-          set load $iterm
-        }
-      }
-      if {$driver eq "" || $load eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]
-          || [string match partition_clk* [$net getName]]
-          || [ports_clock_source $net] ne $above || [ports_distance $clock $net] > $gate_reach * $units} {
-        continue
-      }
-      set there [ports_pin_latency [ports_sta_pin $load]]
-      if {$there eq ""} {
-        continue
-      }
-      set error [expr {abs($shift + $there - $here)}]
-      if {$best eq "" || $error < $best_error} {
-        set best $net
-        set best_error $error
-      }
-    }
-    if {$best eq "" || $best_error > $limit - 2 * $margin} {
-      utl::warn FLW 959 [format "clock: no net within %.0f um of %s brings its %d port registers (%.1f to %.1f ps off the mean) near the mean" \
-        $gate_reach $source [llength $offsets] $low $high]
-      continue
-    }
-    set old [$clock getNet]
-    lappend ::ports_changed_nets [$old getName] [$best getName]
-    $clock disconnect
-    $clock connect $best
-    ports_prune $old
-    incr moved
-    utl::info FLW 960 [format "clock: gate %s with %d port registers %.1f to %.1f ps off the mean moved to %s, %.1f ps off after the move" \
-      $source [llength $offsets] $low $high [$best getName] $best_error]
   }
   if {$moved > 0} {
-    # the gates' registers are read again on the changed tree: with estimates, after a new
-    # estimate; on extracted routing, with the moved pin's net as extracted
-    if {$::balance_parasitics in {-placement -global_routing}} {
-      estimate_parasitics -placement
+    set mean [ports_reread arrivals]
+  }
+
+  # Leaf buffers whose port registers lie off the mean: in a trial on rebuild 3's partition the
+  # 128 receive-stage registers on the root tree stood 41 to 58 ps after the mean, with no leaf near
+  # the mean within 10 um. A leaf whose registers are mostly port registers takes its input from an
+  # earlier net of the tree.
+  set groups [dict create]
+  dict for {inst arrival} $arrivals {
+    set net [[$inst findITerm CLK] getNet]
+    dict lappend groups [$net getName] [expr {$arrival - $mean}]
+  }
+  set leaf_moves 0
+  dict for {name offsets} $groups {
+    set net [[ord::get_db_block] findNet $name]
+    set driver ""
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[dict exists $::ports_latency $iterm]} {
+        incr sinks
+      }
     }
-    if {$::balance_parasitics eq "-global_routing"} {
-      grt_route
-      estimate_parasitics -global_routing
+    set worst [tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || $worst <= $limit - $margin
+        || 2 * [llength $offsets] < $sinks} {
+      continue
     }
-    set mean [ports_latencies]
-    dict for {inst arrival} $arrivals {
-      dict set arrivals $inst [ports_arrival $inst]
-    }
+    incr leaf_moves [ports_move_cell $driver A $offsets $limit $margin $gate_reach leaf]
+  }
+  if {$leaf_moves > 0} {
+    incr moved $leaf_moves
+    set mean [ports_reread arrivals]
   }
 
   # leaves: clock nets that reach registers, with their registers' mean latency and source
@@ -259,6 +427,7 @@ proc ports_balance {limit margin reach {gate_reach 30}} {
     lappend leaves [list $net [balance_mean $sinks] [ports_clock_source $net]]
   }
 
+  set stranded [dict create]
   dict for {inst arrival} $arrivals {
     if {abs($arrival - $mean) <= $limit - $margin} {
       continue
@@ -280,6 +449,7 @@ proc ports_balance {limit margin reach {gate_reach 30}} {
     }
     if {$best eq "" || $best_distance > $reach * $units} {
       utl::warn FLW 954 [format "clock: no leaf near the mean within %.0f um of %s (%.1f ps)" $reach [$inst getName] $arrival]
+      dict lappend stranded [[$clock getNet] getName] $inst
       continue
     }
     lappend ::ports_changed_nets [[$clock getNet] getName] [$best getName]
@@ -288,6 +458,30 @@ proc ports_balance {limit margin reach {gate_reach 30}} {
     incr moved
     utl::info FLW 955 [format "clock: %s at %.1f ps moved to %s, %.1f um away" [$inst getName] $arrival \
       [$best getName] [expr {$best_distance / double($units)}]]
+  }
+  # registers left with no leaf near the mean get a leaf buffer of their own, one for those of each
+  # net, fed from the tree net within reach whose latency, with the delay of their present leaf
+  # buffer, brings them nearest the mean
+  dict for {name insts} $stranded {
+    incr moved [ports_new_leaf [[ord::get_db_block] findNet $name] $insts $mean $limit $margin $gate_reach]
+  }
+  if {$moved > 0} {
+    set mean [ports_reread arrivals]
+    set worst 0.0
+    set worst_name ""
+    set over 0
+    dict for {inst arrival} $arrivals {
+      set offset [expr {abs($arrival - $mean)}]
+      if {$offset > $worst} {
+        set worst $offset
+        set worst_name [$inst getName]
+      }
+      if {$offset > $limit - $margin} {
+        incr over
+      }
+    }
+    utl::info FLW 962 [format "clock: %d moves; port registers read again up to %.1f ps from the clock mean (%s), %d beyond %.1f ps (a moved pin's net as loaded before the move)" \
+      $moved $worst $worst_name $over [expr {$limit - $margin}]]
   }
   return $moved
 }
