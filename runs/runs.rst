@@ -179,3 +179,26 @@ Runs
      - 0 (global route)
      - routing 4 markers at one place; port-register clock spread 49.3 ps
      - 233 surplus hold buffers taken out on the extracted routing, setup from -48.7 ps
+   * - closing run 2, pimc_branch (make signoff from an empty folder at 8036e50; partition inputs
+       as at 8ca577e)
+     - pimc_branch
+     - GDS, route repair, one mending round, views; signoff run with --record
+       (runs/closing_run_2.rst)
+     - +12.1 ps (signoff)
+     - 0
+     - +9.4 ps at FF (signoff)
+     - 0 (global route)
+     - pass; routing 0 markers after one mending round; SIGNOFF PASS, 28 checks
+     - 200 route-repair cells; base run 3 h from synthesis through detailed route on 14 threads (shared), route
+       repair and mending 48 min
+   * - pimc_top trial 2 (rebuild 3's partition views; scripts of cf462ab to the detailed route,
+       route repair of 8ca577e)
+     - pimc_top
+     - route repair, GDS with 7 routing markers; signoff --only slack,clocks,electrical
+     - +1.6 ps (signoff)
+     - 0
+     - -10.1 ps at FF (tx_data into moved registers, signoff)
+     - 0 (global route)
+     - not run; the mending round stopped at 126 violations
+     - port-register clock spread 58.4 ps at SS (63.9 ps before the route repair's moves);
+       clock-pin slew 104.3 ps at TT on a leaf that took moved registers
