@@ -10,18 +10,18 @@ pimc_branch,bench_access_write_cycles_min,7
 pimc_branch,bench_cancellation_db,34.832
 pimc_branch,bench_clean_interval_cycles,9
 pimc_branch,bench_rx_latency_cycles,6
-pimc_branch,cell_area_um2,13073.8
+pimc_branch,cell_area_um2,13071.1
 pimc_branch,core_area_um2,26983
 pimc_branch,die_area_um2,27159.4
 pimc_branch,excepted_endpoints,0
 pimc_branch,exceptions,2
-pimc_branch,hold_slack_ns,0.007902
+pimc_branch,hold_slack_ns,0.009406
 pimc_branch,period_ns,0.9042
-pimc_branch,power_mw,35.2723
-pimc_branch,setup_slack_ns,0.013081
+pimc_branch,power_mw,35.2709
+pimc_branch,setup_slack_ns,0.01208
 pimc_branch,synth_cells,96031
 pimc_branch,timed_endpoints,49512
-pimc_branch,wire_length_um,425548
+pimc_branch,wire_length_um,425533
 pimc_top,bench_access_after_idle_cycles_max,9
 pimc_top,bench_access_after_idle_cycles_min,7
 pimc_top,bench_access_behind_cycles_max,10
