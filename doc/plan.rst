@@ -824,6 +824,40 @@ RVT is the base flavour. LVT serves the clock tree and clock gates and the
 paths that timing repair selects. SLVT is not used so far and must stay under
 32% of cells.
 
+Implementation status
+---------------------
+
+What the runs have closed and what stays open, by item (run records in ``runs/``; the README's
+table gives each target against its run).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - status
+   * - partition, every sign-off check
+     - closed: ``make signoff`` from an empty build folder gave SIGNOFF PASS on the partition
+       (closing run 2: setup +12.1 ps at SS, hold +9.4 ps at FF, clock-pin slew 53.6 ps, no
+       routing marker, DRC and LVS clean)
+   * - partition input hold against the sign-off's extraction, register bus stages,
+       radio-referenced TX and RX latency per corner, partition clock latency (revised split)
+     - closed on closing run 2's and rebuild 3's partition figures
+   * - top input setup (rx_valid into the receive stage)
+     - met (+1.6 ps) in a trial of the current flow on rebuild 3's partition views; the top of
+       closing run 2 was not built to the end
+   * - top port-register clock spread
+     - open: 58.4 ps against 45.2 ps in that trial; the route repair's balance that brought it
+       from 63.9 ps broke the clock-pin slew limit on one leaf and hold at FF on 26 transmit
+       input registers
+   * - top routing
+     - open: 7 markers at two places after the trial's route repair; its mending round did not
+       converge
+   * - top levels, LVS and DRC on the partition's GDS, flat timing
+     - not judged on the current flow (the closing run's top was stopped)
+   * - late change (ECO)
+     - specified, reviewed and written; its stage's routing has not finished on a frozen
+       partition, and none of its sign-off runs has been made
+
 Late change: weight leakage
 ---------------------------
 
