@@ -158,6 +158,13 @@ clocks (an estimate of the changed clock nets, or hold margin on the moved regis
 The top's mending round, which cleared the partition's markers, did not converge on the top's two
 places; its cause has not been traced.
 
+After the trial, the register step no longer loads a leaf beyond the largest load that the tree
+builder gave any leaf, nor a leaf whose input the step itself moved. Read on the trial's routed
+database in the same way as above, the step then makes 50 moves (7 new leaf buffers, 36
+registers) and leaves 27 registers beyond 37.2 ps, the widest 59.7 ps: the spread stays open, and
+its cause lies in the tree itself, whose leaves at the receive stage's pin edge come 41 to 64 ps
+after the clock's mean with no earlier net within 30 um. This version has not run through routing.
+
 ECO stage
 ---------
 

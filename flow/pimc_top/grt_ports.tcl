@@ -196,6 +196,9 @@ proc ports_move_cell {cell pin_name offsets limit margin reach kind} {
   }
   set old [$clock getNet]
   lappend ::ports_changed_nets [$old getName] [$best getName]
+  if {$output ne ""} {
+    lappend ::ports_moved_leaves [$output getName]
+  }
   $clock disconnect
   $clock connect $best
   ports_prune $old
@@ -336,6 +339,8 @@ proc ports_new_leaf {net insts mean limit margin reach} {
 proc ports_balance {limit margin reach {gate_reach 30}} {
   # the clock nets that lost or gained a pin, for a caller that routes them again
   set ::ports_changed_nets {}
+  # the output nets of the gates and leaf buffers moved here
+  set ::ports_moved_leaves {}
   set mean [ports_latencies]
   set registers [ports_registers]
   if {[llength $registers] < 100} {
@@ -411,6 +416,7 @@ proc ports_balance {limit margin reach {gate_reach 30}} {
 
   # leaves: clock nets that reach registers, with their registers' mean latency and source
   set leaves {}
+  set load [dict create]
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK"} {
       continue
@@ -425,7 +431,13 @@ proc ports_balance {limit margin reach {gate_reach 30}} {
       continue
     }
     lappend leaves [list $net [balance_mean $sinks] [ports_clock_source $net]]
+    dict set load [$net getName] [llength $sinks]
   }
+  # A leaf takes registers only up to the largest load that the tree builder gave a leaf, and a
+  # leaf whose input moved above takes none, since its latency is only estimated: in top trial 2
+  # a leaf moved to an earlier net then took further registers, 68 sinks over 12 x 41 um, and its
+  # clock pins read 104.3 ps of slew at TT against 60 ps.
+  set most [tcl::mathfunc::max 0 {*}[dict values $load]]
 
   set stranded [dict create]
   dict for {inst arrival} $arrivals {
@@ -438,7 +450,8 @@ proc ports_balance {limit margin reach {gate_reach 30}} {
     set best_distance 0
     foreach leaf $leaves {
       lassign $leaf net leaf_mean leaf_source
-      if {$leaf_source ne $source || abs($leaf_mean - $mean) > $limit - 2 * $margin} {
+      if {$leaf_source ne $source || abs($leaf_mean - $mean) > $limit - 2 * $margin
+          || [dict get $load [$net getName]] >= $most || [$net getName] in $::ports_moved_leaves} {
         continue
       }
       set distance [ports_distance $clock $net]
@@ -453,6 +466,7 @@ proc ports_balance {limit margin reach {gate_reach 30}} {
       continue
     }
     lappend ::ports_changed_nets [[$clock getNet] getName] [$best getName]
+    dict incr load [$best getName]
     $clock disconnect
     $clock connect $best
     incr moved
