@@ -15,7 +15,7 @@ loop, finish, GDS and the three views. The top's flow started beside the partiti
 20:05 on 8 threads. Its global-route step balanced the spine (mean 522.4 ps against a target of
 527.3 ps, partition pins at 220 ps) and took 47 of 756 hold buffers on paths within 50 ps of a
 setup miss out; its detailed route had 4,169 violations after the first pass when the run was
-stopped at 21:03 so that the records land within the working session. This run therefore judges the
+stopped at 21:03 so that these records could be written. This run therefore judges the
 partition only; the top's route repair, mending, GDS and sign-off did not run.
 
 Partition

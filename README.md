@@ -26,7 +26,7 @@ judged by `signoff run` in full; the figures below name the run that measured th
   route repair, one mending round that left no marker, finish, GDS and views, with every figure of
   rebuild 3's partition reproduced. `signoff run` on it (20:05 to 21:00, with `--record`) gave **SIGNOFF PASS pimc_branch, 28 passed**: setup +12.1 ps at SS, hold +9.4 ps at FF, clock-pin slew 53.6 ps at TT, port-register spread 31.9 ps, no routing marker, DRC and LVS clean. The top's flow started beside that sign-off and
   was stopped in its detailed route at 21:03 to land these records, so the top has not been judged
-  on the current flow, and the chain from an empty folder to both verdicts takes longer than one working session
+  on the current flow, and the chain from an empty folder to both verdicts takes longer than six hours
   (the partition alone 4 h 6 min to its views, on a shared machine).
 - Rebuild 3 (runs/rebuild_3.rst) gave the partition its first SIGNOFF PASS from steps run by hand
   and the top's route repair on its extracted routing (setup -7.9 ps at SS on rx_valid, from
