@@ -78,8 +78,12 @@ top-cts: top-place
 
 # The detailed route's database is repaired on its extracted routing (flow/pimc_branch/route_repair.tcl
 # with the top's hook) and written again before the fill; the stamp file, newer than the database,
-# marks it done. A held route that stops, or markers that stand after its mending, send the step to
-# a run from the routed database that routes every net.
+# marks it done. At this level the repair routes every net again from the kept guides
+# (ROUTE_REPAIR_FULL=1): in top trial 2 the route of the changed nets around the others' held wiring
+# left 126 markers beside the moved clock nets at the south edge, which 55 mending iterations did not
+# clear (35 min), so the held route and its mending, then the full route, took longer than the full
+# route alone. TOP_REPAIR_ROUTE=held keeps the held route, with the full route as its fallback.
+TOP_REPAIR_ROUTE ?= full
 TOP_ROUTE_REPAIRED = $(TOP_RESULTS)/5_2_route.repaired
 TOP_REPAIR_ARGS = RUN_SCRIPT=$(TOP_ROOT)/flow/pimc_branch/route_repair.tcl \
 	REPAIR_RESULTS=$(TOP_WORK)/reports/asap7/pimc_top/base REPAIR_INPUT=$(TOP_RESULTS)/5_2_route.odb \
@@ -89,10 +93,12 @@ top-route: top-cts
 	$(TOP_MAKE) $(TOP_RESULTS)/5_2_route.odb
 	if [ ! $(TOP_ROUTE_REPAIRED) -nt $(TOP_RESULTS)/5_2_route.odb ]; then \
 		cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_unrepaired.odb && \
+		if [ "$(TOP_REPAIR_ROUTE)" = held ]; then \
 		{ { $(TOP_MAKE) run $(TOP_REPAIR_ARGS) RUN_LOG_NAME_STEM=5_2_route_repair && \
 		{ $(call held_mend,$(TOP_MAKE) MEND_STRICT=1,$(TOP_RESULTS)/5_2_route.odb,$(TOP_WORK)/reports/asap7/pimc_top/base,repair,5_2_route_mend); }; } || \
 		{ cp $(TOP_RESULTS)/5_2_route_unrepaired.odb $(TOP_RESULTS)/5_2_route.odb && \
-		$(TOP_MAKE) run $(TOP_REPAIR_ARGS) ROUTE_REPAIR_FULL=1 RUN_LOG_NAME_STEM=5_2_route_repair_full; }; } && \
+		$(TOP_MAKE) run $(TOP_REPAIR_ARGS) ROUTE_REPAIR_FULL=1 RUN_LOG_NAME_STEM=5_2_route_repair_full; }; }; \
+		else $(TOP_MAKE) run $(TOP_REPAIR_ARGS) ROUTE_REPAIR_FULL=1 RUN_LOG_NAME_STEM=5_2_route_repair_full; fi && \
 		touch $(TOP_ROUTE_REPAIRED); fi
 	$(TOP_MAKE) route
 

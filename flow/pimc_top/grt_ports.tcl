@@ -230,6 +230,60 @@ proc ports_below {net cell} {
   return 0
 }
 
+# With the extracted parasitics kept, a clock net that lost or gained a pin keeps its extracted
+# network, in which a moved pin has no wire: on top trial 2's extraction, the registers that the
+# route repair's step moves read 23.2 ps earlier on average than sign-off read them on the trial's
+# routed result, and hold repair, which read the same, left 26 FF misses on them (-10.1 ps). Before the repairs,
+# the changed nets take a placement estimate instead: every net is estimated, and the extraction
+# (::ports_spef, read for each of ::ports_spef_corners, or once with none named) is read again
+# without the changed nets. On the same moves the estimate read the moved registers 2.1 ps early
+# on average (26 ps rms), but it reads a changed trunk net late: with it the step's own choices read
+# 125 port registers beyond the limit where the kept extraction read 27, so the step chooses on the
+# kept extraction and the estimate serves the repairs only.
+proc ports_estimate_changed {} {
+  set skip [dict create]
+  foreach name $::ports_changed_nets {
+    dict set skip $name 1
+  }
+  set filtered [file rootname $::ports_spef]_unchanged.spef
+  set in [open $::ports_spef r]
+  set out [open $filtered w]
+  set in_map 0
+  set map [dict create]
+  set drop 0
+  set dropped 0
+  while {[gets $in line] >= 0} {
+    if {[string match "*NAME_MAP*" $line]} {
+      set in_map 1
+    } elseif {$in_map && [regexp {^(\*[0-9]+) (\S+)$} $line -> key name]} {
+      dict set map $key $name
+    }
+    if {[string match "*D_NET *" $line]} {
+      set in_map 0
+      set key [lindex [split $line] 1]
+      set name [expr {[dict exists $map $key] ? [dict get $map $key] : $key}]
+      set drop [expr {[dict exists $skip $name] || [dict exists $skip [string map {\\ ""} $name]]}]
+      incr dropped $drop
+    }
+    if {!$drop} {
+      puts $out $line
+    } elseif {[string trim $line] eq "*END"} {
+      set drop 0
+    }
+  }
+  close $in
+  close $out
+  estimate_parasitics -placement
+  if {[llength $::ports_spef_corners] == 0} {
+    read_spef $filtered
+  } else {
+    foreach corner $::ports_spef_corners {
+      read_spef -corner $corner $filtered
+    }
+  }
+  utl::info FLW 966 "clock: $dropped changed clock nets take a placement estimate, the rest their extraction"
+}
+
 # the latencies read again after moves on the tree (see ports_balance), into the caller's arrivals
 proc ports_reread {arrivals_name} {
   upvar 1 $arrivals_name arrivals

@@ -15,15 +15,20 @@
 #
 # First the port registers' clock, on the same extracted routing: a clock gate whose port registers
 # all lie off the clock's mean moves to a nearer tree net, and a register still off it to a leaf
-# within 10 um (flow/pimc_top/grt_ports.tcl). The clock nets that lose or gain a pin are routed
-# again with the repair's nets (::repair_hook_nets). On rebuild 3's top, whose read-data gate hung
-# behind two delay buffers, sign-off read its 32 registers up to 49.3 ps from the mean (limit
-# 45.2 ps); the move here put them 6.9 ps from it.
+# within 10 um, and registers that no leaf near the mean reaches get a leaf buffer of their own fed
+# from a net within 60 um (flow/pimc_top/grt_ports.tcl; at 30 um, eight groups of top trial 2 found
+# none, among them 14 receive registers 57 ps late whose leaf hung 40 um from an earlier net of the
+# tree). The clock nets that lose or gain a pin are routed again with the repair's nets
+# (::repair_hook_nets), and take a placement estimate for the repairs (ports_estimate_changed).
+# On rebuild 3's top, whose read-data gate hung behind two delay buffers, sign-off read its 32
+# registers up to 49.3 ps from the mean (limit 45.2 ps); the move here put them 6.9 ps from it.
 source $::env(TOP_ROOT)/flow/pimc_top/clock_balance_procs.tcl
 source $::env(TOP_ROOT)/flow/pimc_top/grt_ports.tcl
 set ::balance_parasitics keep
+set ::ports_spef $::env(REPAIR_RESULTS)/repair_before.spef
+set ::ports_spef_corners $::env(CORNERS)
 set ::repair_hook_nets {}
-if {[ports_balance 45.2 8 10] > 0} {
+if {[ports_balance 45.2 8 10 60] > 0} {
   set block [ord::get_db_block]
   foreach name [lsort -unique $::ports_changed_nets] {
     set net [$block findNet $name]
@@ -34,6 +39,7 @@ if {[ports_balance 45.2 8 10] > 0} {
     }
     lappend ::repair_hook_nets $name
   }
+  ports_estimate_changed
 }
 set merged {}
 if {[ports_surplus_hold 50 25 surplus_hold_routed.rpt] > 0} {
