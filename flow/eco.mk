@@ -11,6 +11,9 @@ ECO_BUILD ?= $(ECO_ROOT)/build/eco
 ECO_SOURCE = $(ECO_BUILD)/src
 ECO_WORK = $(ECO_BUILD)/flow
 ECO_CORES = 4
+# every net routed again from its guides after the edit (flow/pimc_branch/eco_stage/eco.tcl); 0 routes
+# the changed nets alone around the others' held wiring
+ECO_ROUTE_FULL ?= 1
 
 # the patches, in the order of eco/README.rst
 ECO_PATCHES = $(ECO_ROOT)/eco/model.patch $(ECO_ROOT)/eco/rtl.patch $(ECO_ROOT)/eco/tests.patch
@@ -103,7 +106,7 @@ eco-route: eco-plan
 eco-route-run:
 	rm -f $(ECO_RESULTS)/eco_routed.odb
 	$(ECO_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=$(ECO_STAGE_DIR)/eco.tcl ECO_FROZEN=$(ECO_FROZEN) \
-		ECO_PLAN=$(ECO_RESULTS)/eco_plan.tcl RUN_LOG_NAME_STEM=6_eco_route
+		ECO_PLAN=$(ECO_RESULTS)/eco_plan.tcl ECO_ROUTE_FULL=$(ECO_ROUTE_FULL) RUN_LOG_NAME_STEM=6_eco_route
 	test -f $(ECO_RESULTS)/eco_routed.odb
 	$(call held_mend,$(ECO_MAKE) FLOW_VARIANT=eco,$(ECO_RESULTS)/eco_routed.odb,$(ECO_RESULTS),eco_cones,6_eco_route_mend) || \
 		{ [ $$? -eq 1 ] && echo "eco: routing markers stand after mending (eco_cones); sign-off judges them"; }

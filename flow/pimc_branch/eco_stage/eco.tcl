@@ -43,6 +43,15 @@ proc eco_create {block name master_name pins touched_name} {
   return $inst
 }
 
+# ECO_ROUTE_FULL=1: the changed nets get new guides by an incremental global route, and every net is
+# then routed again by the detailed router from its guides (eco_route_all). The route of the changed
+# nets alone around the others' held wiring had 62,961 violations at 90% of its first pass after
+# 27 minutes on 8 threads (22 GB), on a change of 7,798 cells and 9,293 nets.
+set ::eco_full_route [expr {[env_var_exists_and_non_empty ECO_ROUTE_FULL] && $::env(ECO_ROUTE_FULL)}]
+if {$::eco_full_route} {
+  global_route -start_incremental
+}
+
 # cells before the change, fillers aside
 remove_fillers
 set before [dict create]
@@ -500,6 +509,9 @@ foreach name $eco_removed {
   }
 }
 
+if {$::eco_full_route} {
+  eco_route_all $block $results
+} else {
 eco_log "wires destroyed on [held_destroy_wires $block [dict keys $touched]] of [dict size $touched] changed nets"
 
 # A whole global route of the changed nets, around the held wires: the incremental one spent over
@@ -513,6 +525,7 @@ global_route -congestion_iterations 5 -allow_congestion -congestion_report_file 
 # what the router leaves, and its checker finds beside held wires, is mended by make in sessions
 # of their own (held_route/route_mend.tcl)
 held_route $block cones touched $held
+}
 
 # The database goes out ahead of any extraction, which drops the router's patches; the extraction
 # for the repair follows.

@@ -76,3 +76,39 @@ proc eco_report {label} {
     eco_log $label [string trim [sta::redirect_string_end]]
   }
 }
+
+# Every signal wire destroyed and every net routed again from its guides: the changed nets' guides
+# come from the incremental global route that the caller started before its edits, the others' are
+# those of the frozen database. An old wire left beside a new route shorts with it, since the
+# detailed router routes every net that has a guide (flow/pimc_branch/route_repair.tcl).
+proc eco_route_all {block results} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  eco_log "wires destroyed on $destroyed nets, every net routed again"
+  global_route -end_incremental -congestion_report_file $results/eco_congestion.rpt
+  set drc $results/eco_full_drc.rpt
+  set args [list -output_drc $drc -output_maze $results/eco_full_maze.log -verbose 1]
+  append_env_var args dbProcessNode -db_process_node 1
+  append_env_var args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  detailed_route {*}$args
+  set violations 0
+  if {[file exists $drc]} {
+    set stream [open $drc r]
+    while {[gets $stream line] >= 0} {
+      if {[string match "violation type:*" [string trim $line]]} {
+        incr violations
+      }
+    }
+    close $stream
+  }
+  # markers that stand go to the mending sessions that make runs next
+  eco_log "detailed route: $violations violations left"
+}
