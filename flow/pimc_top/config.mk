@@ -61,6 +61,15 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_ROOT)/flow/pimc_top/global_place_done.tcl
 
 # clock tree and repair
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# Buffers every 60 um along the tree's long branches. The spine is a column about 95 um wide and
+# 330 um tall, and without them the tree's upper nets carried 85 to 166 ps of slew at SS over
+# branches up to 158 um long; the leaf split (flow/pimc_top/post_cts.tcl) then cut those nets and
+# put the copies at the centres of their halves, so that the south branch ran 38 um north and back,
+# and the receive registers at the south edge arrived up to 71 ps after the clock's mean. On top
+# trial 2's placement, with this and the split kept to leaf nets, the port registers read 42.2 ps
+# from the mean at worst after the tree (placement parasitics, none of 431 beyond 45.2 ps), against
+# 84.6 ps (229 beyond) before, with 440 tree buffers against 509.
+export CTS_BUF_DISTANCE = 60
 # hold margin of 15 ps: the first routed top (on the first partition views) missed hold by 1.6 ps
 # at FF on a scan input with 10
 export HOLD_SLACK_MARGIN = 15
