@@ -198,11 +198,17 @@ proc repair_route_all {block label} {
     }
   }
   repair_log "wires destroyed on $destroyed nets"
+  # Every net is routed globally again once the incremental route has ended: the nets that the
+  # level's hook changed before that route started had their guides cleared and were not in it, and
+  # top trial 3's full route left them unrouted.
+  # The platform's layer adjustments are set for it, as in the flow's global-route stage.
   if {$::full_route} {
-    global_route -end_incremental -congestion_report_file $::env(REPAIR_RESULTS)/repair_congestion.rpt
-  } else {
-    global_route -congestion_report_file $::env(REPAIR_RESULTS)/repair_congestion.rpt
+    global_route -end_incremental
   }
+  if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
+    source $::env(FASTROUTE_TCL)
+  }
+  global_route -congestion_report_file $::env(REPAIR_RESULTS)/repair_congestion.rpt
 
   set drc $::env(REPAIR_RESULTS)/repair_${label}_drc.rpt
   set args [list -output_drc $drc -output_maze $::env(REPAIR_RESULTS)/repair_${label}_maze.log -verbose 1]

@@ -92,7 +92,10 @@ proc eco_route_all {block results} {
     }
   }
   eco_log "wires destroyed on $destroyed nets, every net routed again"
-  global_route -end_incremental -congestion_report_file $results/eco_congestion.rpt
+  # a whole global route after the incremental one, as the route repair's full route does
+  # (flow/pimc_branch/route_repair.tcl), so that no net is left without a guide
+  global_route -end_incremental
+  global_route -congestion_report_file $results/eco_congestion.rpt
   set drc $results/eco_full_drc.rpt
   set args [list -output_drc $drc -output_maze $results/eco_full_maze.log -verbose 1]
   append_env_var args dbProcessNode -db_process_node 1
