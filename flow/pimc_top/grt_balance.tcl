@@ -72,9 +72,15 @@ proc grt_remove {side} {
 }
 
 # The top routes globally in seconds, so every round routes it whole: an incremental round left the
-# parasitics in a state that the resizer refused (EST-0104).
+# parasitics in a state that the resizer refused (EST-0104). On 10 threads, top trial 4's route after
+# the long-wire repair stopped with GRT-0228 (an edge's usage read 65534 at the first pattern route);
+# the same stage on 8 threads routed. A failed route writes the database for a look and stops.
 proc grt_route {} {
-  global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+  if {[catch {global_route {*}$::env(GLOBAL_ROUTE_ARGS)} message]} {
+    utl::warn FLW 946 "global route failed: $message; the database is written for a look"
+    write_db $::env(RESULTS_DIR)/5_1_grt_failed.odb
+    error $message
+  }
 }
 
 lassign [balance_state $grt_partition_mean] spine_mean target arrivals spine_count
