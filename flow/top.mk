@@ -78,12 +78,13 @@ top-cts: top-place
 
 # The detailed route's database is repaired on its extracted routing (flow/pimc_branch/route_repair.tcl
 # with the top's hook) and written again before the fill; the stamp file, newer than the database,
-# marks it done. At this level the repair routes every net again from the kept guides
-# (ROUTE_REPAIR_FULL=1): in top trial 2 the route of the changed nets around the others' held wiring
-# left 126 markers beside the moved clock nets at the south edge, which 55 mending iterations did not
-# clear (35 min), so the held route and its mending, then the full route, took longer than the full
-# route alone. TOP_REPAIR_ROUTE=held keeps the held route, with the full route as its fallback.
-TOP_REPAIR_ROUTE ?= full
+# marks it done. The repair's nets are routed around the others' held wiring, with mending and, if
+# that fails, a full route as the fallback. TOP_REPAIR_ROUTE=full routes every net again from the
+# kept guides (ROUTE_REPAIR_FULL=1) at once: in top trials 3 and 4 that route was clean, but the new
+# wiring of every net, after the hold buffers that the extracted routing had shown surplus were
+# taken out, left hold at -23.5 and -32.3 ps at FF (flow's extraction; sign-off read -23.5 ps on
+# trial 3), so it is not the default.
+TOP_REPAIR_ROUTE ?= held
 TOP_ROUTE_REPAIRED = $(TOP_RESULTS)/5_2_route.repaired
 TOP_REPAIR_ARGS = RUN_SCRIPT=$(TOP_ROOT)/flow/pimc_branch/route_repair.tcl \
 	REPAIR_RESULTS=$(TOP_WORK)/reports/asap7/pimc_top/base REPAIR_INPUT=$(TOP_RESULTS)/5_2_route.odb \
