@@ -842,21 +842,22 @@ table gives each target against its run).
    * - partition input hold against the sign-off's extraction, register bus stages,
        radio-referenced TX and RX latency per corner, partition clock latency (revised split)
      - closed on closing run 2's and rebuild 3's partition figures
-   * - top input setup (rx_valid into the receive stage)
-     - met (+1.6 ps) in a trial of the current flow on rebuild 3's partition views; the top of
-       closing run 2 was not built to the end
+   * - top setup and hold, clock-pin slew, electrical, routing markers
+     - met on top trial 4's detailed route without route repair, on closing run 2's partition
+       (setup +23.0 ps at SS, hold +9.4 ps at FF, slew 42.5 ps, no marker); DRC, LVS, IR and the
+       levels check not run on it
    * - top port-register clock spread
-     - open: 58.4 ps against 45.2 ps in that trial; the route repair's balance that brought it
-       from 63.9 ps broke the clock-pin slew limit on one leaf and hold at FF on 26 transmit
-       input registers
-   * - top routing
-     - open: 7 markers at two places after the trial's route repair; its mending round did not
-       converge
-   * - top levels, LVS and DRC on the partition's GDS, flat timing
-     - not judged on the current flow (the closing run's top was stopped)
+     - open: 45.5 ps against 45.2 ps on that database, 2 of 428 over, after the tree was buffered
+       every 60 um with the leaf split kept to leaf nets (78.0 ps in trial 3 with the stock tree);
+       the route repair's port step brought it to 36.3 ps in trial 4, but that trial's full route
+       of every net left hold at -32.3 ps at FF, and the held route has not run with this tree
+   * - flat timing and insertion
+     - met on closing run 2's partition and trial 4 without route repair: setup +12.3 ps at SS,
+       hold +9.4 ps at FF, insertion 536.2 ps at SS against 595 ps
    * - late change (ECO)
      - specified, reviewed and written; its stage's routing has not finished on a frozen
-       partition, and none of its sign-off runs has been made
+       partition (the held route of the changed nets was stopped; the full route that replaces
+       it has not run), and none of its sign-off runs has been made
 
 Late change: weight leakage
 ---------------------------

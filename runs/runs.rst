@@ -202,3 +202,34 @@ Runs
      - not run; the mending round stopped at 126 violations
      - port-register clock spread 58.4 ps at SS (63.9 ps before the route repair's moves);
        clock-pin slew 104.3 ps at TT on a leaf that took moved registers
+   * - pimc_top trial 3 (closing run 2's partition; 73c1a2e, route repair's full route of
+       7a98b60)
+     - pimc_top
+     - route repair with a full route, GDS; signoff --only slack,clocks,electrical
+       (runs/top_trials_3_4.rst)
+     - +27.7 ps (signoff)
+     - 0
+     - -23.5 ps at FF, 100 endpoints (signoff)
+     - 0 (global route)
+     - not run; full route 0 violations
+     - port-register clock spread 78.0 ps at SS; 818 surplus hold buffers out before the full
+       route
+   * - pimc_top trial 4 (closing run 2's partition; tree of 572e3f4, full route)
+     - pimc_top
+     - route repair with a full route, GDS; signoff --only clocks (runs/top_trials_3_4.rst)
+     - +30.2 ps (flow's extraction)
+     - 0
+     - -32.3 ps at FF (flow's extraction)
+     - 0 (global route)
+     - not run
+     - port-register clock spread 36.3 ps, clock-pin slew 40.9 ps (signoff)
+   * - pimc_top trial 4 without route repair (its detailed route, finished)
+     - pimc_top
+     - GDS; signoff --only slack,clocks,electrical,routing (runs/top_trials_3_4.rst)
+     - +23.0 ps (signoff)
+     - 0
+     - +9.4 ps at FF (signoff)
+     - 0 (global route)
+     - routing 0 markers; DRC not run
+     - port-register clock spread 45.5 ps at SS (2 of 428 over the 45.2 ps limit); clock-pin
+       slew 42.5 ps

@@ -13,8 +13,8 @@ CORDIC pipelines with preconditioned LMS. Each branch cleans one sample every
 ![pimc_branch after its route repair, closing run 2](runs/pimc_branch_closing_run_2.png)
 
 The partition of closing run 2 (runs/closing_run_2.rst), cells by unit: adaptation engine west,
-SRAM column, datapath east beside the pin edge. The top of rebuild 3, its spine between the four
-partitions, is in runs/pimc_top_rebuild_3.png.
+SRAM column, datapath east beside the pin edge. The top of trial 4 (runs/top_trials_3_4.rst), its
+spine between the four partitions, is in runs/pimc_top_trial_4.png.
 
 ## Status
 
@@ -28,16 +28,25 @@ judged by `signoff run` in full; the figures below name the run that measured th
   was stopped in its detailed route at 21:03 to land these records, so the top has not been judged
   on the current flow, and the chain from an empty folder to both verdicts takes longer than six hours
   (the partition alone 4 h 6 min to its views, on a shared machine).
+- Top trials 3 and 4 (runs/top_trials_3_4.rst) built the top from synthesis on closing run 2's
+  partition. The port registers' clock spread was traced to the top's tree: its upper nets ran up
+  to 158 um on one buffer, and the leaf split cut them and moved the copies, so that the receive
+  stage's registers came up to 71 ps late. With buffers every 60 um along the tree's branches and
+  the split kept to leaf nets (572e3f4), trial 4's detailed route, finished without route repair,
+  met setup (+23.0 ps at SS) and hold (+9.4 ps at FF), clock-pin slew (42.5 ps), electrical and
+  routing (no marker) in `signoff run --only slack,clocks,electrical,routing`, and missed the
+  port-register spread by 0.3 ps (45.5 ps, 2 of 428 over); flat timing on it and closing run 2's
+  partition passed in both modes at SS and FF (insertion 536.2 ps at SS). The route repair's port
+  step then closed the spread (36.3 ps), but its full route of every net left hold at -32.3 ps at
+  FF, so the held route is the default again and has not yet run with the new tree. DRC, LVS, IR
+  and the levels check have not run on these trials, and the top is not signed off.
 - Rebuild 3 (runs/rebuild_3.rst) gave the partition its first SIGNOFF PASS from steps run by hand
   and the top's route repair on its extracted routing (setup -7.9 ps at SS on rx_valid, from
   -42.4 ps in closing run 1; structure passes).
-- The top's port-register clock spread was traced to the flow's measure: sign-off takes every
-  register on a port path against the mean of all the clock's registers, the flow had taken the
-  stream registers against their own mean. The balance now uses sign-off's measure, on the
-  extracted routing in the top's route repair. In a trial on rebuild 3's partition views it brought
-  the spread from 63.9 ps to 58.4 ps (14 of 428 over, one leaf that it could not reach) and setup
-  to +1.6 ps, but broke the clock-pin slew limit (104.3 ps on a leaf that took moved registers) and
-  hold at FF (-10.1 ps on transmit inputs whose registers it clocked earlier); open.
+- The top's port-register balance uses sign-off's measure (every register on a port path against
+  the mean of all the clock's registers), on the extracted routing in the top's route repair. In
+  top trial 2 (rebuild 3's partition views) it brought the spread from 63.9 ps to 58.4 ps but broke
+  the clock-pin slew limit and hold at FF; trials 3 and 4 above followed.
 - The own reset check proves, in two-state logic, the 16 flops that stay X in the four-state
   simulation through the netlist's reconvergent hold paths; the mutation check catches 28 of 30 at
   both levels (`signoff run --only mutants` on 737f9e5, again in rebuild 3's partition sign-off).
@@ -46,7 +55,8 @@ What misses stands in `signoff/pending`. The late change (weight leakage at bran
 specified and reviewed, and its model, RTL and tests stand as patches in `eco/`. Its stage on the
 routed database (`make eco`) has run end to end on an earlier routed partition; on rebuild 3's
 partition its held route's first pass reached 90% after 27 min on 8 threads with 62,961 violations
-and was stopped for memory (runs/closing_run_2.rst). Its sign-off
+and was stopped for memory (runs/closing_run_2.rst). The stage now routes every net again from its
+guides after the edit (`ECO_ROUTE_FULL=1`, the default), which has not run yet. Its sign-off
 configurations (`signoff/pimc_branch_eco.toml`, `signoff/pimc_top_eco.toml` and the frozen bench on
 the ECO design, `signoff/pimc_branch_frozen_bench.toml`) are written, and `make signoff` builds and
 judges the ECO design beside the frozen one. None of the ECO's sign-off runs has been made yet.
@@ -70,19 +80,19 @@ integration.
 | partition clock latency (plan share, revised once from the routed trees) | at most 370 ps (first 250 ps) | 339.65 ps at SS to the latest register (mean 307.03 ps) | runs/closing_run_2.rst, views |
 | partition clock-pin slew at TT | at most 60 ps | 53.6 ps (closing run 2; 61.9 ps in rebuild 2) | runs/closing_run_2.rst, signoff clocks |
 | top setup WNS at SS, placed on the routed partition | within about 45 ps | +20.8 ps (ideal top clocks) | runs/pimc_top_place.rst |
-| top setup and hold, func and shift, SS/TT/FF, extracted | met | trial 2 on rebuild 3's partition views: setup +1.6 ps at SS, hold -10.1 ps at FF on 26 transmit input registers that the port balance clocked earlier; rebuild 3: setup -7.9 ps on rx_valid; open | runs/closing_run_2.rst, runs/rebuild_3.rst |
-| top electrical | met | met (rebuild 3, trial 2) | runs/rebuild_3.rst, runs/closing_run_2.rst |
-| top port-register clock spread at SS | at most 45.2 ps (5%) | trial 2: 58.4 ps, 14 of 428 over (63.9 ps before the route repair's moves); rebuild 3: 49.3 ps; open | runs/closing_run_2.rst |
+| top setup and hold, func and shift, SS/TT/FF, extracted | met | met on top trial 4 without route repair (closing run 2's partition): setup +23.0 ps at SS, hold +9.4 ps at FF; trial 4 with the route repair's full route: hold -32.3 ps at FF (flow's extraction) | runs/top_trials_3_4.rst, signoff slack |
+| top electrical | met | met (rebuild 3, trials 2, 3 and 4) | runs/top_trials_3_4.rst |
+| top port-register clock spread at SS | at most 45.2 ps (5%) | trial 4 without route repair: 45.5 ps, 2 of 428 over; with the route repair's port step 36.3 ps, on a database whose full route missed hold; trial 3 (stock tree) 78.0 ps; open | runs/top_trials_3_4.rst, signoff clocks |
 | top tree to the partition clock pins (plan share, revised) | at most 220 ps (first 300 ps) | 186.2 ps (flow final report, extracted) | runs/pimc_top_final.rst |
 | scan shift through every chain, both levels | passes | 4 partition chains of 3,066 flops; 3 spine chains (1,472, 1,473, 59) and 16 partition chains at the top | scripts/scan_shift/run.py on the route repair's and the top's netlists |
 | no control output unknown after the minimum reset | passes | passes: no port or register read unknown, 16 of 7,859 reset flops X only through four-state pessimism and proved reset, 12 of 12 samples | scripts/reset_xcheck/run.py on closing run 1's top and rebuild 2's partition netlists |
-| setup and hold flat, all modes, SS and FF, extracted | met | setup -8.3 ps at SS (cfg_rdata into the bridge), -27.6 ps at FF (rx_valid to a clock-gate enable), open; hold +5.8 ps at FF, +34.2 ps at SS | runs/pimc_branch_route_repair.rst, scripts/flat_timing/run.py |
-| insertion delay, top port to every sink | at most 595 ps | 573.5 ps at SS, 360.1 ps at FF | runs/pimc_branch_route_repair.rst, scripts/flat_timing/run.py |
+| setup and hold flat, all modes, SS and FF, extracted | met | met on closing run 2's partition and top trial 4 without route repair: setup +12.3 ps at SS, +260.8 ps at FF; hold +34.9 ps at SS, +9.4 ps at FF; no unannotated net | runs/top_trials_3_4.rst, scripts/flat_timing/run.py |
+| insertion delay, top port to every sink | at most 595 ps | 536.2 ps at SS, 341.8 ps at FF (same run) | runs/top_trials_3_4.rst, scripts/flat_timing/run.py |
 | SLVT share of cells | at most 32% | 0% (RVT and LVT only) | scripts/check_slvt.py on the route repair's and the top's netlists |
 | channel between partitions | at most 12 um | 4.1 um | runs/pimc_top_place.rst |
 | static IR drop per rail | at most 2.5% (0.5% partition, 2.0% top) | VDD 0.308% + 1.451% = 1.758%, VSS 0.300% + 1.394% = 1.694%, each SRAM at 2.5 mW, top on the bump model | runs/pimc_top_final.rst, scripts/check_ir_sum.py |
 | partition routing and DRC after the route repair | clean | closing run 2: no routing marker after one mending round, DRC and LVS pass | runs/closing_run_2.rst |
-| top routing and DRC | clean | rebuild 3: 4 routing markers at one place on M3; trial 2: 7 markers at 2 places after the route repair, whose mending round stopped at 126 violations; open | runs/rebuild_3.rst, runs/closing_run_2.rst |
+| top routing and DRC | clean | trial 4 without route repair: no routing marker; DRC and LVS not run on it; trial 2: 7 markers after its held route; open | runs/top_trials_3_4.rst |
 | partition port budgets revised from flat timing | once | cfg_addr 460, cfg_wdata 495, cfg_write 420, cfg_rdata 665 ps; hold basis_data -60, rx_data -50, basis_valid and core_rst_n -25, scan_in -20, rx_valid -15 ps | runs/pimc_branch_route_repair.rst, scripts/port_budget/run.py |
 
 ## RTL freeze
