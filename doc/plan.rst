@@ -849,8 +849,8 @@ table gives each target against its run).
    * - top port-register clock spread
      - open: 45.5 ps against 45.2 ps on that database, 2 of 428 over, after the tree was buffered
        every 60 um with the leaf split kept to leaf nets (78.0 ps in trial 3 with the stock tree);
-       the route repair's port step brought it to 36.3 ps in trial 4, but that trial's full route
-       of every net left hold at -32.3 ps at FF, and the held route has not run with this tree
+       the route repair's port step brought it to 36.3 ps in trial 4, but after that trial's
+       repairs hold fell to -32.3 ps (full route) and -33.5 ps (held route) at FF
    * - flat timing and insertion
      - met on closing run 2's partition and trial 4 without route repair: setup +12.3 ps at SS,
        hold +9.4 ps at FF, insertion 536.2 ps at SS against 595 ps

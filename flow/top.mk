@@ -80,10 +80,8 @@ top-cts: top-place
 # with the top's hook) and written again before the fill; the stamp file, newer than the database,
 # marks it done. The repair's nets are routed around the others' held wiring, with mending and, if
 # that fails, a full route as the fallback. TOP_REPAIR_ROUTE=full routes every net again from the
-# kept guides (ROUTE_REPAIR_FULL=1) at once: in top trials 3 and 4 that route was clean, but the new
-# wiring of every net, after the hold buffers that the extracted routing had shown surplus were
-# taken out, left hold at -23.5 and -32.3 ps at FF (flow's extraction; sign-off read -23.5 ps on
-# trial 3), so it is not the default.
+# kept guides (ROUTE_REPAIR_FULL=1) at once; it was clean in top trials 3 and 4, and the held route
+# was clean in trial 4 too (runs/top_trials_3_4.rst).
 TOP_REPAIR_ROUTE ?= held
 TOP_ROUTE_REPAIRED = $(TOP_RESULTS)/5_2_route.repaired
 TOP_REPAIR_ARGS = RUN_SCRIPT=$(TOP_ROOT)/flow/pimc_branch/route_repair.tcl \

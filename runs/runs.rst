@@ -233,3 +233,12 @@ Runs
      - routing 0 markers; DRC not run
      - port-register clock spread 45.5 ps at SS (2 of 428 over the 45.2 ps limit); clock-pin
        slew 42.5 ps
+   * - pimc_top trial 4h (trial 4's detailed route, route repair with the held route)
+     - pimc_top
+     - route repair with the held route (runs/top_trials_3_4.rst)
+     - +20.6 ps (flow's extraction)
+     - 0
+     - -33.5 ps at FF (flow's extraction)
+     - 0 (global route)
+     - held route 0 violations
+     - the same hold loss as with the full route

@@ -154,8 +154,19 @@ and trial 4u's top (the same from its sign-off run) passed in both modes at both
      - +9.4 ps (a scan link inside u_branch0's Givens engine)
      - 341.8 and 279.0 ps
 
+The route repair of trial 4's detailed route was then run once more with the held route of the
+repair's nets in place of the full route ("trial 4h", 10 threads, 02:15 to 02:37): the same hook
+and repair (529 surplus hold buffers out, 114 cells in, repaired setup +32.3, hold +15.0 ps), 346
+held nets over new cells routed again, 0 violations, and after routing setup +20.6 ps, hold
+-33.5 ps at FF, TNS -2,163.8 ps (flow). Hold thus fell by the same amount with either route. What
+trials 3, 4 and 4h share, and trial 2 (-10.1 ps) did not, is the placement estimate of the changed
+clock nets before the repairs (``ports_estimate_changed``): it leaves the estimator on placement
+parasitics, so every net that the surplus-hold step and the repairs change is estimated, not
+extracted, and placement parasitics read wire delay longer than the extraction does (on the clock
+tree 532.6 ps of mean latency against 441.0 ps), which flatters hold. The hook no longer calls it;
+this has not run.
+
 So the tree alone brings the top within 0.3 ps of every limit that these checks judge, and the
-route repair's port step closes the spread (36.3 ps on trial 4), but its full route breaks hold.
-The held route of the repair's nets is the default again (``TOP_REPAIR_ROUTE``); it has not run
-with the new tree. Not run on any of these trials: DRC, LVS, IR, the levels check and the own checks other than flat
+route repair's port step closes the spread (36.3 ps on trial 4), while its repairs, as run here,
+break hold. The held route of the repair's nets is the default again (``TOP_REPAIR_ROUTE``). Not run on any of these trials: DRC, LVS, IR, the levels check and the own checks other than flat
 timing (SLVT share, scan shift, reset, IR sum).

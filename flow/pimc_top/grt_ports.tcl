@@ -239,7 +239,9 @@ proc ports_below {net cell} {
 # without the changed nets. On the same moves the estimate read the moved registers 2.1 ps early
 # on average (26 ps rms), but it reads a changed trunk net late: with it the step's own choices read
 # 125 port registers beyond the limit where the kept extraction read 27, so the step chooses on the
-# kept extraction and the estimate serves the repairs only.
+# kept extraction and the estimate serves the repairs only. The route repair's hook no longer calls
+# it: it leaves the estimator on placement parasitics, and hold after routing fell to -33.5 ps at FF
+# in top trial 4 (flow/pimc_top/route_repair_hook.tcl).
 proc ports_estimate_changed {} {
   set skip [dict create]
   foreach name $::ports_changed_nets {

@@ -19,7 +19,7 @@
 # from a net within 60 um (flow/pimc_top/grt_ports.tcl; at 30 um, eight groups of top trial 2 found
 # none, among them 14 receive registers 57 ps late whose leaf hung 40 um from an earlier net of the
 # tree). The clock nets that lose or gain a pin are routed again with the repair's nets
-# (::repair_hook_nets), and take a placement estimate for the repairs (ports_estimate_changed).
+# (::repair_hook_nets).
 # On rebuild 3's top, whose read-data gate hung behind two delay buffers, sign-off read its 32
 # registers up to 49.3 ps from the mean (limit 45.2 ps); the move here put them 6.9 ps from it.
 source $::env(TOP_ROOT)/flow/pimc_top/clock_balance_procs.tcl
@@ -39,7 +39,10 @@ if {[ports_balance 45.2 8 10 60] > 0} {
     }
     lappend ::repair_hook_nets $name
   }
-  ports_estimate_changed
+  # ports_estimate_changed is not called: with it, the repairs ran on placement parasitics for
+  # every net that they changed, and hold after routing came out at -23.5, -32.3 and -33.5 ps at
+  # FF (flow's extraction) in top trials 3 and 4, with the full route and with the held route
+  # alike, against -10.1 ps without it in trial 2
 }
 set merged {}
 if {[ports_surplus_hold 50 25 surplus_hold_routed.rpt] > 0} {

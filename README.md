@@ -37,9 +37,11 @@ judged by `signoff run` in full; the figures below name the run that measured th
   routing (no marker) in `signoff run --only slack,clocks,electrical,routing`, and missed the
   port-register spread by 0.3 ps (45.5 ps, 2 of 428 over); flat timing on it and closing run 2's
   partition passed in both modes at SS and FF (insertion 536.2 ps at SS). The route repair's port
-  step then closed the spread (36.3 ps), but its full route of every net left hold at -32.3 ps at
-  FF, so the held route is the default again and has not yet run with the new tree. DRC, LVS, IR
-  and the levels check have not run on these trials, and the top is not signed off.
+  step then closed the spread (36.3 ps), but after its repairs hold fell to -32.3 and -33.5 ps at
+  FF (flow's extraction) with the full route and with the held route alike; the placement estimate
+  of the changed clock nets, which left the repairs on placement parasitics, is taken out again and
+  has not run since. DRC, LVS, IR and the levels check have not run on these trials, and the top is
+  not signed off.
 - Rebuild 3 (runs/rebuild_3.rst) gave the partition its first SIGNOFF PASS from steps run by hand
   and the top's route repair on its extracted routing (setup -7.9 ps at SS on rx_valid, from
   -42.4 ps in closing run 1; structure passes).
@@ -80,7 +82,7 @@ integration.
 | partition clock latency (plan share, revised once from the routed trees) | at most 370 ps (first 250 ps) | 339.65 ps at SS to the latest register (mean 307.03 ps) | runs/closing_run_2.rst, views |
 | partition clock-pin slew at TT | at most 60 ps | 53.6 ps (closing run 2; 61.9 ps in rebuild 2) | runs/closing_run_2.rst, signoff clocks |
 | top setup WNS at SS, placed on the routed partition | within about 45 ps | +20.8 ps (ideal top clocks) | runs/pimc_top_place.rst |
-| top setup and hold, func and shift, SS/TT/FF, extracted | met | met on top trial 4 without route repair (closing run 2's partition): setup +23.0 ps at SS, hold +9.4 ps at FF; trial 4 with the route repair's full route: hold -32.3 ps at FF (flow's extraction) | runs/top_trials_3_4.rst, signoff slack |
+| top setup and hold, func and shift, SS/TT/FF, extracted | met | met on top trial 4 without route repair (closing run 2's partition): setup +23.0 ps at SS, hold +9.4 ps at FF; trial 4 with the route repair: hold -32.3 ps (full route) and -33.5 ps (held route) at FF (flow's extraction) | runs/top_trials_3_4.rst, signoff slack |
 | top electrical | met | met (rebuild 3, trials 2, 3 and 4) | runs/top_trials_3_4.rst |
 | top port-register clock spread at SS | at most 45.2 ps (5%) | trial 4 without route repair: 45.5 ps, 2 of 428 over; with the route repair's port step 36.3 ps, on a database whose full route missed hold; trial 3 (stock tree) 78.0 ps; open | runs/top_trials_3_4.rst, signoff clocks |
 | top tree to the partition clock pins (plan share, revised) | at most 220 ps (first 300 ps) | 186.2 ps (flow final report, extracted) | runs/pimc_top_final.rst |
