@@ -842,15 +842,13 @@ table gives each target against its run).
    * - partition input hold against the sign-off's extraction, register bus stages,
        radio-referenced TX and RX latency per corner, partition clock latency (revised split)
      - closed on closing run 2's and rebuild 3's partition figures
-   * - top setup and hold, clock-pin slew, electrical, routing markers
-     - met on top trial 4's detailed route without route repair, on closing run 2's partition
-       (setup +23.0 ps at SS, hold +9.4 ps at FF, slew 42.5 ps, no marker); DRC, LVS, IR and the
-       levels check not run on it
-   * - top port-register clock spread
-     - open: 45.5 ps against 45.2 ps on that database, 2 of 428 over, after the tree was buffered
-       every 60 um with the leaf split kept to leaf nets (78.0 ps in trial 3 with the stock tree);
-       the route repair's port step brought it to 36.3 ps in trial 4, but after that trial's
-       repairs hold fell to -32.3 ps (full route) and -33.5 ps (held route) at FF
+   * - top setup and hold, clock checks (port-register spread, clock-pin slew), electrical
+     - met on top trial 4r (8aa2bed, on closing run 2's partition): setup +23.3 ps at SS, hold
+       +8.8 ps at FF; the spread came from 63.3 to 45.5 ps by the tree buffered every 60 um with
+       the leaf split kept to leaf nets, and within the limit by the route repair's port step
+   * - top routing, DRC, LVS, IR, levels
+     - open: 9 routing markers at two places on trial 4r, whose mending rounds were not run;
+       DRC, LVS, IR and the levels check not judged on the current flow
    * - flat timing and insertion
      - met on closing run 2's partition and trial 4 without route repair: setup +12.3 ps at SS,
        hold +9.4 ps at FF, insertion 536.2 ps at SS against 595 ps

@@ -242,3 +242,13 @@ Runs
      - 0 (global route)
      - held route 0 violations
      - the same hold loss as with the full route
+   * - pimc_top trial 4r (trial 4's detailed route, route repair of 8aa2bed with the held route,
+       no mending round)
+     - pimc_top
+     - GDS; signoff --only slack,clocks,electrical,routing (runs/top_trials_3_4.rst)
+     - +23.3 ps (signoff)
+     - 0
+     - +8.8 ps at FF (signoff)
+     - 0 (global route)
+     - 9 routing markers at two places; DRC not run
+     - port-register clock spread and clock-pin slew pass; electrical passes

@@ -163,8 +163,10 @@ trials 3, 4 and 4h share, and trial 2 (-10.1 ps) did not, is the placement estim
 clock nets before the repairs (``ports_estimate_changed``): it leaves the estimator on placement
 parasitics, so every net that the surplus-hold step and the repairs change is estimated, not
 extracted, and placement parasitics read wire delay longer than the extraction does (on the clock
-tree 532.6 ps of mean latency against 441.0 ps), which flatters hold. The hook no longer calls it;
-this has not run.
+tree 532.6 ps of mean latency against 441.0 ps), which flatters hold. ``signoff run --only
+slack,clocks`` on trial 4h: port-register spread and clock-pin slew pass; setup +20.6 ps; hold
+-35.2 ps at FF (tx_data[47] into u_tx_in/out_data[47], 118 of 7,181 endpoints), -23.3 ps at TT,
+-2.7 ps at SS. The hook no longer calls the estimate (trial 4r below).
 
 So the tree alone brings the top within 0.3 ps of every limit that these checks judge, and the
 route repair's port step closes the spread (36.3 ps on trial 4), while its repairs, as run here,

@@ -13,7 +13,7 @@ CORDIC pipelines with preconditioned LMS. Each branch cleans one sample every
 ![pimc_branch after its route repair, closing run 2](runs/pimc_branch_closing_run_2.png)
 
 The partition of closing run 2 (runs/closing_run_2.rst), cells by unit: adaptation engine west,
-SRAM column, datapath east beside the pin edge. The top of trial 4 (runs/top_trials_3_4.rst), its
+SRAM column, datapath east beside the pin edge. The top of trial 4r (runs/top_trials_3_4.rst), its
 spine between the four partitions, is in runs/pimc_top_trial_4.png.
 
 ## Status
@@ -37,11 +37,12 @@ judged by `signoff run` in full; the figures below name the run that measured th
   routing (no marker) in `signoff run --only slack,clocks,electrical,routing`, and missed the
   port-register spread by 0.3 ps (45.5 ps, 2 of 428 over); flat timing on it and closing run 2's
   partition passed in both modes at SS and FF (insertion 536.2 ps at SS). The route repair's port
-  step then closed the spread (36.3 ps), but after its repairs hold fell to -32.3 and -33.5 ps at
-  FF (flow's extraction) with the full route and with the held route alike; the placement estimate
-  of the changed clock nets, which left the repairs on placement parasitics, is taken out again and
-  has not run since. DRC, LVS, IR and the levels check have not run on these trials, and the top is
-  not signed off.
+  step then closed the spread, but hold fell to -33.5 ps at FF after its repairs, which a placement
+  estimate of the changed clock nets had left on placement parasitics. Without that estimate
+  (8aa2bed), trial 4r's route repair passed slack (setup +23.3 ps at SS, hold +8.8 ps at FF), clocks
+  (spread and slew) and electrical in `signoff run`, and left 9 routing markers at two places,
+  whose mending rounds were not run. DRC, LVS, IR and the levels check have not been judged on
+  these trials, and the top is not signed off.
 - Rebuild 3 (runs/rebuild_3.rst) gave the partition its first SIGNOFF PASS from steps run by hand
   and the top's route repair on its extracted routing (setup -7.9 ps at SS on rx_valid, from
   -42.4 ps in closing run 1; structure passes).
@@ -82,9 +83,9 @@ integration.
 | partition clock latency (plan share, revised once from the routed trees) | at most 370 ps (first 250 ps) | 339.65 ps at SS to the latest register (mean 307.03 ps) | runs/closing_run_2.rst, views |
 | partition clock-pin slew at TT | at most 60 ps | 53.6 ps (closing run 2; 61.9 ps in rebuild 2) | runs/closing_run_2.rst, signoff clocks |
 | top setup WNS at SS, placed on the routed partition | within about 45 ps | +20.8 ps (ideal top clocks) | runs/pimc_top_place.rst |
-| top setup and hold, func and shift, SS/TT/FF, extracted | met | met on top trial 4 without route repair (closing run 2's partition): setup +23.0 ps at SS, hold +9.4 ps at FF; trial 4 with the route repair: hold -32.3 ps (full route) and -33.5 ps (held route) at FF (flow's extraction) | runs/top_trials_3_4.rst, signoff slack |
-| top electrical | met | met (rebuild 3, trials 2, 3 and 4) | runs/top_trials_3_4.rst |
-| top port-register clock spread at SS | at most 45.2 ps (5%) | trial 4 without route repair: 45.5 ps, 2 of 428 over; with the route repair's port step 36.3 ps, on a database whose full route missed hold; trial 3 (stock tree) 78.0 ps; open | runs/top_trials_3_4.rst, signoff clocks |
+| top setup and hold, func and shift, SS/TT/FF, extracted | met | met on top trial 4r (8aa2bed, closing run 2's partition): setup +23.3 ps at SS, hold +8.8 ps at FF | runs/top_trials_3_4.rst, signoff slack |
+| top electrical | met | met (rebuild 3, trials 2, 3, 4 and 4r) | runs/top_trials_3_4.rst |
+| top port-register clock spread at SS | at most 45.2 ps (5%) | met on trial 4r (36.3 ps on trial 4 with the same moves); 45.5 ps before the route repair's port step; 78.0 ps in trial 3 with the stock tree | runs/top_trials_3_4.rst, signoff clocks |
 | top tree to the partition clock pins (plan share, revised) | at most 220 ps (first 300 ps) | 186.2 ps (flow final report, extracted) | runs/pimc_top_final.rst |
 | scan shift through every chain, both levels | passes | 4 partition chains of 3,066 flops; 3 spine chains (1,472, 1,473, 59) and 16 partition chains at the top | scripts/scan_shift/run.py on the route repair's and the top's netlists |
 | no control output unknown after the minimum reset | passes | passes: no port or register read unknown, 16 of 7,859 reset flops X only through four-state pessimism and proved reset, 12 of 12 samples | scripts/reset_xcheck/run.py on closing run 1's top and rebuild 2's partition netlists |
@@ -94,7 +95,7 @@ integration.
 | channel between partitions | at most 12 um | 4.1 um | runs/pimc_top_place.rst |
 | static IR drop per rail | at most 2.5% (0.5% partition, 2.0% top) | VDD 0.308% + 1.451% = 1.758%, VSS 0.300% + 1.394% = 1.694%, each SRAM at 2.5 mW, top on the bump model | runs/pimc_top_final.rst, scripts/check_ir_sum.py |
 | partition routing and DRC after the route repair | clean | closing run 2: no routing marker after one mending round, DRC and LVS pass | runs/closing_run_2.rst |
-| top routing and DRC | clean | trial 4 without route repair: no routing marker; DRC and LVS not run on it; trial 2: 7 markers after its held route; open | runs/top_trials_3_4.rst |
+| top routing and DRC | clean | trial 4r: 9 routing markers at two places after the held route, whose mending rounds were not run; trial 4 without route repair: none; DRC and LVS not run on either; open | runs/top_trials_3_4.rst |
 | partition port budgets revised from flat timing | once | cfg_addr 460, cfg_wdata 495, cfg_write 420, cfg_rdata 665 ps; hold basis_data -60, rx_data -50, basis_valid and core_rst_n -25, scan_in -20, rx_valid -15 ps | runs/pimc_branch_route_repair.rst, scripts/port_budget/run.py |
 
 ## RTL freeze
