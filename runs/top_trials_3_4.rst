@@ -1,6 +1,8 @@
 Top trials 3 and 4: the port registers' clock, the route repair's full route and the tree
 ==========================================================================================
 
+Trial 4r, at the end, is the top's result on the flow of 8aa2bed.
+
 Both trials build the top from synthesis on closing run 2's partition (its views and GDS, which
 passed sign-off), with ``make top-final`` and the stages after a failure run by hand with the
 same scripts. ``signoff run signoff/pimc_top.toml --only ...`` judged each result in a folder of its
@@ -170,5 +172,38 @@ slack,clocks`` on trial 4h: port-register spread and clock-pin slew pass; setup 
 
 So the tree alone brings the top within 0.3 ps of every limit that these checks judge, and the
 route repair's port step closes the spread (36.3 ps on trial 4), while its repairs, as run here,
-break hold. The held route of the repair's nets is the default again (``TOP_REPAIR_ROUTE``). Not run on any of these trials: DRC, LVS, IR, the levels check and the own checks other than flat
+break hold. The held route of the repair's nets is the default again (``TOP_REPAIR_ROUTE``).
+Not run on any of these trials: DRC, LVS, IR, the levels check and the own checks other than flat
 timing (SLVT share, scan shift, reset, IR sum).
+
+Top trial 4r (8aa2bed: trial 4's detailed route, route repair without the estimate)
+-----------------------------------------------------------------------------------
+
+The route repair ran once more on trial 4's detailed route with the hook of 8aa2bed and the held
+route (8 threads, 02:38 to 03:01): the same port step (1 leaf buffer and 4 registers moved, 1 new
+leaf buffer, 37.3 ps at most as read), 81 of 406 hold buffers out as surplus, 105 cells in;
+repaired setup +23.8 ps, hold +15.1 ps; held route 0 violations; after routing setup +23.3 ps,
+hold +10.5 ps (flow). ``signoff run --only slack,clocks,electrical,routing``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - trial 4r
+   * - slack, func and shift at SS, TT and FF
+     - passes, 36 of 36 items: setup +23.3 ps at SS, hold +8.8 ps at FF
+   * - clocks
+     - passes: port-register spread within 45.2 ps at every corner, clock-pin slew
+   * - electrical
+     - passes, 13 of 13
+   * - routing
+     - fails: 9 markers at two places (M3 end-of-line between basis_data[0] and two neighbours
+       at 208.2, 164.7 and 208.2, 168.4 um; one M2 corner spacing inside u_basis/u_second)
+
+The held route's markers are what the mending rounds of ``make top-final`` (``flow/common/mend.mk``)
+route again; they were not run on this trial, which was driven stage by stage to fit the session.
+So on 8aa2bed's flow, timing, both clock checks and electrical pass on the top for the first time,
+and routing stands on 9 markers that have not had their mending round. A full ``signoff run`` on
+trial 4r was started at 03:04 and stopped unfinished to land these records; before it was stopped,
+placement, size, grid, structure, crossings, macros, parasitics, electrical, design, slack,
+corners, equiv, bench and rtl had passed. DRC, LVS, IR and the levels check have not been judged.
