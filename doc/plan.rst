@@ -848,7 +848,8 @@ table gives each target against its run).
        the leaf split kept to leaf nets, and within the limit by the route repair's port step
    * - top routing, DRC, LVS, IR, levels
      - open: 9 routing markers at two places on trial 4r, whose mending rounds were not run;
-       DRC, LVS, IR and the levels check not judged on the current flow
+       LVS and IR passed on it in an unfinished full sign-off run; DRC and the levels check not
+       judged on the current flow
    * - flat timing and insertion
      - met on closing run 2's partition and trial 4 without route repair: setup +12.3 ps at SS,
        hold +9.4 ps at FF, insertion 536.2 ps at SS against 595 ps

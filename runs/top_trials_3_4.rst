@@ -204,6 +204,9 @@ The held route's markers are what the mending rounds of ``make top-final`` (``fl
 route again; they were not run on this trial, which was driven stage by stage to fit the session.
 So on 8aa2bed's flow, timing, both clock checks and electrical pass on the top for the first time,
 and routing stands on 9 markers that have not had their mending round. A full ``signoff run`` on
-trial 4r was started at 03:04 and stopped unfinished to land these records; before it was stopped,
-placement, size, grid, structure, crossings, macros, parasitics, electrical, design, slack,
-corners, equiv, bench and rtl had passed. DRC, LVS, IR and the levels check have not been judged.
+trial 4r (``-j 10``, from 03:04, with the port-spread pending row of 8aa2bed still in place) was
+stopped unfinished at about 03:38 to land these records. By then placement, size, grid, structure,
+crossings, macros, parasitics, electrical, design, slack, corners, equiv, bench, rtl, constrained,
+exceptions, sdc, gatesim, power, coverage, ir (the top's static drop on the bump model), lvs and
+mutants had passed; clocks failed only on that pending row, under which nothing failed; routing
+failed on the 9 markers. DRC, antenna and the levels check had not finished and are not judged.

@@ -41,8 +41,9 @@ judged by `signoff run` in full; the figures below name the run that measured th
   estimate of the changed clock nets had left on placement parasitics. Without that estimate
   (8aa2bed), trial 4r's route repair passed slack (setup +23.3 ps at SS, hold +8.8 ps at FF), clocks
   (spread and slew) and electrical in `signoff run`, and left 9 routing markers at two places,
-  whose mending rounds were not run. DRC, LVS, IR and the levels check have not been judged on
-  these trials, and the top is not signed off.
+  whose mending rounds were not run. An unfinished full `signoff run` on trial 4r also passed IR,
+  LVS, gate-level simulation, mutants, coverage, power and the constraint checks; DRC, antenna and
+  the levels check have not been judged, and the top is not signed off.
 - Rebuild 3 (runs/rebuild_3.rst) gave the partition its first SIGNOFF PASS from steps run by hand
   and the top's route repair on its extracted routing (setup -7.9 ps at SS on rx_valid, from
   -42.4 ps in closing run 1; structure passes).
