@@ -32,7 +32,7 @@ Database stage
 The change is built on the frozen, routed ``pimc_branch`` database, whose
 outline, pins and abstract stay as they are. ``make -f flow/eco.mk eco`` runs
 the stage from ``build/flow/results/asap7/pimc_branch/repair`` (``ECO_FROZEN``)
-into ``build/eco`` (``ECO_BUILD``), on four threads. Each step keeps a content
+into ``build/eco`` (``ECO_BUILD``), on six threads. Each step keeps a content
 stamp of what it reads, so a step is redone only when its inputs change, and
 every later step follows it.
 

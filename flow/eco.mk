@@ -10,7 +10,8 @@ include $(ECO_ROOT)/flow/common/mend.mk
 ECO_BUILD ?= $(ECO_ROOT)/build/eco
 ECO_SOURCE = $(ECO_BUILD)/src
 ECO_WORK = $(ECO_BUILD)/flow
-ECO_CORES = 4
+# six threads: with every net routed again, the detailed route is the partition's whole route
+ECO_CORES = 6
 # every net routed again from its guides after the edit (flow/pimc_branch/eco_stage/eco.tcl); 0 routes
 # the changed nets alone around the others' held wiring
 ECO_ROUTE_FULL ?= 1
