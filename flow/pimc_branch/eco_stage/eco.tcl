@@ -43,14 +43,12 @@ proc eco_create {block name master_name pins touched_name} {
   return $inst
 }
 
-# ECO_ROUTE_FULL=1: the changed nets get new guides by an incremental global route, and every net is
-# then routed again by the detailed router from its guides (eco_route_all). The route of the changed
-# nets alone around the others' held wiring had 62,961 violations at 90% of its first pass after
-# 27 minutes on 8 threads (22 GB), on a change of 7,798 cells and 9,293 nets.
+# ECO_ROUTE_FULL=1: every wire is destroyed after the edit, and every net is routed again, globally
+# and in detail (eco_route_all). The route of the changed nets alone around the others' held wiring
+# had 62,961 violations at 90% of its first pass after 27 minutes on 8 threads (22 GB), on a change
+# of 7,798 cells and 9,293 nets. No incremental global route is started: ended after every wire was
+# destroyed, it routed all 93,066 nets one by one and had not finished after 65 minutes.
 set ::eco_full_route [expr {[env_var_exists_and_non_empty ECO_ROUTE_FULL] && $::env(ECO_ROUTE_FULL)}]
-if {$::eco_full_route} {
-  global_route -start_incremental
-}
 
 # cells before the change, fillers aside
 remove_fillers

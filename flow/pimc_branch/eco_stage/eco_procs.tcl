@@ -77,10 +77,10 @@ proc eco_report {label} {
   }
 }
 
-# Every signal wire destroyed and every net routed again from its guides: the changed nets' guides
-# come from the incremental global route that the caller started before its edits, the others' are
-# those of the frozen database. An old wire left beside a new route shorts with it, since the
-# detailed router routes every net that has a guide (flow/pimc_branch/route_repair.tcl).
+# Every signal wire destroyed and every net routed again, globally with the platform's layers and
+# adjustments (as the flow's global-route stage sets them) and then in detail. An old wire left
+# beside a new route shorts with it, since the detailed router routes every net that has a guide
+# (flow/pimc_branch/route_repair.tcl).
 proc eco_route_all {block results} {
   set destroyed 0
   foreach net [$block getNets] {
@@ -92,9 +92,7 @@ proc eco_route_all {block results} {
     }
   }
   eco_log "wires destroyed on $destroyed nets, every net routed again"
-  # a whole global route after the incremental one, as the route repair's full route does
-  # (flow/pimc_branch/route_repair.tcl), so that no net is left without a guide
-  global_route -end_incremental
+  # the platform's layers and adjustments were set by eco_load
   global_route -congestion_report_file $results/eco_congestion.rpt
   set drc $results/eco_full_drc.rpt
   set args [list -output_drc $drc -output_maze $results/eco_full_maze.log -verbose 1]
