@@ -93,11 +93,12 @@ proc eco_route_all {block results} {
   }
   eco_log "wires destroyed on $destroyed nets, every net routed again"
   # The placed database goes out first, for a look at the congestion. The platform's layers and
-  # adjustments were set by eco_load. Overflow left after 30 rounds is allowed, and the detailed
-  # router's verdict stands.
+  # adjustments were set by eco_load. Overflow left after 30 rounds stops the stage: a detailed
+  # route of the whole partition (90 min on 14 threads in closing run 2) is not started on it
+  # (runs/eco_stage_trials.rst).
   write_db $results/eco_placed.odb
   global_route -congestion_report_file $results/eco_congestion.rpt -congestion_iterations 30 \
-    -congestion_report_iter_step 5 -allow_congestion -verbose
+    -congestion_report_iter_step 5 -verbose
   set drc $results/eco_full_drc.rpt
   set args [list -output_drc $drc -output_maze $results/eco_full_maze.log -verbose 1]
   append_env_var args dbProcessNode -db_process_node 1

@@ -1,0 +1,72 @@
+ECO stage on closing run 2's partition: the full route and the band's congestion
+================================================================================
+
+The late change (weight leakage, ``eco/``) was run with ``make -f flow/eco.mk eco eco-except``
+on six threads, on closing run 2's routed partition (``build/flow/results/asap7/pimc_branch/repair``),
+with every net routed again after the edit (``ECO_ROUTE_FULL=1``). None of the three runs reached
+the detailed route, so the ECO design has no database, views or sign-off yet.
+
+The plan
+--------
+
+``eco-plan`` (``cones.py plan``, from the run before these) compares each register's next-state
+cone of the patched RTL's netlist with the frozen one::
+
+    cones: 9018 endpoints equal in structure, 3206 proved equal, 293 changed; 318 registers and
+    1 clock gates added, 0 registers removed; 7798 cells to copy
+
+The 293 changed endpoints are the bits of the 16 weight words of the weight update and the
+field's 5 register bits. The leak enters the same carry-save level as the LMS increment
+(doc/plan.rst), so each weight word's cone runs back through the increment's products to the
+registers before them: 7,798 cells are copied, and 2,392 frozen cells are left dead and removed.
+
+A trial of the plan that also takes a new cone's net from any frozen net of equal function
+(bit-parallel random simulation over the same register outputs and ports, 2,048 patterns, words
+with fewer than 128 ones or zeros never matched) found 2 such nets and 156 complements among the
+copied cones, which would save 14 of the 7,798 cells. The copied logic is thus new logic, not the
+frozen logic in another structure, and the trial was not kept.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what happened
+     - cause and change
+   * - 1 (88ea5a3, 04:33)
+     - edit, placement, clock and scan of the new registers; then
+       ``global_route -end_incremental`` after every wire was destroyed, where the session still
+       was, on one thread, when it was stopped 65 min after its start
+     - the incremental route that was started before the edit routes every net whose wire is
+       gone, one by one. 43ef1db: no incremental route in the full route; the whole global route
+       follows the wire removal
+   * - 2 (43ef1db, 05:35)
+     - the session was in the maze stage of the whole global route (``mazeRouteMSMD``, read by
+       gdb) 38 min after its start, with no report; stopped. The flow's own global route of the
+       same partition took 77 s
+     - overflow. 838d356: the placed database is written first, and the route reports its rounds
+       and allows overflow after 30 of them
+   * - 3 (838d356, 06:14)
+     - overflow in 5,354 gcells after 5 rounds and 3,718 after 10, about 2 min a round; stopped
+       after 13 rounds, at 06:34, to free the cores for the frozen design's closing run
+     - below
+
+The band's congestion
+---------------------
+
+The placed database of run 3 (``eco_placed.odb``) was read in 10 um bins (cell area over bin area;
+taps and fill left out). The partition's cells fill 51.0% of its core; the 7,806 new cells
+(848 um2) sit between x = 90 and 140 um and y = 30 and 90 um, where they bring the bins to 72 to
+84%, against 45 to 63% over most of the core. The bins of x = 120 to 140 um below the SRAMs held
+0 to 30% before the change and 57 to 74% after it, 40 to 48 points of it new cells. The overflow
+of run 3 lies in the same place: 3,718 gcells after 10 rounds, almost all in x = 100 to 140 um,
+y = 20 to 80 um.
+
+The stage places each new cell in the nearest 2 um bin that stays under 75% of its area
+(``flow/pimc_branch/eco_stage/eco.tcl``), with the weight update's cells drawn into its band
+(x = 90.3 to 132.0 um, y = 7.3 to 98.0 um). With the band already near 60% and 848 um2 to add, the
+limit lets the copies pack the band and the room under the SRAMs to three quarters. The next run
+needs a lower bin limit, near the partition's mean, and a band widened west, where the bins read
+45 to 63%, judged at the global route (overflow) before any detailed route.
