@@ -58,11 +58,11 @@ The band's congestion
 
 The placed database of run 3 (``eco_placed.odb``) was read in 10 um bins (cell area over bin area;
 taps and fill left out). The partition's cells fill 51.0% of its core; the 7,806 new cells
-(848 um2) sit between x = 90 and 140 um and y = 30 and 90 um, where they bring the bins to 72 to
-84%, against 45 to 63% over most of the core. The bins of x = 120 to 140 um below the SRAMs held
-0 to 30% before the change and 57 to 74% after it, 40 to 48 points of it new cells. The overflow
-of run 3 lies in the same place: 3,718 gcells after 10 rounds, almost all in x = 100 to 140 um,
-y = 20 to 80 um.
+(848 um2) sit between x = 90 and 140 um and y = 30 and 90 um, where they bring the bins to 70 to
+85%, against 45 to 63% over most of the core. Between the two SRAMs (x = 110 to 140 um,
+y = 40 to 80 um) the bins held 16 to 45% without the new cells and 71 to 77% with them; in the
+band's west half (x = 90 to 110 um) 43 to 64% and 70 to 75%. The overflow of run 3 lies in the
+same place: 3,718 gcells after 10 rounds, almost all in x = 100 to 140 um, y = 20 to 80 um.
 
 The stage places each new cell in the nearest 2 um bin that stays under 75% of its area
 (``flow/pimc_branch/eco_stage/eco.tcl``), with the weight update's cells drawn into its band
