@@ -204,13 +204,13 @@ foreach pass {1 2 3 4 5 6} {
     dict set place $name [list $x $y]
   }
 }
-# Each new cell goes to the nearest bin of 2 um that has room under 60% of its area, counting the
+# Each new cell goes to the nearest bin of 2 um that has room under 75% of its area, counting the
 # cells already there. A first run that placed the cones' 8,000 cells at their targets alone packed
-# the band, and the global route had not settled its overflow after 40 minutes; at 75% the copies
-# still packed the band and the room between the SRAMs to 70-85% in 10 um bins, against the
-# partition's mean of 51%, and the global route overflowed there (runs/eco_stage_trials.rst).
+# the band, and the global route had not settled its overflow after 40 minutes. A limit of 60%
+# spread them 18.7 um from their targets, against 11.4 um, and left more overflow after five global
+# route rounds (8,557 gcells against 5,354; runs/eco_stage_trials.rst).
 set step [expr {2 * $unit}]
-set limit [expr {0.60 * $step * $step}]
+set limit [expr {0.75 * $step * $step}]
 set columns [expr {([$core xMax] - [$core xMin]) / $step}]
 set rows [expr {([$core yMax] - [$core yMin]) / $step}]
 array set occupied {}
