@@ -3,7 +3,7 @@ ECO stage on closing run 2's partition: the full route and the band's congestion
 
 The late change (weight leakage, ``eco/``) was run with ``make -f flow/eco.mk eco eco-except``
 on six threads, on closing run 2's routed partition (``build/flow/results/asap7/pimc_branch/repair``),
-with every net routed again after the edit (``ECO_ROUTE_FULL=1``). None of the three runs reached
+with every net routed again after the edit (``ECO_ROUTE_FULL=1``). None of the four runs reached
 the detailed route, so the ECO design has no database, views or sign-off yet.
 
 The plan
@@ -52,6 +52,13 @@ Runs
      - overflow in 5,354 gcells after 5 rounds and 3,718 after 10, about 2 min a round; stopped
        after 13 rounds, at 06:34, to free the cores for the frozen design's closing run
      - below
+   * - 4 (47ec0b2, 07:39)
+     - new cells in 2 um bins under 60% of their area instead of 75%: spread 18.7 um on average
+       from their targets (11.4 um in run 3); overflow in 8,557 gcells after 5 rounds (5,354 in
+       run 3), about 1,100 in each 20 um bin of x = 100 to 140 um, y = 0 to 80 um, the lower
+       SRAM's pin edge included; stopped after 7 rounds
+     - a wider spread lengthens the copies' nets into the frozen logic more than it relieves the
+       band; reverted (dbb58e1)
 
 The band's congestion
 ---------------------
@@ -67,6 +74,9 @@ same place: 3,718 gcells after 10 rounds, almost all in x = 100 to 140 um, y = 2
 The stage places each new cell in the nearest 2 um bin that stays under 75% of its area
 (``flow/pimc_branch/eco_stage/eco.tcl``), with the weight update's cells drawn into its band
 (x = 90.3 to 132.0 um, y = 7.3 to 98.0 um). With the band already near 60% and 848 um2 to add, the
-limit lets the copies pack the band and the room under the SRAMs to three quarters. The next run
-needs a lower bin limit, near the partition's mean, and a band widened west, where the bins read
-45 to 63%, judged at the global route (overflow) before any detailed route.
+limit lets the copies pack the band and the room between the SRAMs to three quarters. Run 4 showed
+that spreading the copies by a lower limit alone makes the overflow worse: the demand is the
+copies' wiring to the frozen logic that they read and drive, not the cell density alone. What is
+open: a placement of the new cells that weighs their nets (the global placer on the new cells with
+every frozen cell fixed), or a smaller patch; both are to be judged at the global route before any
+detailed route.
