@@ -843,20 +843,27 @@ table gives each target against its run).
        radio-referenced TX and RX latency per corner, partition clock latency (revised split)
      - closed on closing run 2's and rebuild 3's partition figures
    * - top setup and hold, clock checks (port-register spread, clock-pin slew), electrical
-     - met on top trial 4r (8aa2bed, on closing run 2's partition): setup +23.3 ps at SS, hold
-       +8.8 ps at FF; the spread came from 63.3 to 45.5 ps by the tree buffered every 60 um with
-       the leaf split kept to leaf nets, and within the limit by the route repair's port step
+     - met on top run 5 (``make top-final`` on closing run 2's partition): setup +23.3 ps at SS,
+       hold +8.8 ps at FF, spread 37.3 ps against 45.2 ps; the spread came from 63.3 to 45.5 ps by
+       the tree buffered every 60 um with the leaf split kept to leaf nets, and within the limit
+       by the route repair's port step
    * - top routing, DRC, LVS, IR, levels
-     - open: 9 routing markers at two places on trial 4r, whose mending rounds were not run;
-       LVS and IR passed on it in an unfinished full sign-off run; DRC and the levels check not
-       judged on the current flow
+     - passed on top run 5: no routing marker after the first mending round, DRC 0 violations,
+       LVS, IR (top 1.529%) and the levels check on closing run 2's partition
+   * - top, every sign-off check
+     - every check of the design passed on top run 5 (it failed only on a pending row under which
+       nothing failed any more, since removed); its run again with the empty pending list had not
+       ended when this was written
+   * - closing run (one ``make signoff`` from an empty build folder)
+     - open: the chain takes longer than six hours (partition 4 h 6 min to its views, top about
+       2 h, the top's sign-off 1 h 40 min); closing run 3 was started and not finished
    * - flat timing and insertion
-     - met on closing run 2's partition and trial 4 without route repair: setup +12.3 ps at SS,
-       hold +9.4 ps at FF, insertion 536.2 ps at SS against 595 ps
+     - met on closing run 2's partition and top run 5: setup +14.1 ps at SS, hold +9.4 ps at FF,
+       insertion 536.2 ps at SS against 595 ps
    * - late change (ECO)
-     - specified, reviewed and written; its stage's routing has not finished on a frozen
-       partition (the held route of the changed nets was stopped; the full route that replaces
-       it has not run), and none of its sign-off runs has been made
+     - specified, reviewed and written; its stage on the database copies 7,798 cells into the
+       weight-update band, and the global route overflows there (runs/eco_stage_trials.rst); no
+       ECO database, sign-off run, hand-off or release yet
 
 Late change: weight leakage
 ---------------------------

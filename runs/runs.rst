@@ -252,3 +252,13 @@ Runs
      - 0 (global route)
      - 9 routing markers at two places; DRC not run
      - port-register clock spread and clock-pin slew pass; electrical passes
+   * - pimc_top run 5 (make top-final on closing run 2's partition, flow of f5e9544; route repair
+       with the held route and two mending rounds)
+     - pimc_top
+     - GDS and bump model; full sign-off with --record (runs/top_run_5.rst)
+     - +23.3 ps (signoff)
+     - 0
+     - +8.8 ps at FF (signoff)
+     - 0 (global route)
+     - 0 routing markers after the first mending round; DRC 0 violations, LVS passes
+     - port-register clock spread 37.3 ps at SS; clock-pin slew 42.5 ps; IR 1.529% (top's share)

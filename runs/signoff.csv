@@ -33,16 +33,16 @@ pimc_top,bench_access_write_cycles_min,7
 pimc_top,bench_cancellation_db,34.832
 pimc_top,bench_clean_interval_cycles,9
 pimc_top,bench_rx_latency_cycles,6
-pimc_top,cell_area_um2,5093.74
+pimc_top,cell_area_um2,5023.98
 pimc_top,core_area_um2,128099
 pimc_top,die_area_um2,130478
 pimc_top,excepted_endpoints,966
 pimc_top,exceptions,13
-pimc_top,hold_slack_ns,0.002213
+pimc_top,hold_slack_ns,0.0088
 pimc_top,max_delays_ns,6.7276
 pimc_top,period_ns,0.9042
-pimc_top,power_mw,151.263
-pimc_top,setup_slack_ns,-0.042432
+pimc_top,power_mw,151.035
+pimc_top,setup_slack_ns,0.023295
 pimc_top,synth_cells,28612
 pimc_top,timed_endpoints,15025
-pimc_top,wire_length_um,232963
+pimc_top,wire_length_um,231555

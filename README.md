@@ -13,57 +13,63 @@ CORDIC pipelines with preconditioned LMS. Each branch cleans one sample every
 ![pimc_branch after its route repair, closing run 2](runs/pimc_branch_closing_run_2.png)
 
 The partition of closing run 2 (runs/closing_run_2.rst), cells by unit: adaptation engine west,
-SRAM column, datapath east beside the pin edge. The top of trial 4r (runs/top_trials_3_4.rst), its
-spine between the four partitions, is in runs/pimc_top_trial_4.png.
+SRAM column, datapath east beside the pin edge. The top of run 5 (runs/top_run_5.rst), its spine
+between the four partitions, is in runs/pimc_top_run_5.png.
 
 ## Status
 
-The design is not signed off. Both levels have been built at full size (TAPS = 2) to GDS and
-judged by `signoff run` in full; the figures below name the run that measured them.
+The design is not signed off as a whole: the partition has SIGNOFF PASS (closing run 2), and on
+the same partition GDS every check of the top passed (top run 5); the top's run again with the
+stale pending row removed had not ended when these records were written, and the closing run from
+an empty build folder and the late change are open.
 
+- Top run 5 (runs/top_run_5.rst): `make top-final top-bumps` on closing run 2's partition (flow
+  of f5e9544, unchanged at the commit of these records). Its route repair balanced the port
+  registers' clock (431 registers, widest 45.5 ps from the mean before the port step) and held
+  the other nets' wiring; the first mending round cleared the 9 markers that trial 4r had kept,
+  and the second found none. `signoff run --record` on it passed every check of the design:
+  setup +23.3 ps at SS, hold +8.8 ps at FF, port-register spread 37.3 ps (limit 45.2 ps),
+  clock-pin slew 42.5 ps, electrical, no routing marker, DRC (0 violations), LVS, IR (1.529%),
+  levels, bench, gate-level simulation, mutants and coverage. It failed only on the pending row of
+  trial 4r's markers, under which nothing failed any more; the row is removed. The same configuration run again with the empty pending list (from 08:16) had passed every
+  check up to LVS when these records were written, DRC still running.
 - Closing run 2 (`make signoff` from an empty build folder, started at 8036e50;
-  runs/closing_run_2.rst) ran the partition's whole chain of make for the first time: base run,
-  route repair, one mending round that left no marker, finish, GDS and views, with every figure of
-  rebuild 3's partition reproduced. `signoff run` on it (20:05 to 21:00, with `--record`) gave **SIGNOFF PASS pimc_branch, 28 passed**: setup +12.1 ps at SS, hold +9.4 ps at FF, clock-pin slew 53.6 ps at TT, port-register spread 31.9 ps, no routing marker, DRC and LVS clean. The top's flow started beside that sign-off and
-  was stopped in its detailed route at 21:03 to land these records, so the top has not been judged
-  on the current flow, and the chain from an empty folder to both verdicts takes longer than six hours
-  (the partition alone 4 h 6 min to its views, on a shared machine).
-- Top trials 3 and 4 (runs/top_trials_3_4.rst) built the top from synthesis on closing run 2's
-  partition. The port registers' clock spread was traced to the top's tree: its upper nets ran up
-  to 158 um on one buffer, and the leaf split cut them and moved the copies, so that the receive
-  stage's registers came up to 71 ps late. With buffers every 60 um along the tree's branches and
-  the split kept to leaf nets (572e3f4), trial 4's detailed route, finished without route repair,
-  met setup (+23.0 ps at SS) and hold (+9.4 ps at FF), clock-pin slew (42.5 ps), electrical and
-  routing (no marker) in `signoff run --only slack,clocks,electrical,routing`, and missed the
-  port-register spread by 0.3 ps (45.5 ps, 2 of 428 over); flat timing on it and closing run 2's
-  partition passed in both modes at SS and FF (insertion 536.2 ps at SS). The route repair's port
-  step then closed the spread, but hold fell to -33.5 ps at FF after its repairs, which a placement
-  estimate of the changed clock nets had left on placement parasitics. Without that estimate
-  (8aa2bed), trial 4r's route repair passed slack (setup +23.3 ps at SS, hold +8.8 ps at FF), clocks
-  (spread and slew) and electrical in `signoff run`, and left 9 routing markers at two places,
-  whose mending rounds were not run. An unfinished full `signoff run` on trial 4r also passed IR,
-  LVS, gate-level simulation, mutants, coverage, power and the constraint checks; DRC, antenna and
-  the levels check have not been judged, and the top is not signed off.
-- Rebuild 3 (runs/rebuild_3.rst) gave the partition its first SIGNOFF PASS from steps run by hand
-  and the top's route repair on its extracted routing (setup -7.9 ps at SS on rx_valid, from
-  -42.4 ps in closing run 1; structure passes).
-- The top's port-register balance uses sign-off's measure (every register on a port path against
-  the mean of all the clock's registers), on the extracted routing in the top's route repair. In
-  top trial 2 (rebuild 3's partition views) it brought the spread from 63.9 ps to 58.4 ps but broke
-  the clock-pin slew limit and hold at FF; trials 3 and 4 above followed.
+  runs/closing_run_2.rst) ran the partition's whole chain of make for the first time and gave
+  **SIGNOFF PASS pimc_branch, 28 passed**: setup +12.1 ps at SS, hold +9.4 ps at FF, clock-pin
+  slew 53.6 ps at TT, port-register spread 31.9 ps, no routing marker, DRC and LVS clean. The top
+  of that run was stopped in its detailed route; top run 5 built it on the same partition.
+- The chain from an empty build folder to both verdicts (the partition 4 h 6 min to its views in
+  closing run 2, the top about 2 h to GDS in run 5 with its detailed route on 8 threads, and the
+  top's sign-off 1 h 40 min, most of it DRC) takes longer than six hours. Closing run 3 (`make
+  signoff` without the ECO, from an empty build folder, started at 838d356 at 06:34) had reached
+  the first optimization round of the partition's detailed route when these records were written, and was not finished; its partition's inputs
+  equal closing run 2's.
+- Top trials 3 and 4 (runs/top_trials_3_4.rst) found the cause of the port registers' clock
+  spread in the top's tree (upper nets up to 158 um on one buffer, cut and moved by the leaf
+  split): with buffers every 60 um along the branches and the split kept to leaf nets (572e3f4)
+  the spread before the port step fell from 63.3 to 45.5 ps. A placement estimate of the changed
+  clock nets in the route repair's hook left hold at -23.5 to -33.5 ps at FF after routing; it is
+  no longer made (8aa2bed).
+- Flat timing of the frozen design (own check) on closing run 2's partition and top run 5
+  (sign-off's netlists and extraction) passed in both modes at SS and FF: setup +14.1 ps at SS,
+  hold +9.4 ps at FF, insertion 536.2 ps at SS and 341.2 ps at FF, no unannotated net; the IR sum,
+  SLVT share, floorplan, scan shift and reset checks passed on the same netlists.
 - The own reset check proves, in two-state logic, the 16 flops that stay X in the four-state
   simulation through the netlist's reconvergent hold paths; the mutation check catches 28 of 30 at
-  both levels (`signoff run --only mutants` on 737f9e5, again in rebuild 3's partition sign-off).
+  both levels.
 
-What misses stands in `signoff/pending`. The late change (weight leakage at branch offset 0x014) is
-specified and reviewed, and its model, RTL and tests stand as patches in `eco/`. Its stage on the
-routed database (`make eco`) has run end to end on an earlier routed partition; on rebuild 3's
-partition its held route's first pass reached 90% after 27 min on 8 threads with 62,961 violations
-and was stopped for memory (runs/closing_run_2.rst). The stage now routes every net again from its
-guides after the edit (`ECO_ROUTE_FULL=1`, the default), which has not run yet. Its sign-off
-configurations (`signoff/pimc_branch_eco.toml`, `signoff/pimc_top_eco.toml` and the frozen bench on
-the ECO design, `signoff/pimc_branch_frozen_bench.toml`) are written, and `make signoff` builds and
-judges the ECO design beside the frozen one. None of the ECO's sign-off runs has been made yet.
+What stays open: the closing run (one `make signoff` from an empty build folder to both
+verdicts), the late change on the database, its sign-off, the hand-off views from it and the
+release. The late change (weight leakage at branch offset 0x014) is specified and reviewed, and
+its model, RTL and tests stand as patches in `eco/`. Its stage on the routed database (`make eco`)
+copies 7,798 cells of the changed registers' cones into closing run 2's partition; in four runs
+(runs/eco_stage_trials.rst) none reached the detailed route: the copies pack the weight-update
+band and the room between the SRAMs to 70-85% in 10 um bins, and the global route overflows
+there (5,354 gcells after five rounds; 8,557 when the copies were spread wider). The stage now
+stops on overflow left after 30 rounds. Its sign-off configurations
+(`signoff/pimc_branch_eco.toml`, `signoff/pimc_top_eco.toml` and the frozen bench on the ECO
+design, `signoff/pimc_branch_frozen_bench.toml`) are written, and `make signoff` builds and judges
+the ECO design beside the frozen one; none of the ECO's sign-off runs has been made.
 `make handoff` writes the hand-off views, and doc/integration.rst describes the block for chip
 integration.
 
@@ -84,19 +90,19 @@ integration.
 | partition clock latency (plan share, revised once from the routed trees) | at most 370 ps (first 250 ps) | 339.65 ps at SS to the latest register (mean 307.03 ps) | runs/closing_run_2.rst, views |
 | partition clock-pin slew at TT | at most 60 ps | 53.6 ps (closing run 2; 61.9 ps in rebuild 2) | runs/closing_run_2.rst, signoff clocks |
 | top setup WNS at SS, placed on the routed partition | within about 45 ps | +20.8 ps (ideal top clocks) | runs/pimc_top_place.rst |
-| top setup and hold, func and shift, SS/TT/FF, extracted | met | met on top trial 4r (8aa2bed, closing run 2's partition): setup +23.3 ps at SS, hold +8.8 ps at FF | runs/top_trials_3_4.rst, signoff slack |
-| top electrical | met | met (rebuild 3, trials 2, 3, 4 and 4r) | runs/top_trials_3_4.rst |
-| top port-register clock spread at SS | at most 45.2 ps (5%) | met on trial 4r (36.3 ps on trial 4 with the same moves); 45.5 ps before the route repair's port step; 78.0 ps in trial 3 with the stock tree | runs/top_trials_3_4.rst, signoff clocks |
+| top setup and hold, func and shift, SS/TT/FF, extracted | met | met on top run 5 (closing run 2's partition): setup +23.3 ps at SS, hold +8.8 ps at FF | runs/top_run_5.rst, signoff slack |
+| top electrical | met | met on top run 5 (and rebuild 3, trials 2, 3, 4 and 4r) | runs/top_run_5.rst |
+| top port-register clock spread at SS | at most 45.2 ps (5%) | 37.3 ps on top run 5; 45.5 ps before the route repair's port step; 78.0 ps in trial 3 with the stock tree | runs/top_run_5.rst, signoff clocks |
 | top tree to the partition clock pins (plan share, revised) | at most 220 ps (first 300 ps) | 186.2 ps (flow final report, extracted) | runs/pimc_top_final.rst |
-| scan shift through every chain, both levels | passes | 4 partition chains of 3,066 flops; 3 spine chains (1,472, 1,473, 59) and 16 partition chains at the top | scripts/scan_shift/run.py on the route repair's and the top's netlists |
-| no control output unknown after the minimum reset | passes | passes: no port or register read unknown, 16 of 7,859 reset flops X only through four-state pessimism and proved reset, 12 of 12 samples | scripts/reset_xcheck/run.py on closing run 1's top and rebuild 2's partition netlists |
-| setup and hold flat, all modes, SS and FF, extracted | met | met on closing run 2's partition and top trial 4 without route repair: setup +12.3 ps at SS, +260.8 ps at FF; hold +34.9 ps at SS, +9.4 ps at FF; no unannotated net | runs/top_trials_3_4.rst, scripts/flat_timing/run.py |
-| insertion delay, top port to every sink | at most 595 ps | 536.2 ps at SS, 341.8 ps at FF (same run) | runs/top_trials_3_4.rst, scripts/flat_timing/run.py |
-| SLVT share of cells | at most 32% | 0% (RVT and LVT only) | scripts/check_slvt.py on the route repair's and the top's netlists |
+| scan shift through every chain, both levels | passes | 4 partition chains of 3,066 flops; 3 spine chains (1,472, 1,473, 59) and 16 partition chains at the top | scripts/scan_shift/run.py on closing run 2's and top run 5's final netlists |
+| no control output unknown after the minimum reset | passes | passes: no port or register read unknown (156 reads), 16 reset flops X only through four-state pessimism and proved reset, 12 of 12 samples | scripts/reset_xcheck/run.py on closing run 2's and top run 5's synthesized netlists |
+| setup and hold flat, all modes, SS and FF, extracted | met | met on closing run 2's partition and top run 5: setup +14.1 ps at SS, +266.8 ps at FF; hold +34.9 ps at SS, +9.4 ps at FF; no unannotated net | runs/top_run_5.rst, scripts/flat_timing/run.py |
+| insertion delay, top port to every sink | at most 595 ps | 536.2 ps at SS, 341.2 ps at FF (same run) | runs/top_run_5.rst, scripts/flat_timing/run.py |
+| SLVT share of cells | at most 32% | 0% (RVT and LVT only; 417,535 cells flat) | scripts/check_slvt.py on closing run 2's partition and top run 5 |
 | channel between partitions | at most 12 um | 4.1 um | runs/pimc_top_place.rst |
-| static IR drop per rail | at most 2.5% (0.5% partition, 2.0% top) | VDD 0.308% + 1.451% = 1.758%, VSS 0.300% + 1.394% = 1.694%, each SRAM at 2.5 mW, top on the bump model | runs/pimc_top_final.rst, scripts/check_ir_sum.py |
+| static IR drop per rail | at most 2.5% (0.5% partition, 2.0% top) | VDD 0.4431% + 1.4274% = 1.8705%, VSS 0.4561% + 1.5290% = 1.9851% (closing run 2's partition and top run 5 sign-off runs; top on the bump model) | runs/top_run_5.rst, scripts/check_ir_sum.py |
 | partition routing and DRC after the route repair | clean | closing run 2: no routing marker after one mending round, DRC and LVS pass | runs/closing_run_2.rst |
-| top routing and DRC | clean | trial 4r: 9 routing markers at two places after the held route, whose mending rounds were not run; trial 4 without route repair: none; DRC and LVS not run on either; open | runs/top_trials_3_4.rst |
+| top routing and DRC | clean | top run 5: 9 markers after the held route, none after the first mending round; DRC 0 violations (273 of 1,365 windows), LVS passes | runs/top_run_5.rst, signoff routing, drc, lvs |
 | partition port budgets revised from flat timing | once | cfg_addr 460, cfg_wdata 495, cfg_write 420, cfg_rdata 665 ps; hold basis_data -60, rx_data -50, basis_valid and core_rst_n -25, scan_in -20, rx_valid -15 ps | runs/pimc_branch_route_repair.rst, scripts/port_budget/run.py |
 
 ## RTL freeze
