@@ -851,9 +851,8 @@ table gives each target against its run).
      - passed on top run 5: no routing marker after the first mending round, DRC 0 violations,
        LVS, IR (top 1.529%) and the levels check on closing run 2's partition
    * - top, every sign-off check
-     - every check of the design passed on top run 5 (it failed only on a pending row under which
-       nothing failed any more, since removed); its run again with the empty pending list had not
-       ended when this was written
+     - closed on top run 5: SIGNOFF PASS pimc_top, 29 passed (run again after the removal of a pending row under which
+       nothing failed any more)
    * - closing run (one ``make signoff`` from an empty build folder)
      - open: the chain takes longer than six hours (partition 4 h 6 min to its views, top about
        2 h, the top's sign-off 1 h 40 min); closing run 3 was started and not finished

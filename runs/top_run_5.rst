@@ -65,7 +65,8 @@ flow of another build folder; build/signoff/pimc_top)::
 Every check passed on the design; routing failed only on the pending row of trial 4r's markers,
 under which nothing failed any more (no marker of the router's checker). The row was removed, and
 the same configuration was run again on the same databases with the empty pending list
-(build/signoff/pimc_top_2, from 08:16): when these records were written it had passed every check up to LVS, with DRC still running.
+(build/signoff/pimc_top_2, from 08:16): it ended at 10:12 with
+**SIGNOFF PASS pimc_top, 29 passed**.
 
 .. list-table::
    :header-rows: 1

@@ -18,10 +18,9 @@ between the four partitions, is in runs/pimc_top_run_5.png.
 
 ## Status
 
-The design is not signed off as a whole: the partition has SIGNOFF PASS (closing run 2), and on
-the same partition GDS every check of the top passed (top run 5); the top's run again with the
-stale pending row removed had not ended when these records were written, and the closing run from
-an empty build folder and the late change are open.
+Both levels have SIGNOFF PASS on one partition GDS: the partition in closing run 2 and the top in
+top run 5 (**SIGNOFF PASS pimc_top, 29 passed**). The design is still not signed off as a whole: the closing run from an
+empty build folder to both verdicts has not been completed, and the late change is open.
 
 - Top run 5 (runs/top_run_5.rst): `make top-final top-bumps` on closing run 2's partition (flow
   of f5e9544, unchanged at the commit of these records). Its route repair balanced the port
@@ -31,8 +30,8 @@ an empty build folder and the late change are open.
   setup +23.3 ps at SS, hold +8.8 ps at FF, port-register spread 37.3 ps (limit 45.2 ps),
   clock-pin slew 42.5 ps, electrical, no routing marker, DRC (0 violations), LVS, IR (1.529%),
   levels, bench, gate-level simulation, mutants and coverage. It failed only on the pending row of
-  trial 4r's markers, under which nothing failed any more; the row is removed. The same configuration run again with the empty pending list (from 08:16) had passed every
-  check up to LVS when these records were written, DRC still running.
+  trial 4r's markers, under which nothing failed any more; the row is removed, and the same
+  configuration run again with the empty pending list (08:16 to 10:12) gave **SIGNOFF PASS pimc_top, 29 passed**.
 - Closing run 2 (`make signoff` from an empty build folder, started at 8036e50;
   runs/closing_run_2.rst) ran the partition's whole chain of make for the first time and gave
   **SIGNOFF PASS pimc_branch, 28 passed**: setup +12.1 ps at SS, hold +9.4 ps at FF, clock-pin
