@@ -15,6 +15,11 @@ ECO_CORES = 6
 # every net routed again from its guides after the edit (flow/pimc_branch/eco_stage/eco.tcl); 0 routes
 # the changed nets alone around the others' held wiring
 ECO_ROUTE_FULL ?= 1
+# density of the global placement that spreads the new cells (flow/pimc_branch/eco_stage/eco.tcl);
+# empty keeps the cells in their bins
+ECO_PLACE_DENSITY ?= 0.3
+# 1 ends the route step after its global route, for a trial of the placement
+ECO_GRT_ONLY ?= 0
 
 # the patches, in the order of eco/README.rst
 ECO_PATCHES = $(ECO_ROOT)/eco/model.patch $(ECO_ROOT)/eco/rtl.patch $(ECO_ROOT)/eco/tests.patch
@@ -49,7 +54,7 @@ ECO_LIBERTY = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[RL
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 ECO_PLAN_INPUTS = $(ECO_SYNTH)/eco_synth_flat.v $(ECO_FROZEN)/6_final.v $(ECO_STAGE_DIR)/cones.py
 ECO_ROUTE_INPUTS = $(ECO_RESULTS)/eco_plan.tcl $(ECO_FROZEN)/6_final.odb $(ECO_STAGE_DIR)/eco.tcl \
-	$(ECO_STAGE_DIR)/eco_procs.tcl $(ECO_HELD_ROUTE) $(ECO_ROOT)/constraints/pimc_branch.sdc $(ECO_CONFIG)
+	$(ECO_STAGE_DIR)/eco_procs.tcl $(ECO_HELD_ROUTE) $(ECO_ROOT)/constraints/pimc_branch.sdc $(ECO_CONFIG) $(ECO_MK)
 ECO_REPAIR_INPUTS = $(ECO_RESULTS)/eco_routed.odb $(ECO_RESULTS)/eco_routed.spef $(ECO_STAGE_DIR)/eco_repair.tcl \
 	$(ECO_STAGE_DIR)/eco_procs.tcl $(ECO_HELD_ROUTE)
 ECO_FINAL_INPUTS = $(ECO_RESULTS)/eco_repaired.odb $(ECO_STAGE_DIR)/eco_final.tcl $(ECO_STAGE_DIR)/eco_procs.tcl
@@ -107,7 +112,8 @@ eco-route: eco-plan
 eco-route-run:
 	rm -f $(ECO_RESULTS)/eco_routed.odb
 	$(ECO_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=$(ECO_STAGE_DIR)/eco.tcl ECO_FROZEN=$(ECO_FROZEN) \
-		ECO_PLAN=$(ECO_RESULTS)/eco_plan.tcl ECO_ROUTE_FULL=$(ECO_ROUTE_FULL) RUN_LOG_NAME_STEM=6_eco_route
+		ECO_PLAN=$(ECO_RESULTS)/eco_plan.tcl ECO_ROUTE_FULL=$(ECO_ROUTE_FULL) \
+		ECO_PLACE_DENSITY=$(ECO_PLACE_DENSITY) ECO_GRT_ONLY=$(ECO_GRT_ONLY) RUN_LOG_NAME_STEM=6_eco_route
 	test -f $(ECO_RESULTS)/eco_routed.odb
 	$(call held_mend,$(ECO_MAKE) FLOW_VARIANT=eco,$(ECO_RESULTS)/eco_routed.odb,$(ECO_RESULTS),eco_cones,6_eco_route_mend) || \
 		{ [ $$? -eq 1 ] && echo "eco: routing markers stand after mending (eco_cones); sign-off judges them"; }

@@ -3,8 +3,8 @@ ECO stage on closing run 2's partition: the full route and the band's congestion
 
 The late change (weight leakage, ``eco/``) was run with ``make -f flow/eco.mk eco eco-except``
 on six threads, on closing run 2's routed partition (``build/flow/results/asap7/pimc_branch/repair``),
-with every net routed again after the edit (``ECO_ROUTE_FULL=1``). None of the four runs reached
-the detailed route, so the ECO design has no database, views or sign-off yet.
+with every net routed again after the edit (``ECO_ROUTE_FULL=1``). None of the first four runs
+reached the detailed route; run 5, with the global placer, ended its global route without overflow.
 
 The plan
 --------
@@ -60,6 +60,17 @@ Runs
      - a wider spread lengthens the copies' nets into the frozen logic more than it relieves the
        band; reverted (dbb58e1)
 
+   * - 5 (this record's commit, 11:08)
+     - after the bins of run 3, the global placer (``global_placement -skip_initial_place
+       -routability_driven -density 0.3``) moved the 8,117 new cells alone, every frozen cell
+       locked: 25.5 um on average from their bins, legalised with at most 5.6 um of displacement.
+       The whole global route then ended without overflow after 3 rounds (1 min 36 s): usage M2
+       45.2%, M3 42.6%, M4 15.5%, M5 8.5%, M6 1.4%, 652,140 um. Stopped there by
+       ``ECO_GRT_ONLY=1``, one thread beside the closing run's detailed route
+     - the placer weighs the copies' nets against the free area: at a density of 0.3 a bin takes
+       new cells up to 30% of the area its frozen cells leave free, so the band and the room
+       between the SRAMs keep their channels. Kept (``ECO_PLACE_DENSITY``, default 0.3)
+
 The band's congestion
 ---------------------
 
@@ -76,7 +87,6 @@ The stage places each new cell in the nearest 2 um bin that stays under 75% of i
 (x = 90.3 to 132.0 um, y = 7.3 to 98.0 um). With the band already near 60% and 848 um2 to add, the
 limit lets the copies pack the band and the room between the SRAMs to three quarters. Run 4 showed
 that spreading the copies by a lower limit alone makes the overflow worse: the demand is the
-copies' wiring to the frozen logic that they read and drive, not the cell density alone. What is
-open: a placement of the new cells that weighs their nets (the global placer on the new cells with
-every frozen cell fixed), or a smaller patch; both are to be judged at the global route before any
-detailed route.
+copies' wiring to the frozen logic that they read and drive, not the cell density alone. Run 5
+placed the new cells with the global placer, frozen cells locked, and its global route had no
+overflow.

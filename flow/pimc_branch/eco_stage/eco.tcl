@@ -273,6 +273,36 @@ foreach inst $new_insts {
   $inst setPlacementStatus PLACED
 }
 eco_log "new cells spread by [format %.1f [expr {$moved / $unit / max(1, [llength $new_insts])}]] um on average from their targets"
+
+# ECO_PLACE_DENSITY: from there, the global placer moves the new cells alone, every other cell
+# locked, weighing their nets against the density of the free area: at a density d a bin takes new
+# cells up to d of the area that its frozen cells leave free. The bins alone packed the band and the
+# room between the SRAMs to three quarters, and their overflow lay there (runs/eco_stage_trials.rst).
+if {[env_var_exists_and_non_empty ECO_PLACE_DENSITY]} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $place [$inst getName]]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set before_place [dict create]
+  foreach inst $new_insts {
+    dict set before_place [$inst getName] [eco_centre $inst]
+  }
+  global_placement -skip_initial_place -routability_driven -density $::env(ECO_PLACE_DENSITY)
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set moved 0.0
+  foreach inst $new_insts {
+    lassign [dict get $before_place [$inst getName]] x0 y0
+    lassign [eco_centre $inst] x1 y1
+    set moved [expr {$moved + hypot($x1 - $x0, $y1 - $y0)}]
+  }
+  eco_log "global placement at density $::env(ECO_PLACE_DENSITY): new cells moved by [format %.1f [expr {$moved / $unit / max(1, [llength $new_insts])}]] um on average from their bins"
+}
 global_connect
 set free [dict create]
 foreach inst $new_insts {

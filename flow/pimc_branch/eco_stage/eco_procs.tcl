@@ -99,6 +99,11 @@ proc eco_route_all {block results} {
   write_db $results/eco_placed.odb
   global_route -congestion_report_file $results/eco_congestion.rpt -congestion_iterations 30 \
     -congestion_report_iter_step 5 -verbose
+  # ECO_GRT_ONLY=1 ends a trial of the placement here, with its global route judged
+  if {[env_var_exists_and_non_empty ECO_GRT_ONLY] && $::env(ECO_GRT_ONLY)} {
+    write_guides $results/eco_trial.guide
+    error "eco: stopped after the global route (ECO_GRT_ONLY=1)"
+  }
   set drc $results/eco_full_drc.rpt
   set args [list -output_drc $drc -output_maze $results/eco_full_maze.log -verbose 1]
   append_env_var args dbProcessNode -db_process_node 1
