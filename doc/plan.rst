@@ -1012,9 +1012,10 @@ Timing and resets
 
 LEAK_SHIFT is sampled at the start of each update, in phase 2 of frame s+2 for
 a snapshot in frame s, together with L, MU_SHIFT and DELTA, and each of the
-four update slots keeps its own copy. The leak is applied in the accumulator
-cycle, 287 cycles after the start, with the increment, so the new W shows from
-cycle 288 as before and an update in progress always uses one LEAK_SHIFT. A
+four update slots keeps its own copy. The leaked weight is formed in cycle 286
+and takes the increment in the accumulator cycle, 287 cycles after the start,
+so the new W shows from cycle 288 as before and an update in progress always
+uses one LEAK_SHIFT. A
 write that the register holds by phase 2 of a start frame is used by the
 update that starts there. A later write is first used by the next update, at
 least 72 cycles on. In continuous streaming a write made for frame f (landing
@@ -1043,42 +1044,65 @@ accumulator path is split as follows.
      - step
    * - 0
      - the slot's copy of LEAK_SHIFT is loaded
-   * - 285
+   * - 284
      - the copy moves into one 5-bit register beside the accumulator
-   * - 286
+   * - 285
      - every weight component registers its floor term ``W >>> LEAK_SHIFT``
        (17 bits, zero when LEAK_SHIFT is 0) and a carry bit, which is 0 when
        W is negative and a one is shifted out, and 1 otherwise
+   * - 286
+     - every weight component registers its leaked weight ``W - lz(W)``, the
+       sum of W, the inverted floor term and the carry bit (18 bits, with no
+       saturation, since it has the sign of W and no larger magnitude)
    * - 287
-     - the accumulator adds W, the inverted floor term, the carry bit and d_mk
-       through one carry-save level ahead of the frozen adder and its
-       saturation
+     - the accumulator adds the leaked weight and d_mk through the frozen
+       adder and its saturation
 
 A weight component is the I or the Q part of one weight, 16 of them at M = 2.
-W is stable in cycles 285 and 286, because the previous update wrote it at
-least 72 cycles earlier. The shift is kept out of the accumulator cycle,
-because a barrel shifter, a three-operand add and the saturation in one cycle
-do not fit in 904.2 ps at SS. The accumulator path gains one full-adder level
-(about 50 ps at SS), the path into the leak registers has a full cycle, and no
-timing exception is added.
+W is stable in cycles 284 to 286, because the previous update wrote it at
+least 72 cycles earlier. The shift and the subtraction are kept out of the
+accumulator cycle, whose add and saturation stay those of the frozen design
+with the leaked weight in the place of W. The frozen accumulator meets
+904.2 ps at SS with about 40 ps to spare (flow extraction of the frozen
+partition). A first version of this plan added W, the inverted floor term and
+d_mk through one carry-save level in the accumulator cycle, estimated at one
+full-adder level (about 50 ps); its copied cones came out 20 cells deep
+against the frozen 13, and the path missed by 340.7 ps after the ECO's design
+repair at placement (runs/eco_stage_trials.rst). The paths into the floor and
+leaked-weight registers each have a full cycle, and no timing exception is
+added.
 
-The ECO is estimated at about 4,600 cells and 460 um2 with its repair buffers,
-from a synthesis of the accumulator alone with and without the leak. Of these,
-318 are flops (5 for the field, 25 for the slot copies and the update's
-register, and 288 for the leak registers of the 16 weight components), and
-most of the rest are their shifters and carry-save adders. The partition's
-utilization rises by about 1.7 points.
+The ECO was first estimated at about 4,600 cells and 460 um2 with its repair
+buffers, from a synthesis of the accumulator alone with and without the leak.
+The stage's comparison of the whole partition's netlists gives the measured
+size: 6,338 cells copied from the new netlist and 608 added registers and
+gates, against 2,420 frozen cells left dead and removed (``eco-plan``), before
+the isolation buffers, the clock tree and the repair. Of the registers, 5 hold
+the field, 25 the slot copies and the update's register, 288 the floor terms
+and carry bits and 288 the leaked weights of the 16 weight components. The
+first estimate counted neither the cones that the partition's synthesis
+restructures around the change nor the leaked-weight registers.
 
-The new cells are placed in the west band beside the weight accumulator, and
-those of the field beside ``branch_regs`` in the east band, with every
-unchanged cell locked. The new flops are scan flops and are stitched into the
-partition's existing chains. The leak registers are clocked by a new gate
-beside ``u_weight_gate``, enabled in cycle 286 and, like every gate, while
-reset is asserted. Its tree of about eight leaf clusters is balanced to the
-weight accumulator's arrival, so the partition's latest arrival and the flat
-insertion stay as given under Clocks and insertion. The slot copies and the
-5-bit register join the ungated leaves that clock ``mu``, and the field joins
-the register bank's gated clock.
+The new cells are first placed beside the cells they connect to, those of the
+weight update inside its band, and the global placer then spreads them with
+every unchanged cell locked, so that each 1.3 um bin takes new cells on at most
+30% of the area its frozen cells leave free. Placed by that first step alone,
+the copies packed the band and the room between the SRAMs to three quarters,
+and the global route overflowed there (``runs/eco_stage_trials.rst``). Every
+frozen net that new cells read, a port included, drives them through a buffer
+of its own, so that the frozen nets keep their loads and the repair touches
+new nets alone. The new flops are scan flops and are stitched into the
+partition's existing chains.
+
+The floor registers and the leaked-weight registers are clocked by two new
+gates beside ``u_weight_gate``, enabled in cycles 285 and 286 and, like every
+gate, while reset is asserted. Both take ``u_weight_gate``'s clock net and its
+size, and each drives a root buffer and a leaf buffer for each cluster of up
+to 40 registers. The partition's latest arrival grows by what these trees add
+over the weight accumulator's, which the ECO's runs report and flat timing
+checks against the 595 ps cap. The slot copies and the 5-bit register join the
+ungated leaves that clock ``mu``, and the field joins the register bank's
+gated clock.
 
 The outline (163.296 x 166.320 um), every signal pin and its place on M4 and
 M6, the supply pins and the grid stay as they are. The partition's abstract is

@@ -32,7 +32,7 @@ Database stage
 The change is built on the frozen, routed ``pimc_branch`` database, whose
 outline, pins and abstract stay as they are. ``make -f flow/eco.mk eco`` runs
 the stage from ``build/flow/results/asap7/pimc_branch/repair`` (``ECO_FROZEN``)
-into ``build/eco`` (``ECO_BUILD``), on six threads. Each step keeps a content
+into ``build/eco`` (``ECO_BUILD``), on eight threads. Each step keeps a content
 stamp of what it reads, so a step is redone only when its inputs change, and
 every later step follows it.
 
@@ -54,11 +54,11 @@ every later step follows it.
        registers and clock gates, and the inputs to move
    * - ``eco-route``
      - copies the cones into the frozen database and removes the cells left
-       dead, places each new cell in the nearest free room beside its
-       neighbours, those of the weight update in its band, and legalizes them
-       with every other cell locked, then clocks and stitches the new
-       registers and routes the changed nets, globally and in detail, around
-       the other nets, which keep their wiring
+       dead, places each new cell beside its neighbours, those of the weight
+       update in its band, spreads the new cells by the global placer with
+       every other cell locked, then clocks and stitches the new registers,
+       puts a buffer between each frozen net and the new cells that read it,
+       and routes every net again, globally and in detail
    * - ``eco-repair``
      - repairs slew, load, setup and hold on the new cells and nets, on an
        extraction with sign-off's cut resistances, and routes again what the
@@ -75,8 +75,9 @@ every later step follows it.
    * - ``eco-abstract-check``
      - fails unless the outline, the pins and the LEF equal the frozen ones
 
-The leak registers get a clock gate of their own beside the weight update, with
-one leaf buffer for each cluster of up to 40 registers. The field's registers
+The floor and leaked-weight registers get two clock gates beside the weight
+update's gate, on its clock net, each with a root buffer and one leaf buffer for
+each cluster of up to 40 registers. The field's registers
 join the register bank's gated leaves, and the slot copies the ungated leaves
 nearest to them. The new flops are scan flops, stitched in one run into the
 chain that passes nearest to them.

@@ -8,7 +8,7 @@
    output logic                   w_done,
    output logic [TAPS*4*36-1:0]   w_acc,
    output logic [15:0]            updates
-@@ -167,11 +168,15 @@
+@@ -167,11 +168,16 @@
    logic [8:0] age [0:3];
    logic [7:0] qr_age [0:3];
    logic [3:0] mu [0:3];
@@ -21,20 +21,22 @@
 +  logic leak_take;
 +  logic [1:0] leak_slot;
 +  logic [4:0] finish_leak;
++  logic floor_next;
  
    // Givens engine and banks
    logic [95:0] qr_row;
-@@ -230,6 +235,9 @@
+@@ -230,6 +236,10 @@
  
    logic mac_clk;
    logic weight_clk;
 +  logic leak_clk;
++  logic leak_weight_clk;
 +  logic leak_on;
 +  logic [16:0] leak_mask;
  
    // operand selects, decoded a cycle ahead and kept one-hot
    logic [5:0] next_forward_upper;
-@@ -309,6 +317,7 @@
+@@ -309,6 +319,7 @@
      end
      if (start) begin
        mu[start_slot] <= mu_shift;
@@ -42,18 +44,23 @@
      end
    end
  
-@@ -358,6 +367,24 @@
+@@ -358,6 +369,29 @@
      end
    end
  
-+  // leak of the finishing update, moved beside the accumulator two cycles ahead
++  // leak of the finishing update, moved beside the accumulator three cycles ahead; the floor terms
++  // are registered two cycles ahead
 +  always_comb begin
 +    leak_take = 1'b0;
 +    leak_slot = 2'd0;
++    floor_next = 1'b0;
 +    for (int s = 0; s < 4; s++) begin
-+      if (live[s] && age[s] == 9'(FINISH - 2)) begin
++      if (live[s] && age[s] == 9'(FINISH - 3)) begin
 +        leak_take = 1'b1;
 +        leak_slot = 2'(s);
++      end
++      if (live[s] && age[s] == 9'(FINISH - 2)) begin
++        floor_next = 1'b1;
 +      end
 +    end
 +  end
@@ -67,17 +74,26 @@
    givens_engine u_givens (
      .clk          (clk),
      .rst          (rst),
-@@ -956,18 +983,56 @@
+@@ -956,18 +990,63 @@
      .gated_clk   (weight_clk)
    );
  
-+  // leak registers, loaded in the cycle before the accumulator
++  // floor registers, loaded two cycles before the accumulator
 +  clk_gate u_leak_gate (
++    .clk         (clk),
++    .enable      (floor_next),
++    .reset       (rst),
++    .test_enable (test_enable),
++    .gated_clk   (leak_clk)
++  );
++
++  // leaked weights, loaded in the cycle before the accumulator
++  clk_gate u_leak_weight_gate (
 +    .clk         (clk),
 +    .enable      (finish_next),
 +    .reset       (rst),
 +    .test_enable (test_enable),
-+    .gated_clk   (leak_clk)
++    .gated_clk   (leak_weight_clk)
 +  );
 +
 +  assign leak_on = finish_leak != 5'd0;
@@ -91,16 +107,15 @@
 +      logic signed [16:0] leak_floor_im;
 +      logic leak_carry_re;
 +      logic leak_carry_im;
-+      logic [39:0] leak_sum_re;
-+      logic [39:0] leak_sum_im;
-+      logic [39:0] leak_carries_re;
-+      logic [39:0] leak_carries_im;
-+      logic signed [18:0] leak_total_re;
-+      logic signed [18:0] leak_total_im;
++      logic signed [17:0] leak_weight_re;
++      logic signed [17:0] leak_weight_im;
 +
-+      // the shift is registered a cycle ahead, because a barrel shift, a three-operand add and the
-+      // saturation do not fit in one cycle; the carry bit completes the negation of the floor term and
-+      // is cleared where a negative weight shifts out ones, so that the leak rounds toward zero
++      // The shift is registered two cycles ahead and the leaked weight one cycle ahead, so that the
++      // accumulator keeps the frozen design's add and saturation: with the floor term in its
++      // carry-save level it missed 904.2 ps at SS. The carry bit completes the negation of the floor
++      // term and is cleared where a negative weight shifts out ones, so that the leak rounds toward
++      // zero. W - (W >>> s rounded toward zero) has the sign of W and no larger magnitude, so it
++      // needs no saturation.
 +      always_ff @(posedge leak_clk) begin
 +        leak_floor_re <= leak_on ? 17'(weight_re >>> finish_leak) : 17'sd0;
 +        leak_floor_im <= leak_on ? 17'(weight_im >>> finish_leak) : 17'sd0;
@@ -108,11 +123,10 @@
 +        leak_carry_im <= !(weight_im[17] && (weight_im[16:0] & leak_mask) != 17'd0);
 +      end
 +
-+      // weight, inverted floor term and increment in one carry-save level
-+      assign {leak_sum_re, leak_carries_re} = compress(40'(weight_re), ~40'(leak_floor_re), 40'(weight_step_re[m][k]));
-+      assign {leak_sum_im, leak_carries_im} = compress(40'(weight_im), ~40'(leak_floor_im), 40'(weight_step_im[m][k]));
-+      assign leak_total_re = leak_sum_re[18:0] + {leak_carries_re[18:1], leak_carry_re};
-+      assign leak_total_im = leak_sum_im[18:0] + {leak_carries_im[18:1], leak_carry_im};
++      always_ff @(posedge leak_weight_clk) begin
++        leak_weight_re <= weight_re + ~18'(leak_floor_re) + 18'(leak_carry_re);
++        leak_weight_im <= weight_im + ~18'(leak_floor_im) + 18'(leak_carry_im);
++      end
  
        always_ff @(posedge weight_clk) begin
          if (rst || clear) begin
@@ -121,8 +135,8 @@
          end else if (finish) begin
 -          weight_re <= sat18(37'(weight_re) + 37'(weight_step_re[m][k]));
 -          weight_im <= sat18(37'(weight_im) + 37'(weight_step_im[m][k]));
-+          weight_re <= sat18(37'(leak_total_re));
-+          weight_im <= sat18(37'(leak_total_im));
++          weight_re <= sat18(37'(leak_weight_re) + 37'(weight_step_re[m][k]));
++          weight_im <= sat18(37'(leak_weight_im) + 37'(weight_step_im[m][k]));
          end
        end
  

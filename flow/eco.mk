@@ -10,14 +10,19 @@ include $(ECO_ROOT)/flow/common/mend.mk
 ECO_BUILD ?= $(ECO_ROOT)/build/eco
 ECO_SOURCE = $(ECO_BUILD)/src
 ECO_WORK = $(ECO_BUILD)/flow
-# six threads: with every net routed again, the detailed route is the partition's whole route
-ECO_CORES = 6
+# eight threads: with every net routed again, the detailed route is the partition's whole route, and
+# make signoff runs the stage beside the top's flow, which takes eight (scripts/signoff_all.sh)
+ECO_CORES = 8
 # every net routed again from its guides after the edit (flow/pimc_branch/eco_stage/eco.tcl); 0 routes
 # the changed nets alone around the others' held wiring
 ECO_ROUTE_FULL ?= 1
 # density of the global placement that spreads the new cells (flow/pimc_branch/eco_stage/eco.tcl);
 # empty keeps the cells in their bins
 ECO_PLACE_DENSITY ?= 0.3
+# the buffer between a frozen net and the new cells that read it (flow/pimc_branch/eco_stage/eco.tcl)
+ECO_ISOLATION_BUFFER ?= BUFx2_ASAP7_75t_R
+# the frozen clock gate beside which the new gate sits and whose clock and subtree's shape it takes
+ECO_GATE_TWIN ?= u_adapt/u_weight_gate/u_icg
 # 1 ends the route step after its global route, for a trial of the placement
 ECO_GRT_ONLY ?= 0
 
@@ -84,14 +89,16 @@ eco-source-run:
 	python3 $(ECO_STAGE_DIR)/design.py --root $(ECO_ROOT) --source $(ECO_SOURCE) --out $(ECO_SOURCE)/designs
 
 # the partition's synthesis on the patched copy, then a flat netlist with the flow's instance names
+# The flow's own make goes by file dates, and eco-source writes the copy anew, so the synthesis is
+# started only when the stamp is stale or a result is missing.
 eco-synth: eco-source
-	$(ECO_STAMP) --stamp $(ECO_STAMPS).synth --inputs $(ECO_SYNTH_INPUTS) || \
+	{ $(ECO_STAMP) --stamp $(ECO_STAMPS).synth --inputs $(ECO_SYNTH_INPUTS) && test -f $(ECO_SYNTH)/1_2_yosys.v && \
+		test -f $(ECO_SYNTH)/eco_synth_flat.v; } || \
 		{ $(ECO_MAKE) FLOW_VARIANT=eco_synth clean_synth && rm -f $(ECO_SYNTH)/eco_synth_flat.v && \
-		$(ECO_STAMP) --stamp $(ECO_STAMPS).synth --inputs $(ECO_SYNTH_INPUTS) --record; }
-	$(ECO_MAKE) FLOW_VARIANT=eco_synth synth
-	test -f $(ECO_SYNTH)/eco_synth_flat.v || \
+		$(ECO_MAKE) FLOW_VARIANT=eco_synth synth && \
 		$(ECO_MAKE) FLOW_VARIANT=eco_synth run RUN_SCRIPT=$(ECO_STAGE_DIR)/flat_netlist.tcl \
-			FLAT_NETLIST=$(ECO_SYNTH)/eco_synth_flat.v RUN_LOG_NAME_STEM=1_4_flat_netlist
+			FLAT_NETLIST=$(ECO_SYNTH)/eco_synth_flat.v RUN_LOG_NAME_STEM=1_4_flat_netlist && \
+		$(ECO_STAMP) --stamp $(ECO_STAMPS).synth --inputs $(ECO_SYNTH_INPUTS) --record; }
 
 # the changed registers' cones, and the cells to copy
 eco-plan: eco-synth
@@ -113,7 +120,8 @@ eco-route-run:
 	rm -f $(ECO_RESULTS)/eco_routed.odb
 	$(ECO_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=$(ECO_STAGE_DIR)/eco.tcl ECO_FROZEN=$(ECO_FROZEN) \
 		ECO_PLAN=$(ECO_RESULTS)/eco_plan.tcl ECO_ROUTE_FULL=$(ECO_ROUTE_FULL) \
-		ECO_PLACE_DENSITY=$(ECO_PLACE_DENSITY) ECO_GRT_ONLY=$(ECO_GRT_ONLY) RUN_LOG_NAME_STEM=6_eco_route
+		ECO_PLACE_DENSITY=$(ECO_PLACE_DENSITY) ECO_ISOLATION_BUFFER=$(ECO_ISOLATION_BUFFER) \
+		ECO_GATE_TWIN=$(ECO_GATE_TWIN) ECO_GRT_ONLY=$(ECO_GRT_ONLY) RUN_LOG_NAME_STEM=6_eco_route
 	test -f $(ECO_RESULTS)/eco_routed.odb
 	$(call held_mend,$(ECO_MAKE) FLOW_VARIANT=eco,$(ECO_RESULTS)/eco_routed.odb,$(ECO_RESULTS),eco_cones,6_eco_route_mend) || \
 		{ [ $$? -eq 1 ] && echo "eco: routing markers stand after mending (eco_cones); sign-off judges them"; }

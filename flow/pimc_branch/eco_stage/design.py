@@ -58,7 +58,8 @@ def main():
         bench = design["bench"]
         for key in ("files", "inc", "data"):
             bench[key] = [moved(path) for path in bench[key]]
-        bench["plusargs"] = RUNS
+        # the bench runs from the project's root, so the patched copy's cases are named by +cases
+        bench["plusargs"] = [f"{run} +cases={base}/tests/cases" for run in RUNS]
         design["model"] = moved(design["model"])
         (pathlib.Path(arguments.out) / f"{level}.json").write_text(json.dumps(design, indent=2) + "\n")
 

@@ -155,7 +155,7 @@ eco_log "[llength $removed] dead cells removed"
 set xs {}
 set ys {}
 foreach inst [$block getInsts] {
-  if {[string match "u_adapt/g_tap*weight_*" [$inst getName]]} {
+  if {[string match "u_adapt/g_tap*weight_*" [$inst getName]] && [dict exists $before [$inst getName]]} {
     set box [$inst getBBox]
     lappend xs [$box xMin] [$box xMax]
     lappend ys [$box yMin] [$box yMax]
@@ -332,7 +332,7 @@ proc eco_clock_leaves {block kind root} {
         if {$next ne "NULL"} {
           lappend work [list $next [expr {$parity ^ [regexp {^(INV|CKINV)} $master_name]}]]
         }
-      } elseif {[regexp {^(SDF|ICG)} $master_name] && [[$iterm getMTerm] getName] eq "CLK" && $parity == 0} {
+      } elseif {[regexp {^SDF} $master_name] && [[$iterm getMTerm] getName] eq "CLK" && $parity == 0} {
         lappend leaves $net
       }
     }
@@ -377,6 +377,28 @@ foreach entry [concat $new_flops $new_gates] {
     lappend pending $inst
   }
   if {$kind eq "gate"} continue
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    # A new gate sits beside its twin, the frozen gate of ECO_GATE_TWIN, and takes the twin's clock
+    # net, which the tree balanced for the twin's subtree; the new subtree (below) is built so that
+    # its registers' clock arrives with the twin's registers'.
+    set nearest [$block findInst $::env(ECO_GATE_TWIN)]
+    if {$nearest eq "NULL" || ![string match ICG* [[$nearest getMaster] getName]]} {
+      error "eco: no frozen clock gate $::env(ECO_GATE_TWIN)"
+    }
+    # and the twin's size: the synthesised ICGx1 drove the wire to its root buffer in 88 ps, the
+    # twin its own in 26 ps (placement estimate, ECO run 7)
+    if {[[$inst getMaster] getName] ne [[$nearest getMaster] getName]} {
+      $inst swapMaster [$nearest getMaster]
+    }
+    lassign [$nearest getLocation] x y
+    $inst setLocation [expr {$x + [[$nearest getMaster] getWidth]}] $y
+    dict set free [$inst getName] 1
+    set leaf [[$nearest findITerm CLK] getNet]
+    [$inst findITerm CLK] connect $leaf
+    dict set touched [$leaf getName] 1
+    eco_log "[$inst getName] clocked from [$leaf getName], the clock of its twin [$nearest getName]"
+    continue
+  }
   if {![dict exists $leaf_cache "$kind $root"]} {
     dict set leaf_cache "$kind $root" [eco_clock_leaves $block $kind $root]
   }
@@ -399,10 +421,56 @@ foreach entry [concat $new_flops $new_gates] {
   eco_log "[$inst getName] clocked from [$leaf getName]"
 }
 
-# The tree below each new gate: one buffer for each cluster of up to 40 registers, as the tree
-# builder's leaf clusters, placed at the cluster's centre and driven by the gate.
+# The tree below each new gate: a root buffer, and a leaf buffer for each group of up to
+# CTS_CLUSTER_SIZE registers, all of the tree's buffer (CTS_BUF_LIST), each at the centre of what it
+# drives. The registers are split in halves along x and each half in groups along y. Groups by
+# k-means alone had up to 82 registers on one buffer, and the gate drove its 8 buffers itself: its
+# output came 365 ps after its clock input, against 26 ps at the weight gate (placement estimate,
+# ECO run 5). With the twin's three levels (root, two branches, leaves) the leak registers, which
+# the placer spreads wider than the weight registers, were clocked 29 ps after the twin's (mean
+# 390.3 ps against 361.1 ps, ECO run 8); one level less saves about a buffer's delay.
+proc eco_split {insts axis parts} {
+  set index [expr {$axis eq "x" ? 0 : 1}]
+  set sorted [lsort -real -index 1 [lmap inst $insts {list $inst [lindex [eco_centre $inst] $index]}]]
+  set groups {}
+  set count [llength $sorted]
+  for {set part 0} {$part < $parts} {incr part} {
+    set first [expr {$part * $count / $parts}]
+    set last [expr {($part + 1) * $count / $parts - 1}]
+    if {$last >= $first} {
+      lappend groups [lmap pair [lrange $sorted $first $last] {lindex $pair 0}]
+    }
+  }
+  return $groups
+}
+
+proc eco_centroid {insts} {
+  set sx 0
+  set sy 0
+  foreach inst $insts {
+    lassign [eco_centre $inst] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  return [list [expr {$sx / [llength $insts]}] [expr {$sy / [llength $insts]}]]
+}
+
 set buffer_master $::env(CTS_BUF_LIST)
+set cluster $::env(CTS_CLUSTER_SIZE)
 set buffers [dict create]
+proc eco_clock_buffer {block prefix input loads buffer_master buffers_name touched_name} {
+  upvar $buffers_name buffers
+  upvar $touched_name touched
+  set name "${prefix}eco_clkbuf[dict size $buffers]"
+  set buffer [eco_create $block $name $buffer_master [list A [$input getName] Y "${name}_y"] touched]
+  set output [[$buffer findITerm Y] getNet]
+  $output setSigType CLOCK
+  lassign [eco_centroid $loads] x y
+  $buffer setLocation [expr {int($x - [[$buffer getMaster] getWidth] / 2)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  dict set buffers $name 1
+  return $buffer
+}
 foreach entry $new_gates {
   lassign $entry gate kind root
   set sinks {}
@@ -415,70 +483,117 @@ foreach entry $new_gates {
   if {[llength $sinks] == 0} {
     error "eco: clock gate [$gate getName] clocks no register"
   }
-
-  # k-means on the registers' places, seeded along their order in x
-  set count [expr {([llength $sinks] + 39) / 40}]
-  set sorted [lsort -command {apply {{a b} {expr {[lindex [eco_centre $a] 0] - [lindex [eco_centre $b] 0]}}}} $sinks]
-  set centres {}
-  for {set i 0} {$i < $count} {incr i} {
-    lappend centres [eco_centre [lindex $sorted [expr {($i * [llength $sorted] + [llength $sorted] / 2) / $count}]]]
-  }
-  for {set round 0} {$round < 20} {incr round} {
-    set members [lrepeat $count {}]
-    foreach inst $sinks {
-      lassign [eco_centre $inst] x y
-      set best 0
-      set distance inf
-      for {set i 0} {$i < $count} {incr i} {
-        lassign [lindex $centres $i] cx cy
-        set here [expr {abs($cx - $x) + abs($cy - $y)}]
-        if {$here < $distance} {
-          set distance $here
-          set best $i
-        }
-      }
-      lset members $best [concat [lindex $members $best] [list $inst]]
-    }
-    set centres [lmap group $members centre $centres {
-      if {[llength $group] == 0} {
-        set centre
-      } else {
-        set sx 0
-        set sy 0
-        foreach inst $group {
-          lassign [eco_centre $inst] x y
-          set sx [expr {$sx + $x}]
-          set sy [expr {$sy + $y}]
-        }
-        list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
-      }
-    }]
-  }
-
   set gclk [[$gate findITerm GCLK] getNet]
   set prefix [regsub {[^/]*$} [$gate getName] ""]
-  for {set i 0} {$i < $count} {incr i} {
-    set group [lindex $members $i]
-    if {[llength $group] == 0} continue
-    set name "${prefix}eco_clkbuf[dict size $buffers]"
-    set buffer [eco_create $block $name $buffer_master [list A [$gclk getName] Y "${name}_y"] touched]
-    [[$buffer findITerm Y] getNet] setSigType CLOCK
-    lassign [lindex $centres $i] x y
-    $buffer setLocation [expr {int($x - [[$buffer getMaster] getWidth] / 2)}] [expr {int($y)}]
-    $buffer setPlacementStatus PLACED
-    foreach inst $group {
-      [$inst findITerm CLK] connect [[$buffer findITerm Y] getNet]
+  set top [eco_clock_buffer $block $prefix $gclk $sinks $buffer_master buffers touched]
+  set halves [eco_split $sinks x [expr {[llength $sinks] > $cluster ? 2 : 1}]]
+  foreach half $halves {
+    foreach group [eco_split $half y [expr {([llength $half] + $cluster - 1) / $cluster}]] {
+      set leaf [eco_clock_buffer $block $prefix [[$top findITerm Y] getNet] $group $buffer_master buffers touched]
+      foreach inst $group {
+        [$inst findITerm CLK] connect [[$leaf findITerm Y] getNet]
+      }
+      eco_log "[$gate getName]: [$leaf getName] drives [llength $group] registers"
     }
-    dict set buffers $name 1
-    dict set free $name 1
-    lappend new_insts $buffer
-    eco_log "[$gate getName]: $name drives [llength $group] registers"
   }
 }
-if {[dict size $buffers] > 0} {
-  global_connect
-  eco_legalise $block $buffers
+dict for {name unused} $buffers {
+  dict set free $name 1
+  lappend new_insts [$block findInst $name]
 }
+# the new gates beside their twins and the tree's buffers, legalised among the locked cells
+set legal $buffers
+foreach entry $new_gates {
+  dict set legal [[lindex $entry 0] getName] 1
+}
+if {[dict size $legal] > 0} {
+  global_connect
+  eco_legalise $block $legal
+}
+
+# the clock arrival at the new gates' registers against their twin's (placement estimate, slow)
+proc eco_gate_clock {block gate} {
+  set pins {}
+  set work [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $work] > 0} {
+    set net [lindex $work 0]
+    set work [lrange $work 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {[regexp {^(BUF|HB)} [[$load getMaster] getName]]} {
+        lappend work [[$load findITerm Y] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend pins [get_pins "[$load getName]/CLK"]
+      }
+    }
+  }
+  set values [lsort -real [lmap pin $pins {get_property $pin arrival_max_rise}]]
+  if {[llength $values] == 0} {
+    error "eco: no register below [$gate getName]"
+  }
+  set total 0.0
+  foreach value $values {
+    set total [expr {$total + $value}]
+  }
+  set input [get_property [get_pins "[$gate getName]/CLK"] arrival_max_rise]
+  return [list $input [expr {$total / [llength $values]}] [lindex $values 0] [lindex $values end] [llength $values]]
+}
+
+proc eco_report_gate {block label gate} {
+  lassign [eco_gate_clock $block $gate] input mean low high count
+  eco_log [format "clock of %s %s: gate %.1f ps, %d registers, %.1f to %.1f ps, mean %.1f ps" \
+    $label [$gate getName] $input $count $low $high $mean]
+  return $mean
+}
+
+# A new gate whose registers are clocked later than the twin's takes the clock net up the twin's
+# path (through the delay and tree buffers ahead of the twin) whose arrival is earlier by that
+# much. The registers' wider spread made the new trees 17 to 22 ps later than the twin's
+# (placement estimate, ECO runs 9 and 10).
+estimate_parasitics -placement
+set twin [$block findInst $::env(ECO_GATE_TWIN)]
+set twin_mean [eco_report_gate $block "twin" $twin]
+set path {}
+set net [[$twin findITerm CLK] getNet]
+while {$net ne "NULL"} {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} break
+  set net [[$driver findITerm A] getNet]
+  lappend path [list $net [get_property [get_pins "[$driver getName]/A"] arrival_max_rise]]
+}
+foreach entry $new_gates {
+  set gate [lindex $entry 0]
+  lassign [eco_gate_clock $block $gate] input mean
+  set late [expr {$mean - $twin_mean}]
+  set best ""
+  set best_miss [expr {abs($late)}]
+  foreach candidate $path {
+    lassign $candidate net arrival
+    set miss [expr {abs($input - $arrival - $late)}]
+    if {$miss < $best_miss} {
+      set best $net
+      set best_miss $miss
+    }
+  }
+  if {$best ne ""} {
+    set clock [$gate findITerm CLK]
+    $clock disconnect
+    $clock connect $best
+    dict set touched [$best getName] 1
+    eco_log "[$gate getName]: [format %.1f $late] ps later than its twin, clocked from [$best getName] instead"
+  }
+}
+estimate_parasitics -placement
+foreach entry $new_gates {
+  eco_report_gate $block "new gate" [lindex $entry 0]
+}
+
 
 if {[llength $pending] > 0} {
   set first [eco_nearest $chain_links [eco_centre [lindex $pending 0]]]
@@ -539,6 +654,81 @@ foreach name $eco_removed {
   }
 }
 
+# Each frozen data net that new cells read beside frozen ones (ports included) gets one buffer for
+# all its new loads, so that the frozen net keeps its frozen loads and one more, and the repair can
+# size and buffer the new side without touching a frozen net. Without it, the repair's buffering of
+# a frozen net whose loads the cones had joined stopped with RSZ-3006 (placement estimate of ECO
+# run 6). Clock pins stay on their leaves.
+set isolation_master $::env(ECO_ISOLATION_BUFFER)
+set isolated 0
+foreach name [lsort [dict keys $touched]] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  set frozen_driver [expr {[llength [$net getBTerms]] > 0}]
+  set new_loads {}
+  set frozen_loads 0
+  foreach iterm [$net getITerms] {
+    set inst_name [[$iterm getInst] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isOutputSignal]} {
+      if {[dict exists $before $inst_name]} {
+        set frozen_driver 1
+      } else {
+        set frozen_driver 0
+        break
+      }
+    } elseif {[$iterm isInputSignal] && ![dict exists $before $inst_name] && $pin ne "CLK"} {
+      lappend new_loads $iterm
+    } elseif {[$iterm isInputSignal] && $pin ni {CLK SI}} {
+      incr frozen_loads
+    }
+  }
+  # a net that the dead cones alone read before (the increments' registers) feeds new cells only
+  if {!$frozen_driver || [llength $new_loads] == 0 || ($frozen_loads == 0 && [llength [$net getBTerms]] == 0)} continue
+  set buffer_name "eco_iso[incr isolated]"
+  set output_name "${buffer_name}_y"
+  set buffer [eco_create $block $buffer_name $isolation_master [list A $name Y $output_name] touched]
+  set output [$block findNet $output_name]
+  set sx 0
+  set sy 0
+  foreach iterm $new_loads {
+    lassign [eco_centre [$iterm getInst]] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+    $iterm disconnect
+    $iterm connect $output
+  }
+  set x [expr {$sx / [llength $new_loads] - [[$buffer getMaster] getWidth] / 2}]
+  $buffer setLocation [expr {int($x)}] [expr {int($sy / [llength $new_loads])}]
+  $buffer setPlacementStatus PLACED
+  dict set free $buffer_name 1
+  lappend new_insts $buffer
+}
+if {$isolated > 0} {
+  global_connect
+  set isolation [dict create]
+  foreach inst $new_insts {
+    if {[string match eco_iso* [$inst getName]]} {
+      dict set isolation [$inst getName] 1
+    }
+  }
+  eco_legalise $block $isolation
+}
+eco_log "$isolated frozen nets read by new cells through a buffer of their own"
+
+# the cells before the change, those removed and the nets changed, for the later steps
+set stream [open $results/eco_before.txt w]
+dict for {name place} $before {
+  puts $stream [list $name {*}$place]
+}
+close $stream
+set stream [open $results/eco_removed.txt w]
+puts $stream [join $removed "\n"]
+close $stream
+set stream [open $results/eco_touched.txt w]
+puts $stream [join [dict keys $touched] "\n"]
+close $stream
+
 if {$::eco_full_route} {
   eco_route_all $block $results
 } else {
@@ -555,21 +745,14 @@ global_route -congestion_iterations 5 -allow_congestion -congestion_report_file 
 # what the router leaves, and its checker finds beside held wires, is mended by make in sessions
 # of their own (held_route/route_mend.tcl)
 held_route $block cones touched $held
+# the held route frees more nets around the changed ones
+set stream [open $results/eco_touched.txt w]
+puts $stream [join [dict keys $touched] "\n"]
+close $stream
 }
 
 # The database goes out ahead of any extraction, which drops the router's patches; the extraction
 # for the repair follows.
-set stream [open $results/eco_before.txt w]
-dict for {name place} $before {
-  puts $stream [list $name {*}$place]
-}
-close $stream
-set stream [open $results/eco_removed.txt w]
-puts $stream [join $removed "\n"]
-close $stream
-set stream [open $results/eco_touched.txt w]
-puts $stream [join [dict keys $touched] "\n"]
-close $stream
 write_db $results/eco_routed.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)

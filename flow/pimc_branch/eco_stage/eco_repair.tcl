@@ -27,28 +27,19 @@ while {[gets $stream line] >= 0} {
 close $stream
 
 # Old cells and nets are held with dont_touch, so that the repair sizes and buffers only what the
-# ECO added. The old nets that the ECO connected are freed for the design repair and the hold
-# repair: the new cones load the frozen nets they read, and the scan link into a new register needs
-# its hold buffer. Setup repair is kept off them, since its rebuffering then tried to join a held
-# net (ODB-0373). The flags go again before the database is written.
-proc eco_hold_touched {block names flag} {
-  dict for {name unused} $names {
-    set net [$block findNet $name]
-    if {$net ne "NULL"} {
-      $net setDoNotTouch $flag
-    }
-  }
-}
-
+# ECO added. The stage reads every frozen net into the new cells through a buffer of its own
+# (eco.tcl), so no frozen net needs to be freed: the nets behind those buffers, the scan links into
+# the new registers among them, are new. The flags go again before the database is written.
+# The buffers in front of the frozen nets are held too: setup repair removed one to join its loads
+# to the frozen net (ODB-0373 on a held net, placement estimate of ECO run 7).
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
-  if {[dict exists $before [$inst getName]]} {
+  if {[dict exists $before [$inst getName]] || [string match eco_iso* [$inst getName]]} {
     $inst setDoNotTouch 1
   }
 }
 set nets [dict create]
-set reopened [dict create]
 foreach net [$block getNets] {
   dict set nets [$net getName] 1
   if {[$net getSigType] in {POWER GROUND}} continue
@@ -60,18 +51,12 @@ foreach net [$block getNets] {
   }
   if {$held} {
     $net setDoNotTouch 1
-    if {[dict exists $touched [$net getName]]} {
-      dict set reopened [$net getName] 1
-    }
   }
 }
 
 # The copied cones come from synthesis unbuffered, so slew, load and fanout are repaired first.
-eco_hold_touched $block $reopened 0
 repair_design_helper
-eco_hold_touched $block $reopened 1
 repair_timing_helper -setup
-eco_hold_touched $block $reopened 0
 repair_timing_helper -hold
 eco_report repaired
 
