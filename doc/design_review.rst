@@ -7,7 +7,10 @@ alone. Each row is a failing case that was shown on the plan, with its fix and
 the test or run that covers it. Rows R-15 to R-18 come from the second review. Rows R-19 to R-28 come from
 the review of the register bus staged beside each partition, from the
 requirements and the changed plan alone. Rows R-29 to R-31 come from the
-review of the late change's plan (weight leakage), before its RTL.
+review of the late change's plan (weight leakage), before its RTL. Rows R-32
+to R-40 come from the review of its revised plan (the leaked-weight register,
+and the ECO's placement and clock gates), from the requirements and the
+changed plan alone.
 
 .. list-table::
    :header-rows: 1
@@ -256,3 +259,89 @@ review of the late change's plan (weight leakage), before its RTL.
      - the stale figure is removed, and the frozen placed utilization and the
        figure after the change are stated from their runs
      - the late change's placement report and the floorplan check
+   * - R-32
+     - The new gates' trees had no insertion budget. The partition's latest
+       register was within 10.7 ps of its 370 ps share, and the isolation rule,
+       read literally, put a buffer on the clock net that the new gates read.
+       The sum of the two levels' figures (186.2 ps and 359.3 ps) falls 28 ps
+       short of the flat 573.5 ps.
+     - high
+     - Clock nets are left out of the isolation rule. The new gates take the
+       weight gate's size and clock net and move up its clock path by their
+       measured lateness, and the new registers must stay within 370 ps in the
+       partition and 595 ps flat. The partition's figure is read at an ideal
+       clock edge, and the pin's own transition adds the rest in flat timing
+     - the ECO stage's arrival report (ECO run 11: means 362.0 and 356.5 ps
+       against 363.5 ps at placement), the ECO's clocks check and flat timing
+       of the ECO netlists, not run yet
+   * - R-33
+     - The 30 new registers on frozen leaves and the two gates on the weight
+       gate's clock path add loads to frozen clock nets, against the claim
+       that frozen nets keep their loads.
+     - medium
+     - stated as an exception in the plan. The loads are listed under the
+       ECO's frozen clock tree, and flat timing reads every arrival again
+     - the ECO's frozen check and flat timing of the ECO netlists, not run
+       yet
+   * - R-34
+     - The accumulator's margin of about 40 ps does not carry over. It is
+       launched from a new register on a new tree, and the stage copies the
+       adder and saturation from a new synthesis, with the increments through
+       isolation buffers.
+     - high
+     - the new trees are balanced to the weight gate's, and the increment
+       registers, whose frozen loads were all in the removed cones, feed the
+       copied adder directly. The frozen adder is not kept with rewired
+       inputs, because the stage copies whole cones, so the slack rests on
+       the repair
+     - the ECO's slack check at SS, not run yet
+   * - R-35
+     - A CLEAR or a core reset in cycles 284 to 287 had no stated outcome, and
+       the stability of W was argued from a 72-cycle gap that is 69 cycles
+       at cycle 284.
+     - medium
+     - the plan gives every weight 0 after a CLEAR or a core reset in any of
+       those cycles (``finish`` stays low, and the clear wins in cycle 287),
+       states that the floor, carry and leaked-weight registers are written
+       in every update before they are read, and that W is written by cycle
+       215 of the next update
+     - bench runs leak_core_reset and leak_decay. A CLEAR in each of cycles
+       284 to 287 is not run yet
+   * - R-36
+     - The outcome of a WEIGHT_LEAK write in the clock crossing when either
+       reset asserts was not given.
+     - medium
+     - none in the plan. The interface's table of resets seen from the other
+       domain holds for every register of the branch page, WEIGHT_LEAK
+       included
+     - the frozen bench's reset runs in each cycle of a transfer, on other
+       registers. Not run on 0x014
+   * - R-37
+     - A write that lands in the sampling cycle of an update had no outcome.
+     - medium
+     - the plan and the interface give the rule by clock edge: a value stored
+       at the edge that ends phase 1 is used by an update starting in that
+       frame, one stored at the edge that ends phase 2 is not
+     - bench runs leak_timing (stored 1 cycle after phase 0) and
+       leak_timing_late (6 cycles before it). The edges that end phases 1 and
+       2 are not run yet
+   * - R-38
+     - Scan shift through the new flops was not covered.
+     - medium
+     - the new gates are open in scan shift through their test enable, as
+       every gate, and the stage stitches the new registers into one chain
+     - the scan shift check on the ECO netlists, not run yet
+   * - R-39
+     - A write of 32 stores 0, not 17, and the clamp read as one on the whole
+       word.
+     - low
+     - the plan and the interface say that bits 4:0 are stored and clamped,
+       with 50 and 32 as examples
+     - bench run leak_regs (writes of 0, 1, 17, 18, 31, 32 and all ones)
+   * - R-40
+     - The cell count left out the isolation buffers, the trees and the
+       repair, and gave no area or utilization after the ECO.
+     - low
+     - the plan gives the stage's own counts. A table by kind with area and
+       utilization follows from the ECO's database
+     - not covered yet: the ECO's database has not been built

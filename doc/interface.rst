@@ -436,12 +436,15 @@ is reserved in the frozen design. Every other register is as listed above.
      - RW
      - 0
      - LEAK_SHIFT, each update first takes W / 2^LEAK_SHIFT, rounded toward
-       zero, from every weight, 0 is no leak, a write is clamped to 0 to 17
+       zero, from every weight, 0 is no leak. Bits 4:0 of a write are stored,
+       clamped to 17 (a write of 50 stores 17, one of 32 stores 0)
 
 A read returns the stored value. LEAK_SHIFT is sampled at the start of each
 update, like L, MU_SHIFT and DELTA, so a write is first used by the first
-update that starts after the register holds the value (phase 2 of that
-update's start frame), and never by an update already running. A core reset clears it, while a CLEAR or a fabric reset alone
+update in whose start cycle (phase 2 of its start frame) the register already
+holds the value. A write stored at the edge that ends phase 1 is used by an
+update starting in that frame, one stored at the edge that ends phase 2 is
+not, and an update already running never sees it. A core reset clears it, while a CLEAR or a fabric reset alone
 leaves it. The arithmetic and its timing are in the specification.
 
 Requests that meet

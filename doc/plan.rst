@@ -891,8 +891,8 @@ Field
      - 4:0 of WEIGHT_LEAK, bits 31:5 read zero and ignore writes
    * - range
      - 0 to 17, where 0 is no leak
-   * - write of 18 to 31
-     - stores 17
+   * - write with bits 4:0 from 18 to 31
+     - stores 17 (a write of 50 stores 17, one of 32 stores 0)
    * - reset
      - 0
    * - read
@@ -1016,8 +1016,9 @@ four update slots keeps its own copy. The leaked weight is formed in cycle 286
 and takes the increment in the accumulator cycle, 287 cycles after the start,
 so the new W shows from cycle 288 as before and an update in progress always
 uses one LEAK_SHIFT. A
-write that the register holds by phase 2 of a start frame is used by the
-update that starts there. A later write is first used by the next update, at
+write that the register holds in phase 2 of a start frame, stored at the edge
+that ends phase 1 or earlier, is used by the update that starts there. One
+stored at the edge that ends phase 2 is not. A later write is first used by the next update, at
 least 72 cycles on. In continuous streaming a write made for frame f (landing
 in phases 3 to 7 of frame f-1) first changes est(f0+35), where f0 is the start
 frame of the first update in or after frame f.
@@ -1025,7 +1026,12 @@ frame of the first update in or after frame f.
 A core reset clears LEAK_SHIFT to 0 with every other core register. A CLEAR
 leaves it, as it leaves L, MU_SHIFT and DELTA, and drops the sampled copies
 with the updates in flight. A fabric reset alone leaves it, because the
-register is in the core domain.
+register is in the core domain. A CLEAR or a core reset in any of cycles 284
+to 287 of an update ends it with every weight at 0: before cycle 287 it keeps
+``finish`` low, and in cycle 287 the clear takes precedence over the write, as
+in the frozen design. The floor, carry and leaked-weight registers have no
+reset and are written again in cycles 285 and 286 of every update before cycle
+287 reads them, so a stale value is never used.
 
 Implementation
 ~~~~~~~~~~~~~~
@@ -1059,8 +1065,8 @@ accumulator path is split as follows.
        adder and its saturation
 
 A weight component is the I or the Q part of one weight, 16 of them at M = 2.
-W is stable in cycles 284 to 286, because the previous update wrote it at
-least 72 cycles earlier. The shift and the subtraction are kept out of the
+W is stable in cycles 284 to 286, because updates start at least 72 cycles
+apart, so the previous update wrote it by cycle 215 of this one. The shift and the subtraction are kept out of the
 accumulator cycle, whose add and saturation stay those of the frozen design
 with the leaked weight in the place of W. The frozen accumulator meets
 904.2 ps at SS with about 40 ps to spare (flow extraction of the frozen
@@ -1089,18 +1095,25 @@ every unchanged cell locked, so that each 1.3 um bin takes new cells on at most
 30% of the area its frozen cells leave free. Placed by that first step alone,
 the copies packed the band and the room between the SRAMs to three quarters,
 and the global route overflowed there (``runs/eco_stage_trials.rst``). Every
-frozen net that new cells read, a port included, drives them through a buffer
-of its own, so that the frozen nets keep their loads and the repair touches
-new nets alone. The new flops are scan flops and are stitched into the
+frozen data net that new cells read beside frozen loads, a port included,
+drives the new cells through a buffer of its own, so that the frozen nets keep
+their loads and the repair touches new nets alone. Clock nets are left out,
+and so are nets whose frozen loads were all in the removed cones (the
+increment registers' outputs), which feed the new cells directly. The new flops are scan flops and are stitched into the
 partition's existing chains.
 
 The floor registers and the leaked-weight registers are clocked by two new
-gates beside ``u_weight_gate``, enabled in cycles 285 and 286 and, like every
-gate, while reset is asserted. Both take ``u_weight_gate``'s clock net and its
-size, and each drives a root buffer and a leaf buffer for each cluster of up
-to 40 registers. The partition's latest arrival grows by what these trees add
-over the weight accumulator's, which the ECO's runs report and flat timing
-checks against the 595 ps cap. The slot copies and the 5-bit register join the
+gates beside ``u_weight_gate``, enabled in cycles 285 and 286, while reset is
+asserted and, through their test enable, in scan shift, like every gate. Both
+take ``u_weight_gate``'s size and clock net, and each drives one root buffer
+with a leaf buffer for each cluster of up to 40 registers. Where the new
+registers come out later than the weight accumulator's, the gate takes the
+net up ``u_weight_gate``'s clock path that is earlier by that much. The new
+registers must stay within the partition's share of 370 ps, and the flat
+insertion within 595 ps. The 30 new registers of the ungated and bank leaves,
+and the two gates, add loads to frozen clock nets, so the frozen registers'
+arrivals move slightly. The ECO's sign-off lists them under its frozen clock
+tree, and flat timing of the ECO netlists reads every arrival again. The slot copies and the 5-bit register join the
 ungated leaves that clock ``mu``, and the field joins the register bank's
 gated clock.
 
