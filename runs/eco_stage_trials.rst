@@ -71,6 +71,59 @@ Runs
        new cells up to 30% of the area its frozen cells leave free, so the band and the room
        between the SRAMs keep their channels. Kept (``ECO_PLACE_DENSITY``, default 0.3)
 
+Run 5 and trials 6 to 10 (11:08 to 12:35) ended after their global route (``ECO_GRT_ONLY=1``), on one
+to four threads beside the closing run, each followed by a timing session on its placed database
+with placement parasitics (``estimate_parasitics -placement``, the repair's own script up to its
+design repair). Every global route ended without overflow in 3 rounds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - what the timing session showed
+     - change for the next
+   * - 5
+     - setup -7,061.6 ps at SS before repair: ``finish_leak`` drove 553 loads unbuffered. The new
+       gate's output came 365 ps after its clock input (its 8 buffers on one net of an ICGx1,
+       clusters of up to 82 registers), so the leak registers were clocked 110 ps after the
+       weight registers
+     - a root buffer, two branch buffers and leaves of at most 40 registers
+   * - 6
+     - the design repair stopped with RSZ-3006 on ``u_frame/_116_``, a frozen net whose loads the
+       cones had joined
+     - a buffer between each frozen net and the new cells that read it (1,044)
+   * - 7
+     - design repair passed (268 buffers in 44 nets), setup -363.7 ps at SS; setup repair reached
+       -197.8 ps after 260 rounds and then stopped with ODB-0373 (it removed an isolation buffer
+       to join its loads to the held frozen net)
+     - isolation buffers held in the repair; the new gate beside ``u_weight_gate`` on its clock
+       net, at its size
+   * - 8
+     - leak registers 381.3 to 399.9 ps (mean 390.3) against the weight registers' 356.6 to
+       367.9 ps (mean 361.1). Worst setup -340.7 ps after design repair, on the accumulator: 20
+       cells deep through the carry-save level, the adder and the saturation, where the frozen
+       accumulator has 13 and +39.4 ps (flow extraction of the frozen partition)
+     - one level less in the new tree; the leak moved out of the accumulator cycle (below)
+   * - 9
+     - new registers mean 378.5 ps (369.0 to 387.0) against 361.1 ps
+     - the RTL change below
+   * - 10
+     - ``eco-plan`` on the new RTL: 6,338 cells to copy, 606 registers and 2 gates added, 2,420
+       dead cells; the stage stopped in the clock connection (an invalid method on an ITerm),
+       after the band had been taken from the new registers too, which stood at the origin
+     - band from frozen registers only
+
+With the floor term in the accumulator's carry-save level the accumulator cannot meet 904.2 ps, so
+the RTL patch registers the leaked weight ``W - lz(W)`` in cycle 286 (floor term in 285, the
+slot's shift in 284), and the accumulator keeps the frozen two-operand add and saturation
+(``doc/plan.rst``). The arithmetic, the unit check of the leak sum and the 12 runs of the ECO bench
+are unchanged, and the bench passed on the new RTL (bench_cancellation_db_leak_8 = 16.779 dB).
+
+Run 11 (5efdd60, 12:40, eight threads) is the stage in full: new gates moved up
+``u_weight_gate``'s clock path by their lateness (22.4 and 13.5 ps), after which their registers'
+means were 362.0 and 356.5 ps against 363.5 ps (placement estimate); 1,007 isolation buffers; global
+route without overflow after 3 rounds.
+
 The band's congestion
 ---------------------
 
