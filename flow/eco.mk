@@ -131,7 +131,8 @@ eco-repair: eco-route
 
 eco-repair-run:
 	rm -f $(ECO_RESULTS)/eco_repaired.odb
-	$(ECO_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=$(ECO_STAGE_DIR)/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco_repair
+	$(ECO_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=$(ECO_STAGE_DIR)/eco_repair.tcl \
+		ECO_ISOLATION_BUFFER=$(ECO_ISOLATION_BUFFER) RUN_LOG_NAME_STEM=6_eco_repair
 	test -f $(ECO_RESULTS)/eco_repaired.odb
 	$(call held_mend,$(ECO_MAKE) FLOW_VARIANT=eco,$(ECO_RESULTS)/eco_repaired.odb,$(ECO_RESULTS),eco_repair,6_eco_repair_mend) || \
 		{ [ $$? -eq 1 ] && echo "eco: routing markers stand after mending (eco_repair); sign-off judges them"; }
