@@ -21,6 +21,8 @@ ECO_ROUTE_FULL ?= 1
 ECO_PLACE_DENSITY ?= 0.3
 # the buffer between a frozen net and the new cells that read it (flow/pimc_branch/eco_stage/eco.tcl)
 ECO_ISOLATION_BUFFER ?= BUFx2_ASAP7_75t_R
+# a frozen gate whose net reaches this many new cells is copied for them (flow/pimc_branch/eco_stage/eco.tcl)
+ECO_CLONE_FANOUT ?= 64
 # the frozen clock gate beside which the new gate sits and whose clock and subtree's shape it takes
 ECO_GATE_TWIN ?= u_adapt/u_weight_gate/u_icg
 # 1 ends the route step after its global route, for a trial of the placement
@@ -121,7 +123,8 @@ eco-route-run:
 	$(ECO_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=$(ECO_STAGE_DIR)/eco.tcl ECO_FROZEN=$(ECO_FROZEN) \
 		ECO_PLAN=$(ECO_RESULTS)/eco_plan.tcl ECO_ROUTE_FULL=$(ECO_ROUTE_FULL) \
 		ECO_PLACE_DENSITY=$(ECO_PLACE_DENSITY) ECO_ISOLATION_BUFFER=$(ECO_ISOLATION_BUFFER) \
-		ECO_GATE_TWIN=$(ECO_GATE_TWIN) ECO_GRT_ONLY=$(ECO_GRT_ONLY) RUN_LOG_NAME_STEM=6_eco_route
+		ECO_GATE_TWIN=$(ECO_GATE_TWIN) ECO_CLONE_FANOUT=$(ECO_CLONE_FANOUT) \
+		ECO_GRT_ONLY=$(ECO_GRT_ONLY) RUN_LOG_NAME_STEM=6_eco_route
 	test -f $(ECO_RESULTS)/eco_routed.odb
 	$(call held_mend,$(ECO_MAKE) FLOW_VARIANT=eco,$(ECO_RESULTS)/eco_routed.odb,$(ECO_RESULTS),eco_cones,6_eco_route_mend) || \
 		{ [ $$? -eq 1 ] && echo "eco: routing markers stand after mending (eco_cones); sign-off judges them"; }

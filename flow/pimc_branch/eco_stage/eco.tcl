@@ -716,6 +716,77 @@ if {$isolated > 0} {
 }
 eco_log "$isolated frozen nets read by new cells through a buffer of their own"
 
+# A frozen gate whose net reaches many new cells is copied instead, with its inputs taken ahead of
+# the frozen buffers that feed them, and the copy drives the new cells in place of the buffer. The
+# reset and clear gate of the frame controller reached the 288 weight registers' new cones at
+# 878 ps through the reset tree's last buffers, and the cones missed by 226 ps at SS before repair
+# (frozen extraction, ECO run 11).
+set cloned 0
+foreach inst $new_insts {
+  if {![string match eco_iso* [$inst getName]]} continue
+  set output [[$inst findITerm Y] getNet]
+  if {[llength [$output getITerms]] - 1 < $::env(ECO_CLONE_FANOUT)} continue
+  set input [[$inst findITerm A] getNet]
+  set driver ""
+  foreach iterm [$input getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || [regexp {^(SDF|DFF|ICG|BUF|HB|INV|fakeram)} [[$driver getMaster] getName]]} continue
+  set outputs 0
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal]} {
+      incr outputs
+    }
+  }
+  if {$outputs != 1} continue
+  set name "[regsub {[^/]*$} [$driver getName] {}]eco_clone[incr cloned]"
+  set clone [odb::dbInst_create $block [$driver getMaster] $name]
+  foreach iterm [$driver getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[$iterm isOutputSignal]} {
+      [$clone findITerm [[$iterm getMTerm] getName]] connect $output
+      continue
+    }
+    # up through the frozen buffers to the earliest copy of the same signal
+    while 1 {
+      set upstream ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [regexp {^BUF} [[[$other getInst] getMaster] getName]]} {
+          set upstream [[[$other getInst] findITerm A] getNet]
+        }
+      }
+      if {$upstream eq "" || $upstream eq "NULL"} break
+      set net $upstream
+    }
+    [$clone findITerm [[$iterm getMTerm] getName]] connect $net
+    dict set touched [$net getName] 1
+  }
+  [$inst findITerm A] disconnect
+  [$inst findITerm Y] disconnect
+  set free [dict remove $free [$inst getName]]
+  set new_insts [lsearch -all -inline -not -exact $new_insts $inst]
+  lassign [eco_centre $inst] x y
+  odb::dbInst_destroy $inst
+  $clone setLocation [expr {$x - [[$clone getMaster] getWidth] / 2}] $y
+  $clone setPlacementStatus PLACED
+  dict set free $name 1
+  lappend new_insts $clone
+  eco_log "$name copies [$driver getName] for [expr {[llength [$output getITerms]] - 1}] new loads"
+}
+if {$cloned > 0} {
+  set copies [dict create]
+  foreach inst $new_insts {
+    if {[string match *eco_clone* [$inst getName]]} {
+      dict set copies [$inst getName] 1
+    }
+  }
+  global_connect
+  eco_legalise $block $copies
+}
+
 # the cells before the change, those removed and the nets changed, for the later steps
 set stream [open $results/eco_before.txt w]
 dict for {name place} $before {

@@ -90,7 +90,7 @@ foreach net [$block getNets] {
     } elseif {[$iterm isInputSignal] && $pin ne "CLK"} {
       if {[dict exists $before $inst_name]} {
         incr frozen_loads
-      } elseif {![regexp {^eco_iso[0-9]+$} $inst_name]} {
+      } elseif {![regexp {^eco_iso[0-9]+$} $inst_name] && ![string match *eco_clone* $inst_name]} {
         lappend new_loads $iterm
       }
     }
