@@ -855,14 +855,19 @@ table gives each target against its run).
        nothing failed any more)
    * - closing run (one ``make signoff`` from an empty build folder)
      - open: the chain takes longer than six hours (partition 4 h 6 min to its views, top about
-       2 h, the top's sign-off 1 h 40 min); closing run 3 was started and not finished
+       2 h, the top's sign-off 1 h 40 min). Closing run 3, started from an empty folder and
+       resumed from its stamps, built the partition to its views (byte-equal netlist, DEF, LEF and
+       timing models to closing run 2's) and was in the top's flow at the last records
    * - flat timing and insertion
      - met on closing run 2's partition and top run 5: setup +14.1 ps at SS, hold +9.4 ps at FF,
        insertion 536.2 ps at SS against 595 ps
    * - late change (ECO)
-     - specified, reviewed and written; its stage on the database copies 7,798 cells into the
-       weight-update band, and the global route overflows there (runs/eco_stage_trials.rst); no
-       ECO database, sign-off run, hand-off or release yet
+     - specified, reviewed twice and written. The leaked weight is registered a cycle ahead of
+       the accumulator, since in its carry-save level the accumulator missed by 340.7 ps. The
+       stage places, clocks and isolates the new cells and routes globally without overflow, and
+       with the frozen extraction its repair reaches +15.0 ps at SS at placement
+       (runs/eco_stage_trials.rst). Its detailed route was stopped for memory beside the closing
+       run; no ECO database, sign-off run, hand-off or release yet
 
 Late change: weight leakage
 ---------------------------

@@ -58,11 +58,13 @@ every later step follows it.
        update in its band, spreads the new cells by the global placer with
        every other cell locked, then clocks and stitches the new registers,
        puts a buffer between each frozen net and the new cells that read it,
-       and routes every net again, globally and in detail
+       copies a frozen gate that drives 64 or more new cells, and routes every
+       net again, globally and in detail
    * - ``eco-repair``
-     - repairs slew, load, setup and hold on the new cells and nets, on an
-       extraction with sign-off's cut resistances, and routes again what the
-       repair changed
+     - buffers the new nets' frozen loads, repairs slew, load and setup on the
+       new cells and nets with the frozen ones held, then hold with them free,
+       on an extraction with sign-off's cut resistances, and routes again what
+       the repair changed
    * - ``eco-final``
      - fills, writes the database, netlist, DEF, SPEF and GDS, and lists the
        frozen cells removed or moved and the new cells on the clock tree

@@ -122,7 +122,40 @@ are unchanged, and the bench passed on the new RTL (bench_cancellation_db_leak_8
 Run 11 (5efdd60, 12:40, eight threads) is the stage in full: new gates moved up
 ``u_weight_gate``'s clock path by their lateness (22.4 and 13.5 ps), after which their registers'
 means were 362.0 and 356.5 ps against 363.5 ps (placement estimate); 1,007 isolation buffers; global
-route without overflow after 3 rounds.
+route without overflow after 3 rounds. Its detailed route ended its first pass with 20,424
+violations and was killed by the kernel for memory at 13:34, 55 minutes in, at 30.5 GB beside the
+closing run's partition reports and views. The ECO's detailed route takes as much memory as the
+partition's own (31 GB) and cannot run beside the top's flow.
+
+Timing sessions on run 11's placed database (placement estimate, then the frozen extraction for the
+frozen nets, with the new nets unannotated):
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - result
+     - change
+   * - repair script of 5efdd60, placement estimate
+     - the setup repair stopped with ODB-0373 on ``u_frame/_116_``: buffering and load splitting
+       joined new buffers to the held frozen net, and the isolation buffers, held against
+       removal, then stopped the design repair with RSZ-3006 on the last new register's output,
+       which also feeds the frozen scan chain
+     - f770037: all edits ahead of the extraction (EST-0104 otherwise), buffers between new nets
+       and their frozen loads, isolation buffers held and sized by fanout, setup repair by sizing
+       and swapping alone. Setup then reached -304.7 ps at SS from -429.1 ps without stopping
+   * - frozen extraction, no repair
+     - -226.1 ps at SS: ``rst`` reaches the frame controller's reset-and-clear gate
+       (``u_frame/_155_``) at 878.2 ps through the reset tree's last buffers, and the gate's net
+       reaches the 288 weight registers' new cones through one isolation buffer (153 loads, 215 ps)
+     - b6c0a9d: the gate is copied for the new cones, its inputs taken ahead of the frozen
+       buffers (trial 12)
+   * - trial 12, frozen extraction, f770037 repair
+     - design repair -12.5 ps at SS (``finish_leak`` through 8 buffers in series into a floor
+       register, whose new tree has no parasitics in this session); after setup repair +15.0 ps at
+       SS, total negative slack 0. Hold -29.1 ps at FF on scan inputs of new registers and -18.2
+       ps on the frozen register after the chain's last new one
+     - the stage's own extraction after the detailed route decides; not run yet
 
 The band's congestion
 ---------------------

@@ -61,8 +61,13 @@ if [ "$eco" = 1 ]; then
   eco_pid=$!
 fi
 
+# The top's global route stops now and then with GRT-0228 (an edge usage of 65534) on a placement
+# that routes on another try (top trial 4, closing run 3), so the top's flow gets one more try after
+# that message alone.
 if [ "${SIGNOFF_SKIP_TOP_FLOW:-0}" != 1 ]; then
-  step top_flow make top-final top-bumps TOP_CORES="${TOP_CORES:-8}"
+  step top_flow make top-final top-bumps TOP_CORES="${TOP_CORES:-8}" || \
+    { grep -q GRT-0228 build/flow/logs/asap7/pimc_top/base/5_1_grt.log 2>/dev/null && \
+      step top_flow_again make top-final top-bumps TOP_CORES="${TOP_CORES:-8}"; }
 fi
 wait "$branch_pid"
 

@@ -178,6 +178,19 @@ foreach net [$block getNets] {
 # held frozen net on the path (ODB-0373 on u_frame/_116_, placement estimate of ECO run 11).
 repair_design_helper
 repair_timing_helper -setup -skip_buffering -skip_gate_cloning
+
+# Hold buffers go in front of the endpoints, frozen registers among them (the frozen register
+# after the chain's last new one), so the hold repair runs with the frozen cells and nets free;
+# held, the first insertion stopped it (RSZ-3009, frozen extraction of ECO trial 12). The
+# isolation buffers stay held.
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
 repair_timing_helper -hold
 eco_report repaired
 

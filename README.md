@@ -40,9 +40,11 @@ empty build folder to both verdicts has not been completed, and the late change 
 - The chain from an empty build folder to both verdicts (the partition 4 h 6 min to its views in
   closing run 2, the top about 2 h to GDS in run 5 with its detailed route on 8 threads, and the
   top's sign-off 1 h 40 min, most of it DRC) takes longer than six hours. Closing run 3 (`make
-  signoff` without the ECO, from an empty build folder, started at 838d356 at 06:34) had reached
-  the first optimization round of the partition's detailed route when these records were written, and was not finished; its partition's inputs
-  equal closing run 2's.
+  signoff` without the ECO, from an empty build folder, started at 838d356 at 06:34 and stopped in
+  the partition's detailed route) was resumed from its content stamps at 11:05 on 5de33ff, whose
+  partition inputs are the same. It built the partition to its views, with a netlist, DEF, LEF and
+  timing models byte-equal to closing run 2's, and was in the top's flow and the partition's
+  sign-off when these records were written; it is not finished.
 - Top trials 3 and 4 (runs/top_trials_3_4.rst) found the cause of the port registers' clock
   spread in the top's tree (upper nets up to 158 um on one buffer, cut and moved by the leaf
   split): with buffers every 60 um along the branches and the split kept to leaf nets (572e3f4)
@@ -59,13 +61,19 @@ empty build folder to both verdicts has not been completed, and the late change 
 
 What stays open: the closing run (one `make signoff` from an empty build folder to both
 verdicts), the late change on the database, its sign-off, the hand-off views from it and the
-release. The late change (weight leakage at branch offset 0x014) is specified and reviewed, and
-its model, RTL and tests stand as patches in `eco/`. Its stage on the routed database (`make eco`)
-copies 7,798 cells of the changed registers' cones into closing run 2's partition; in four runs
-(runs/eco_stage_trials.rst) none reached the detailed route: the copies pack the weight-update
-band and the room between the SRAMs to 70-85% in 10 um bins, and the global route overflows
-there (5,354 gcells after five rounds; 8,557 when the copies were spread wider). The stage now
-stops on overflow left after 30 rounds. Its sign-off configurations
+release. The late change (weight leakage at branch offset 0x014) is specified and reviewed twice,
+and its model, RTL and tests stand as patches in `eco/`. With the leak in the accumulator's
+carry-save level the accumulator missed by 340.7 ps, so the leaked weight is now registered a cycle
+ahead and the accumulator keeps the frozen add. Its stage on the routed database (`make eco`)
+copies 6,338 cells and 608 registers and gates into closing run 2's partition, spreads them with
+the global placer among the locked frozen cells, clocks them from two gates balanced to the weight
+gate's, puts buffers between frozen and new nets and copies the reset-and-clear gate for the new
+cones. Its global route has no overflow, and with the frozen extraction its repair reached +15.0
+ps at SS at placement (runs/eco_stage_trials.rst). The detailed route of the whole partition (31
+GB) was killed for memory beside the closing run, so the ECO has no routed database yet. The
+ECO bench (12 runs) passes on the new RTL; the frozen bench on it passes 14 of 15 items, and the
+one left, its write of all ones to the reserved offset that the ECO makes WEIGHT_LEAK, stands in
+signoff/pending. Its sign-off configurations
 (`signoff/pimc_branch_eco.toml`, `signoff/pimc_top_eco.toml` and the frozen bench on the ECO
 design, `signoff/pimc_branch_frozen_bench.toml`) are written, and `make signoff` builds and judges
 the ECO design beside the frozen one; none of the ECO's sign-off runs has been made.
