@@ -43,8 +43,10 @@ empty build folder to both verdicts has not been completed, and the late change 
   signoff` without the ECO, from an empty build folder, started at 838d356 at 06:34 and stopped in
   the partition's detailed route) was resumed from its content stamps at 11:05 on 5de33ff, whose
   partition inputs are the same. It built the partition to its views, with a netlist, DEF, LEF and
-  timing models byte-equal to closing run 2's, and was in the top's flow and the partition's
-  sign-off when these records were written; it is not finished.
+  timing models byte-equal to closing run 2's. The top's flow then stopped in its global route with
+  GRT-0228 (an edge usage of 65534), on a placement and tree equal to top run 5's, whose global
+  route on the same 8 threads had passed; the crash is the router's, and `make signoff` now tries
+  the top's flow once more after it. The run is not finished.
 - Top trials 3 and 4 (runs/top_trials_3_4.rst) found the cause of the port registers' clock
   spread in the top's tree (upper nets up to 158 um on one buffer, cut and moved by the leaf
   split): with buffers every 60 um along the branches and the split kept to leaf nets (572e3f4)
