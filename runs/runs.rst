@@ -262,3 +262,13 @@ Runs
      - 0 (global route)
      - 0 routing markers after the first mending round; DRC 0 violations, LVS passes
      - port-register clock spread 37.3 ps at SS; clock-pin slew 42.5 ps; IR 1.529% (top's share)
+   * - closing run 3 (make signoff from an empty folder at 838d356, resumed from its stamps on
+       5de33ff; runs/closing_run_3.rst)
+     - pimc_branch, pimc_top
+     - partition: GDS, views and SIGNOFF PASS; top: stopped in its global route (GRT-0228)
+     - +12.1 ps (partition, signoff)
+     - 0
+     - +9.4 ps at FF (partition, signoff)
+     - top: not routed
+     - partition 0 violations
+     - partition byte-equal to closing run 2's
