@@ -73,9 +73,12 @@ gate's, puts buffers between frozen and new nets and copies the reset-and-clear 
 cones. Its global route has no overflow, and with the frozen extraction its repair reached +15.0
 ps at SS at placement (runs/eco_stage_trials.rst). The detailed route of the whole partition (31
 GB) was killed for memory beside the closing run, so the ECO has no routed database yet. The
-ECO bench (12 runs) passes on the new RTL; the frozen bench on it passes 14 of 15 items, and the
-one left, its write of all ones to the reserved offset that the ECO makes WEIGHT_LEAK, stands in
-signoff/pending. Its sign-off configurations
+ECO bench (12 runs) passes on the new RTL, and its coverage passes; its mutation check catches 22 of
+30 (73.3% against 85%), because the ECO bench keeps only 4 of the frozen runs beside its 8 leak runs
+and the survivors lie in frozen units (r_bank, givens_engine, weight_bank, recip_unit, the SRAM
+wrapper), so a better run set is open. The frozen bench on the new RTL passes 14 of 15 items, and
+the one left, its write of all ones to the reserved offset that the ECO makes WEIGHT_LEAK, stands
+in signoff/pending. Its sign-off configurations
 (`signoff/pimc_branch_eco.toml`, `signoff/pimc_top_eco.toml` and the frozen bench on the ECO
 design, `signoff/pimc_branch_frozen_bench.toml`) are written, and `make signoff` builds and judges
 the ECO design beside the frozen one; none of the ECO's sign-off runs has been made.
