@@ -91,3 +91,24 @@ with the partition's locked limits and the patched sources. Its ``[frozen]``
 table names each cell that the change removes, and those names exist only once
 the frozen database is built: ``make -f flow/eco.mk eco-except`` writes the
 table from the stage's results, and it is committed with the configuration.
+
+Known misses
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - cause
+   * - mutants on the patched RTL
+     - 22 of 30 caught (73.3%, the bar is 85%)
+     - the design file keeps 4 frozen runs beside the 8 leak runs, within the
+       bench's limit of 12, and the 8 survivors lie in frozen units
+       (``r_bank``, ``givens_engine``, ``branch_regs``, ``weight_bank``,
+       ``recip_unit``, ``sram_256x64``, ``adapt_engine``) that those runs do
+       not reach. A run set that reaches them is open
+   * - frozen bench on the patched RTL
+     - 14 of 15 items
+     - ``regs_access`` writes all ones to 0x014 and expects the frozen map's
+       zero, while the field reads back 17 (``signoff/pending``)
