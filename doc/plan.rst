@@ -858,7 +858,9 @@ table gives each target against its run).
        2 h, the top's sign-off 1 h 40 min). Closing run 3, started from an empty folder and
        resumed from its stamps, built the partition to its views (byte-equal netlist, DEF, LEF and
        timing models to closing run 2's); its top stopped in the global route with the router's
-       GRT-0228 on top run 5's placement, and make signoff now tries the top once more after it
+       GRT-0228 on top run 5's placement and routed on the next try, byte-equal to top run 5
+       (make signoff now tries once more after it); the top's sign-off and own checks of the run
+       are still to come
    * - flat timing and insertion
      - met on closing run 2's partition and top run 5: setup +14.1 ps at SS, hold +9.4 ps at FF,
        insertion 536.2 ps at SS against 595 ps

@@ -37,9 +37,12 @@ and its global route then stopped::
 Top run 5 routed the same placement on the same 8 threads, and top trial 4 had stopped with the same
 message on 10 threads and routed on 8, so the crash does not follow from the design. ``make
 signoff`` now tries the top's flow once more after GRT-0228 alone (``scripts/signoff_all.sh``).
-The top's sign-off and the own checks therefore had no top to read, and the run is not finished;
-the top is to be routed again from its stamped tree, and its sign-off and the own checks run, in a
-later session.
+The ``make signoff`` of the run then had no top for its sign-off and own checks and was stopped.
+``make top-final top-bumps TOP_CORES=8`` was started again in the same folder at 14:35 (on
+f4ea206, whose top inputs are the same) and routed: global route, detailed route, route repair,
+mending and GDS by 16:15. Its ``6_final.v`` and ``6_final.def`` are byte-equal to top run 5's, and
+the bump model equals the committed one. The top's sign-off and the own checks on this run's
+databases have not run yet, so the run is not finished.
 
 .. list-table::
    :header-rows: 1
@@ -51,6 +54,6 @@ later session.
    * - partition sign-off
      - SIGNOFF PASS pimc_branch, 27 passed
    * - top's flow
-     - stopped in the global route with GRT-0228
+     - stopped in the global route with GRT-0228; routed on the next try, byte-equal to top run 5
    * - top's sign-off, own checks
-     - not run on a top of this run
+     - not run yet

@@ -265,10 +265,11 @@ Runs
    * - closing run 3 (make signoff from an empty folder at 838d356, resumed from its stamps on
        5de33ff; runs/closing_run_3.rst)
      - pimc_branch, pimc_top
-     - partition: GDS, views and SIGNOFF PASS; top: stopped in its global route (GRT-0228)
+     - partition: GDS, views and SIGNOFF PASS; top: GDS on the second try after GRT-0228,
+       byte-equal to top run 5; top sign-off not run yet
      - +12.1 ps (partition, signoff)
      - 0
      - +9.4 ps at FF (partition, signoff)
-     - top: not routed
+     - 0 (second try)
      - partition 0 violations
-     - partition byte-equal to closing run 2's
+     - partition byte-equal to closing run 2's, top to top run 5's

@@ -46,7 +46,9 @@ empty build folder to both verdicts has not been completed, and the late change 
   timing models byte-equal to closing run 2's. The top's flow then stopped in its global route with
   GRT-0228 (an edge usage of 65534), on a placement and tree equal to top run 5's, whose global
   route on the same 8 threads had passed; the crash is the router's, and `make signoff` now tries
-  the top's flow once more after it. The run is not finished.
+  the top's flow once more after it. Started again in the same folder, the top routed to a netlist
+  and DEF byte-equal to top run 5's (runs/closing_run_3.rst). The top's sign-off and the own checks
+  of this run have not run yet, so the run is not finished.
 - Top trials 3 and 4 (runs/top_trials_3_4.rst) found the cause of the port registers' clock
   spread in the top's tree (upper nets up to 158 um on one buffer, cut and moved by the leaf
   split): with buffers every 60 um along the branches and the split kept to leaf nets (572e3f4)
