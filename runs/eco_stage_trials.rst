@@ -157,6 +157,14 @@ frozen nets, with the new nets unannotated):
        ps on the frozen register after the chain's last new one
      - the stage's own extraction after the detailed route decides; not run yet
 
+Run 13 (fba2432, ``make -f flow/eco.mk eco eco-except`` on eight threads from 14:20, after the
+closing run's partition had finished) placed as trial 12 and copied the reset-and-clear gate
+(``u_frame/eco_clone1``, 153 loads). The global route ended without overflow, and the detailed
+route of the whole partition reached 0 violations after 11 rounds (20,369 after the first, 3,622,
+2,472, then 32 and 3): 1 h 56 min, peak 31.5 GB, 1,037,088 vias, the database and its extraction
+written at 16:26. Its mending check was running and its repair, final results, proof, views and
+abstract check had not started when the session's end stopped it.
+
 The band's congestion
 ---------------------
 
