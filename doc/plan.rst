@@ -869,8 +869,9 @@ table gives each target against its run).
        the accumulator, since in its carry-save level the accumulator missed by 340.7 ps. The
        stage places, clocks and isolates the new cells and routes globally without overflow, and
        with the frozen extraction its repair reaches +15.0 ps at SS at placement
-       (runs/eco_stage_trials.rst). Its detailed route was stopped for memory beside the closing
-       run; no ECO database, sign-off run, hand-off or release yet
+       (runs/eco_stage_trials.rst). Its detailed route of the whole partition reached 0
+       violations (run 13); its repair, final database, sign-off, hand-off and release are still
+       to come
 
 Late change: weight leakage
 ---------------------------

@@ -73,8 +73,10 @@ copies 6,338 cells and 608 registers and gates into closing run 2's partition, s
 the global placer among the locked frozen cells, clocks them from two gates balanced to the weight
 gate's, puts buffers between frozen and new nets and copies the reset-and-clear gate for the new
 cones. Its global route has no overflow, and with the frozen extraction its repair reached +15.0
-ps at SS at placement (runs/eco_stage_trials.rst). The detailed route of the whole partition (31
-GB) was killed for memory beside the closing run, so the ECO has no routed database yet. The
+ps at SS at placement (runs/eco_stage_trials.rst). A first detailed route of the whole partition was killed
+for memory beside the closing run; run 13 then routed it to 0 violations (1 h 56 min, peak 31.5
+GB). The ECO's repair on its own extraction, its final results, proof, views and sign-off have not
+run yet. The
 ECO bench (12 runs) passes on the new RTL, and its coverage passes; its mutation check catches 22 of
 30 (73.3% against 85%), because the ECO bench keeps only 4 of the frozen runs beside its 8 leak runs
 and the survivors lie in frozen units (r_bank, givens_engine, weight_bank, recip_unit, the SRAM
