@@ -870,8 +870,9 @@ table gives each target against its run).
        stage places, clocks and isolates the new cells and routes globally without overflow, and
        with the frozen extraction its repair reaches +15.0 ps at SS at placement
        (runs/eco_stage_trials.rst). Its detailed route of the whole partition reached 0
-       violations (run 13); its repair, final database, sign-off, hand-off and release are still
-       to come
+       violations (run 13); its repair held at -191.6 ps at SS on the floor registers' paths and
+       stopped on a pin swap at a held net, so the final database, sign-off, hand-off and release
+       are still to come
 
 Late change: weight leakage
 ---------------------------

@@ -162,8 +162,24 @@ closing run's partition had finished) placed as trial 12 and copied the reset-an
 (``u_frame/eco_clone1``, 153 loads). The global route ended without overflow, and the detailed
 route of the whole partition reached 0 violations after 11 rounds (20,369 after the first, 3,622,
 2,472, then 32 and 3): 1 h 56 min, peak 31.5 GB, 1,037,088 vias, the database and its extraction
-written at 16:26. Its mending check was running and its repair, final results, proof, views and
-abstract check had not started when the session's end stopped it.
+written at 16:26. Its mending check found no marker, and the route step's stamp was recorded.
+
+The repair on the run's own extraction then stopped (16:38)::
+
+    eco: routed slow setup worst slack -8299.0 ps
+    [INFO RSZ-0038] Inserted 273 buffers in 47 nets.
+    [INFO RSZ-0094] Found 728 endpoints with setup violations.
+         637* |  0 |  247 |  0 |  0 |  71 | +0.0% | -191.627 | -23200.3 | -21897.5 | 728 | ...leak_floor_i...
+    [ERROR ODB-0372] Attempt to disconnect iterm u_frame/eco_clone1/B of dont_touch net clear
+
+Setup repair by sizing and swapping held at -191.6 ps at SS on the paths into the floor registers,
+where ``finish_leak`` reaches 272 shifter selects through the design repair's buffers in series (8
+in the placement sessions); the frozen extraction of trial 12 had left the new nets without
+parasitics and shown +15.0 ps. A pin swap on the reset-and-clear copy then tried to move its input
+off the held net ``clear``. What is open: a fan-out of ``finish_leak`` that the repair does not
+string in series (a copy of the register for each group of weights, or a tree built before the
+repair), the copy held or pin swaps left out, and the repair, final results, proof, views, abstract
+check and sign-off after them.
 
 The band's congestion
 ---------------------

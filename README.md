@@ -75,8 +75,9 @@ gate's, puts buffers between frozen and new nets and copies the reset-and-clear 
 cones. Its global route has no overflow, and with the frozen extraction its repair reached +15.0
 ps at SS at placement (runs/eco_stage_trials.rst). A first detailed route of the whole partition was killed
 for memory beside the closing run; run 13 then routed it to 0 violations (1 h 56 min, peak 31.5
-GB). The ECO's repair on its own extraction, its final results, proof, views and sign-off have not
-run yet. The
+GB). Its repair on its own extraction held at -191.6 ps at SS on the floor registers' paths
+(``finish_leak`` to 272 shifter selects through buffers in series) and then stopped on a pin swap
+at a held net (ODB-0372), so the ECO has no repaired database, views or sign-off yet. The
 ECO bench (12 runs) passes on the new RTL, and its coverage passes; its mutation check catches 22 of
 30 (73.3% against 85%), because the ECO bench keeps only 4 of the frozen runs beside its 8 leak runs
 and the survivors lie in frozen units (r_bank, givens_engine, weight_bank, recip_unit, the SRAM
