@@ -135,7 +135,7 @@ Partition ports
    * - cfg_sel, cfg_write, cfg_addr[5:0], cfg_wdata[31:0]
      - in
      - 40
-     - register access, one cycle per access
+     - register access, one cycle per access, at least 17 cycles apart
    * - cfg_rdata[31:0]
      - out
      - 32
@@ -182,7 +182,8 @@ Every legal transfer crosses to ``core_clk`` by a four-phase request and
 acknowledge handshake. ``ahb_hreadyout`` stays low in the data phase until the
 acknowledge returns, so transfers complete in bus order, and a write has taken
 effect in the core before the next transfer starts. Read data is returned in
-the last cycle of the data phase.
+the last cycle of the data phase. A read returns the register as it stands in
+the cycle after its select.
 
 .. list-table:: Responses
    :header-rows: 1
@@ -335,7 +336,8 @@ Spine registers (page 0)
      - RW1C
      - 0
      - bit 0 TX_OVERRUN, bit 1 RX_OVERRUN, bit 2 ALIGN_ERROR, sticky, each
-       cleared by writing 1
+       cleared by writing 1; a flag is set at the end of cycle T+1 of its
+       strobe
 
 Branch registers (page k+1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -467,12 +469,16 @@ Requests that meet
        the weight accumulator, UPDATES and the frame counter to zero, in the
        cycle after the write. The active bank is zeroed at the end of phase 1
        of the next frame, where banks always change, so the FIR job already
-       running keeps the old weights. History and fill are kept
+       running keeps the old weights. History and fill are kept. A frame
+       whose phase 0 is at most two cycles after cfg_sel is not counted
+       after the CLEAR
    * - ADAPT_EN cleared during an update
      - updates already started, and a snapshot waiting for its error,
        complete. No new snapshot is taken
    * - BASIS_SHIFT written while samples flow
-     - taken by the next TX sample accepted after the write lands
+     - each TX sample takes the value held in cycle T+3 (spine latency
+       table), so a sample accepted up to two cycles before the write lands
+       already takes the new value
    * - weight read while the active bank switches
      - the read returns the bank in force in the cycle of the read, old or
        new, never a mix of I from one and Q from the other within one word
@@ -512,6 +518,8 @@ Resets seen from the other domain
      - samples, history fill, adaptation and all core registers return to
        reset. The bridge stays usable and answers ERROR until it sees the core
        ready, from the fifth or sixth ``fabric_clk`` edge after ``core_rst_n``
-       rises
+       rises. Every core flop is reset on the fourth ``core_clk`` edge after
+       ``core_rst_n`` falls, and a sample whose clean_valid would come at that
+       edge or later is lost
    * - ``fabric_rst_n`` alone
      - the datapath and the registers keep running and keep their values

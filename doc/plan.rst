@@ -216,9 +216,9 @@ Schedule
 
 A frame counter counts accepted RX frames modulo 8 from reset or a clear. The
 eighth frame after reset or a clear, and every eighth frame after it, is a
-snapshot frame if ADAPT_EN is 1 and ``fill >= D + M``. In phase 2 of a
-snapshot frame s the adaptation copies all M taps (the words that est(s+2)
-uses). In phase 1 of frame s+2 it captures e(s+2). Update u starts in phase 2
+snapshot frame if ADAPT_EN is 1 and ``fill >= D + M`` in phase 0 of that
+frame. In phase 2 of a snapshot frame s the adaptation copies all M taps (the
+words that est(s+2) uses). In phase 1 of frame s+2 it captures e(s+2). Update u starts in phase 2
 of frame s+2 and samples L, MU_SHIFT and DELTA then. It completes exactly
 ``C_U`` = 288 cycles later, whatever the frame spacing: from that cycle the
 weight accumulator holds the new W. The active bank takes it at the end of
@@ -328,7 +328,8 @@ then reaches the output LSB directly.
    * - vectoring magnitude error, input phase in 1-degree steps
      - 2 LSB
      - 1.00 LSB
-   * - R after one update against a float Givens update from the same R
+   * - R after one update against a float Givens update from the same R,
+       with independent random terms, as in the model's check
      - 4 LSB
      - 3.5 LSB
    * - r_kk under constant input power, L = 2 and 8
