@@ -29,8 +29,6 @@ check-top:
 
 -include flow/flow.mk
 -include flow/top.mk
--include flow/eco.mk
--include flow/top_eco.mk
 
 ci:
 	bash scripts/ci_steps.sh
@@ -41,7 +39,7 @@ ci:
 signoff: branch-views
 	bash scripts/signoff_all.sh
 
-# views of the frozen and the ECO design at both levels for chip integration, from the databases and
-# sign-off runs that make signoff leaves in build/
+# views of both levels for chip integration, from the databases and sign-off runs that make signoff
+# leaves in build/
 handoff:
 	$(PYTHON) scripts/handoff/run.py

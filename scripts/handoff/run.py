@@ -157,7 +157,7 @@ def self_test(out):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=str(BUILD / "handoff"))
-    parser.add_argument("--designs", nargs="+", default=["frozen", "eco"], choices=sorted(SOURCES))
+    parser.add_argument("--designs", nargs="+", default=["frozen"], choices=sorted(SOURCES))
     parser.add_argument("--parallel", type=int, default=4)
     parser.add_argument("--self-test", action="store_true")
     args = parser.parse_args()
