@@ -204,14 +204,14 @@ changed plan alone.
      - No write latency was given for the spine's own registers, so a bench
        could not predict which TX sample takes a new BASIS_SHIFT.
      - medium
-     - a row gives 6 to 7 core cycles for page 0
+     - a row gives the write latency for page 0
      - bench events run and access run
    * - R-26
      - The back-to-back row named only writes, though reads are acknowledged
        alike, and an isolated transfer was not defined.
      - low
-     - 8 to 10 fabric cycles right behind any transfer, 7 to 9 after one IDLE
-       cycle, isolated after two
+     - rows for a transfer right behind any transfer and for one after one
+       IDLE cycle, isolated after two
      - bench access run
    * - R-27
      - The reset pipeline reaches every core flop, yet a read acknowledged

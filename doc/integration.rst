@@ -202,7 +202,8 @@ Resets
      - 24 ``core_clk`` cycles and 10 ``fabric_clk`` cycles, whichever is
        longer
    * - ``fabric_rst_n``
-     - synchronous to ``fabric_clk`` (AHB-Lite HRESETn)
+     - at any instant, released synchronously to ``fabric_clk`` (AHB-Lite
+       HRESETn)
      - 10 ``fabric_clk`` cycles and 24 ``core_clk`` cycles, whichever is
        longer
 

@@ -36,7 +36,7 @@ Top-level ports
      - in
      - 1
      - fabric_clk
-     - AHB-Lite HRESETn, released synchronously
+     - AHB-Lite HRESETn, asserted at any instant, released synchronously
    * - tx_valid
      - in
      - 1
@@ -220,41 +220,43 @@ An ERROR response takes two cycles, ``ahb_hresp`` high with
    * - quantity
      - value
    * - write, until a branch register holds the new value
-     - 7 to 8 core cycles
-   * - write, until a spine register holds the new value
-     - 6 to 7 core cycles
-   * - read, until the bridge holds the read word
      - 9 to 10 core cycles
+   * - write, until a spine register holds the new value
+     - 8 to 9 core cycles
+   * - read, until the bridge holds the read word
+     - 11 to 12 core cycles
    * - read, until ``ahb_hrdata`` is sampled by the master
-     - 7 to 8 fabric cycles
+     - 8 to 9 fabric cycles
    * - data phase of an isolated read or write
-     - 7 to 8 fabric cycles
+     - 8 to 9 fabric cycles
    * - transfer issued right behind any transfer
-     - 8 to 10 fabric cycles
+     - 9 to 11 fabric cycles
    * - transfer issued one IDLE cycle after the previous data phase
-     - 7 to 9 fabric cycles
+     - 8 to 10 fabric cycles
 
 Core cycles are counted as ``core_clk`` edges after the first data-phase edge.
 The phase of an access is the time from that edge to the next ``core_clk``
 edge, more than 0 and at most 904.2 ps. In RTL both edges are taken at the
-clock ports. The request is raised on the next ``fabric_clk`` edge, 2.25 core
-periods after the start. When the phase is at most a quarter core period
-(226 ps), the core edge that would sample the request comes at or just before
-it, so an isolated access takes the upper value of each range. At a larger
-phase it takes the lower value. Nine core periods equal four fabric periods,
-so at a phase of one core period the acknowledge is raised on a ``fabric_clk``
-edge. In RTL the rule is exact, except that a ``core_clk`` edge coinciding
-with the start of the data phase gives the lower core counts with the upper
-fabric counts.
+clock ports. The held words are loaded at the start and the request is raised
+on the next ``fabric_clk`` edge, 4.5 core periods after the start. When the
+phase is at most half a core period (452.1 ps), the core edge that would
+sample the request comes at or just before it, so an isolated access takes the
+upper value of each core count. At a larger phase it takes the lower value.
+The acknowledge is then raised 11 core periods plus the phase after the start,
+or 10 plus the phase at the larger phases. Nine core periods equal four fabric
+periods, so a ``fabric_clk`` edge falls at 11.25 core periods, and an isolated
+access takes the upper value of each fabric count at a phase above a quarter
+core period (226 ps) and up to 452.1 ps, and the lower value otherwise. In RTL
+the rule is exact away from the two boundaries.
 
 On a netlist the phase is taken where the two clocks reach the bridge's
 registers. Each clock arrives there later than at its port by its insertion,
 so this phase is that at the ports plus the difference of the two insertions,
 about 350 ps at SS and 220 ps at FF in the last routed top. Each crossing adds
 the delay of its launching register and wire and the setup time of the
-synchronizer, about 160 ps at SS, which moves the boundary at 226 ps later and
-the one at 904.2 ps earlier. An access whose phase lies within 200 ps of
-either boundary may therefore take either value of each range. Near 904.2 ps
+synchronizer, about 160 ps at SS, which moves the boundary at 452.1 ps later
+and the one at 226 ps earlier. An access whose phase lies within 200 ps of
+either boundary may therefore take either value of each range. Near 226 ps
 only the fabric cycle counts change. A late resolution of a synchronizer's
 first stage acts in the same way and gives the upper value, never more.
 
@@ -504,8 +506,11 @@ Resets seen from the other domain
    * - ``fabric_rst_n`` asserted while a transfer is in the crossing
      - the transfer is abandoned at the bus. A write reaches its register
        either exactly as issued or not at all, because the held address and
-       data are not reset and stay stable until the core has seen the request
-       withdrawn. The core domain keeps running
+       data are not reset, are loaded one ``fabric_clk`` edge before the
+       request is raised and stay stable until the core has seen the request
+       withdrawn. An assertion inside the setup time of the edge that raises
+       the request may let it rise for one ``fabric_clk`` cycle, with the
+       words whole. The core domain keeps running
    * - ``core_rst_n`` asserted while a transfer is in the crossing
      - a transfer whose acknowledge the bridge has seen ends with OKAY, a
        read with its word, which is held in a register without reset. Any

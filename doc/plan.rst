@@ -541,10 +541,15 @@ substitutions and the same k_n.
 Resets
 ------
 
-``fabric_rst_n`` is released synchronously to ``fabric_clk``, as AHB-Lite
-defines HRESETn, and the bridge uses it directly as a synchronous reset. A
-release synchronizer would keep the bridge in reset while the master already
-drives its first transfer.
+``fabric_rst_n`` may be asserted at any instant and is released
+synchronously to ``fabric_clk``, as AHB-Lite defines HRESETn. The bridge uses
+it directly as a synchronous reset, because a release synchronizer would keep
+the bridge in reset while the master already drives its first transfer. A
+bridge flop that sees the assertion inside its setup time may take either
+value at that edge, and the next edge resets it, since the reset lasts at
+least 10 cycles. The bridge therefore loads the held address, direction and
+write data at one edge and raises the request only at the next, so a request
+is never raised on words that are partly loaded.
 
 ``core_rst_n`` asserts asynchronously into a two-flop reset synchronizer in
 the spine, the only flops with an asynchronous clear. Its output goes through

@@ -28,6 +28,7 @@ module ahb_bridge (
   logic        pending;
   logic        read_done;
   logic        req;
+  logic        words_held;
   logic        hold_load;
   logic        phase_clk;
   logic        hold_clk;
@@ -50,7 +51,10 @@ module ahb_bridge (
 
   // fabric side
 
-  // HRESETn is released synchronously, so it is used as a plain synchronous reset
+  // HRESETn may be asserted at any instant and is released synchronously. It is used as a
+  // synchronous reset: a flop whose next value depends on it at an edge inside its setup window may
+  // take either value, and it is still low at the next edge (the minimum low time), which resets
+  // every flop for certain. The held words and req are therefore never decided at the same edge.
   assign fabric_reset = ~fabric_rst_n;
 
   assign address_phase = ahb_hsel & ahb_htrans[1] & ahb_hready & ahb_hreadyout;
@@ -73,6 +77,9 @@ module ahb_bridge (
   // response and handshake
   // an acknowledge seen together with the core reset still ends the transfer with OKAY,
   // because the read data behind it is held through the core reset
+  // The held words load at one edge, which also sets words_held, and req rises only at the next
+  // edge that finds words_held set and no reset. An edge that may load part of the words therefore
+  // never raises req, and the edge after it resets words_held if the reset had begun.
   always_ff @(posedge fabric_clk) begin
     if (fabric_reset) begin
       ahb_hreadyout <= 1'b1;
@@ -80,18 +87,25 @@ module ahb_bridge (
       pending <= 1'b0;
       read_done <= 1'b0;
       req <= 1'b0;
+      words_held <= 1'b0;
     end else if (pending) begin
       if (req & ack_seen) begin
         ahb_hreadyout <= 1'b1;
         pending <= 1'b0;
         read_done <= ~phase_write;
         req <= 1'b0;
+        words_held <= 1'b0;
       end else if (~core_active_seen) begin
         ahb_hresp <= 1'b1;
         pending <= 1'b0;
         req <= 1'b0;
+        words_held <= 1'b0;
       end else if (~req & ~ack_seen) begin
-        req <= 1'b1;
+        if (words_held) begin
+          req <= 1'b1;
+        end else begin
+          words_held <= 1'b1;
+        end
       end
     end else if (ahb_hresp & ~ahb_hreadyout) begin
       ahb_hreadyout <= 1'b1;
@@ -124,9 +138,9 @@ module ahb_bridge (
   end
 
   // held request words
-  // these are never reset and load only while the handshake is idle, so the core reads
-  // a whole request even if the fabric is reset during the crossing
-  assign hold_load = pending & ~req & ~ack_seen & core_active_seen & ~fabric_reset;
+  // these are never reset and load only while the handshake is idle and before words_held is set,
+  // so they are stable from the edge before req rises until the core has seen req withdrawn
+  assign hold_load = pending & ~words_held & ~req & ~ack_seen & core_active_seen & ~fabric_reset;
 
   clk_gate u_hold_gate (
     .clk         (fabric_clk),

@@ -35,7 +35,8 @@ REQUIRED = [
     ("branch register fields", "branch_regs", {"adapt_en", "delay", "read_offset", "forget_shift", "mu_shift",
                                                "delta", "clear"}),
     ("spine register fields", "top_regs", {"basis_shift", "status"}),
-    ("bridge handshake", "ahb_bridge", {"ahb_hreadyout", "ahb_hresp", "pending", "req", "core_active", "ack"}),
+    ("bridge handshake", "ahb_bridge", {"ahb_hreadyout", "ahb_hresp", "pending", "req", "words_held",
+                                                   "core_active", "ack"}),
 ]
 
 # each bad case must end in failure, the last one on a copy of the partition netlist in which the D cone
