@@ -26,13 +26,14 @@ create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name fabric_clk -period $fabric_period [get_ports fabric_clk]
 
 # radio front end
-# The front-end neighbours launch tx and rx from their own tree, balanced at 595 ps at SS. Their
-# trees are built of the same cells, so at another corner their insertion scales as this block's
-# own: 374 ps at FF and 446 ps at TT. This virtual clock carries that insertion, so the second input
-# check below compares it with the propagated arrival at the input registers, and a tree shorter
-# than the neighbours' shows as lost budget. The flow loads both corners in one session with one
-# SDC, so it times the radio launch at the SS figure; sign-off and flat timing set SIGNOFF_CORNER
-# and take each corner's own.
+# The front-end neighbours launch tx and rx and capture clean from their own tree, balanced at
+# 595 ps at SS. Their trees are built of the same cells, so at another corner their insertion scales
+# as this block's own: 374 ps at FF and 446 ps at TT. This virtual clock carries that insertion, so
+# the second input and output checks below compare it with the propagated arrival at the port
+# registers: a tree shorter than the neighbours' shows as lost setup budget at the inputs and as
+# lost hold margin at the outputs. The flow loads both corners in one session with one SDC, so it
+# times the radio launch at the SS figure; sign-off and flat timing set SIGNOFF_CORNER and take each
+# corner's own.
 set radio_latency {SS 595 TT 446 FF 374 flow 595}
 set radio_corner flow
 if {[info exists ::env(SIGNOFF_CORNER)] && $::env(SIGNOFF_CORNER) ne ""} {
@@ -44,6 +45,18 @@ if {![dict exists $radio_latency $radio_corner]} {
 if {$top_mode ne "shift"} {
   create_clock -name radio_clk -period $core_period
   set_clock_latency -source [dict get $radio_latency $radio_corner] [get_clocks radio_clk]
+}
+# The flow's one session needs the FF figure for the hold of clean_* and the SS figure for its setup,
+# while radio_clk's launch of tx and rx keeps the SS figure. The flow therefore captures clean_* on a
+# clock of its own: OpenSTA takes the early source latency for a setup capture and the late one for
+# a hold capture. At SS the flow's hold check is then 221 ps short of sign-off's; the delay it adds
+# for FF grows at SS, and sign-off and flat timing judge each corner at its own figure.
+set radio_capture_clock radio_clk
+if {$top_mode ne "shift" && $radio_corner eq "flow"} {
+  set radio_capture_clock radio_capture_clk
+  create_clock -name radio_capture_clk -period $core_period
+  set_clock_latency -source -early [dict get $radio_latency SS] [get_clocks radio_capture_clk]
+  set_clock_latency -source -late [dict get $radio_latency FF] [get_clocks radio_capture_clk]
 }
 
 set_clock_uncertainty -setup 27 [all_clocks]
@@ -115,7 +128,7 @@ set core_outside [at_mean_arrival core_clk]
 set fabric_outside [at_mean_arrival fabric_clk]
 set shift_budget 3000.0
 
-# fabric_rst_n is released on a fabric_clk edge, as AHB-Lite HRESETn, so it shares the bus budget
+# fabric_rst_n is released on a fabric_clk edge, as AHB-Lite HRESETn, so its release shares the bus budget
 if {$top_mode eq "shift"} {
   set fabric_budget $shift_budget
   budget_ports $core_outside $shift_budget $core_inputs $core_outputs
@@ -131,6 +144,9 @@ if {$top_mode eq "shift"} {
   # second tx and rx check, from the neighbours' launch, kept beside the budget above
   set_input_delay -clock radio_clk -max 360 -add_delay $core_inputs
   set_input_delay -clock radio_clk -min 0 -add_delay $core_inputs
+  # second clean check, at the neighbours' capture, kept beside the budget above
+  set_output_delay -clock $radio_capture_clock -max 450 -add_delay $core_outputs
+  set_output_delay -clock $radio_capture_clock -min 0 -add_delay $core_outputs
 }
 
 # scan chains
@@ -148,6 +164,13 @@ if {$top_mode ne "shift"} {
 # paths are bounded to one core period and hold is cut, in shift too, where it bypasses the synchronizer.
 set_max_delay 904.2 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
+
+# fabric reset assertion
+# AHB-Lite lets HRESETn fall at any instant, so its falling edge has no timing to meet. A bridge flop
+# that sees it inside its setup window may take either value, and the next edge resets it for certain.
+# The bridge never loads the held words and raises the request at one edge, which its unit test
+# shows with each flop taking either value at the assertion edge (tests/unit/bridge).
+set_false_path -fall_from [get_ports fabric_rst_n]
 
 # clock crossings
 # core_clk and fabric_clk are asynchronous and meet only in the AHB bridge. Request, acknowledge and
