@@ -166,11 +166,13 @@ set_max_delay 904.2 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
 # fabric reset assertion
-# AHB-Lite lets HRESETn fall at any instant, so its falling edge has no timing to meet. A bridge flop
-# that sees it inside its setup window may take either value, and the next edge resets it for certain.
-# The bridge never loads the held words and raises the request at one edge, which its unit test
-# shows with each flop taking either value at the assertion edge (tests/unit/bridge).
-set_false_path -fall_from [get_ports fabric_rst_n]
+# AHB-Lite lets HRESETn fall at any instant, so its falling edge is bounded to one fabric period
+# instead of the bus budget, and hold is cut. A bridge flop that sees it inside its setup window may
+# take either value, and the next edge resets it for certain. The bridge never loads the held words
+# and raises the request at one edge, which its unit test shows with each flop taking either value
+# at the assertion edge (tests/unit/bridge).
+set_max_delay $fabric_period -ignore_clock_latency -fall_from [get_ports fabric_rst_n]
+set_false_path -hold -fall_from [get_ports fabric_rst_n]
 
 # clock crossings
 # core_clk and fabric_clk are asynchronous and meet only in the AHB bridge. Request, acknowledge and

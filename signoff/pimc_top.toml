@@ -43,6 +43,12 @@ scheme = "reset"
 from = ["core_rst_n"]
 reason = "core_rst_n asserts asynchronously and is released through the reset synchronizer"
 
+# fabric_rst_n is used as a synchronous reset; only its assertion is asynchronous
+[[crossing]]
+scheme = "other"
+from = ["fabric_rst_n"]
+reason = "AHB-Lite HRESETn: asserted at any instant and released on a fabric_clk edge, which is timed; a bridge flop that sees the assertion inside its setup time may take either value, and the request rises only on the edge after the held words load (tests/unit/bridge)"
+
 # the access held in the fabric domain is sampled by the core only after the synchronized request
 # starts the access, and stays unchanged until the acknowledge has come back
 [[crossing]]
@@ -70,6 +76,13 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
+
+# the front end's virtual clock, which captures clean_* and launches tx_* and rx_*, with the core clock's limits
+[[timing.clock]]
+name = "radio_clk"
+modes = ["func"]
+period_ns = 0.9042
+uncertainty_ns = [0.008, 0.027]
 
 # every input is driven like a neighbour's mid-size buffer, and every output sees that buffer's
 # input (0.51 fF at SS) behind 40 um of M5 at 0.172 fF/um
