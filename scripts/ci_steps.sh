@@ -38,6 +38,7 @@ place_pid=$!
 
 step lock signoff lock
 step model_checks python3 model/checks.py
+step bridge_reset python3 tests/unit/bridge/run_bridge.py
 step vectors_stable bash scripts/check_vectors_stable.sh
 step branch_function signoff run signoff/pimc_branch.toml --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/ci_branch
 step top_function signoff run signoff/pimc_top.toml --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/ci_top
