@@ -270,8 +270,8 @@ cycles after the previous data phase ends. A transfer whose address phase
 follows two or more IDLE cycles is therefore isolated.
 
 In the core an access starts as soon as the request comes out of its two-flop
-synchronizer. A partition sees ``cfg_sel`` in the next cycle, core edge 5 or
-6, and the spine's registers see their select at the same edge. A branch
+synchronizer. A partition sees ``cfg_sel`` in the next cycle, core edge 7 or
+8, and the spine's registers see their select at the same edge. A branch
 register holds the written value two cycles after ``cfg_sel``, a spine
 register one cycle after its select. The read word of every page is registered
 once more beside its partition, or in the spine's own stage, on its way back.

@@ -1,11 +1,13 @@
   localparam int ACCESS_ROUNDS = 40;
-  localparam int ISOLATED_LOWER = 7;
-  localparam int ISOLATED_UPPER = 8;
-  localparam int BEHIND_LOWER = 8;
-  localparam int BEHIND_UPPER = 10;
-  localparam int AFTER_IDLE_LOWER = 7;
-  localparam int AFTER_IDLE_UPPER = 9;
+  localparam int ISOLATED_LOWER = 8;
+  localparam int ISOLATED_UPPER = 9;
+  localparam int BEHIND_LOWER = 9;
+  localparam int BEHIND_UPPER = 11;
+  localparam int AFTER_IDLE_LOWER = 8;
+  localparam int AFTER_IDLE_UPPER = 10;
   localparam real PHASE_GUARD_NS = 0.003;
+  localparam int GUARDED_LEAST = 2;
+  localparam longint GUARD_SEARCH_EDGES = 6000;
 
   typedef enum int {ACCESS_READ, ACCESS_WRITE, ACCESS_BEHIND, ACCESS_AFTER_IDLE} access_kind_t;
 
@@ -14,7 +16,8 @@
   int     access_count [4] = '{0, 0, 0, 0};
   int     rule_upper = 0;
   int     rule_lower = 0;
-  int     rule_guarded = 0;
+  int     guarded_quarter = 0;
+  int     guarded_half = 0;
   longint crossing_last_end = 0;
 
   // time from a data phase's first fabric edge to the next core edge, in (0, core_period]
@@ -24,6 +27,10 @@
     position = (fabric_edge_time(fabric_edge_number) - core_start) / core_period;
     lead = ($ceil(position) - position) * core_period;
     return lead > 0.0 ? lead : core_period;
+  endfunction
+
+  function automatic bit near_phase(input real phase, input real boundary);
+    return phase > boundary - PHASE_GUARD_NS && phase < boundary + PHASE_GUARD_NS;
   endfunction
 
   function automatic void note_access(input access_kind_t kind, input int cycles);
@@ -79,19 +86,20 @@
       upper = AFTER_IDLE_UPPER;
     end else begin
       kind = cmd.write ? ACCESS_WRITE : ACCESS_READ;
-      if (phase < PHASE_GUARD_NS || phase > core_period - PHASE_GUARD_NS
-          || (phase > core_period / 4.0 - PHASE_GUARD_NS && phase < core_period / 4.0 + PHASE_GUARD_NS)) begin
-        // either value beside a boundary: edges are rounded to 1 ps, and the clocks keep 9:4 only to 0.2 ps
-        lower = ISOLATED_LOWER;
+      lower = ISOLATED_LOWER;
+      upper = ISOLATED_LOWER;
+      // either value beside a boundary: edges are rounded to 1 ps, and the clocks keep 9:4 only to 0.2 ps
+      if (near_phase(phase, core_period / 4.0)) begin
         upper = ISOLATED_UPPER;
-        rule_guarded++;
-      end else if (phase <= core_period / 4.0) begin
+        guarded_quarter++;
+      end else if (near_phase(phase, core_period / 2.0)) begin
+        upper = ISOLATED_UPPER;
+        guarded_half++;
+      end else if (phase > core_period / 4.0 && phase <= core_period / 2.0) begin
         lower = ISOLATED_UPPER;
         upper = ISOLATED_UPPER;
         rule_upper++;
       end else begin
-        lower = ISOLATED_LOWER;
-        upper = ISOLATED_LOWER;
         rule_lower++;
       end
     end
@@ -104,34 +112,38 @@
     crossing_last_end = result.end_edge;
   endtask
 
+  task automatic check_result(input ahb_cmd_t cmd, input ahb_res_t result);
+    logic [31:0] expected;
+    string placement;
+    if (!cmd.sel || !cmd.trans[1]) begin
+      return;
+    end
+    if (!crosses(cmd)) begin
+      if (result.abandoned || !result.error || result.cycles != 2) begin
+        fail($sformatf("AHB: %s with hsize %0d answered %s after %0d cycles, expected a two-cycle ERROR",
+                       access_name(cmd), cmd.size, answer_name(result), result.cycles));
+      end
+      return;
+    end
+    check_crossing(cmd, result, placement);
+    if (!cmd.write && expected_read(cmd.addr, expected) && result.rdata !== expected) begin
+      mismatch($sformatf("AHB: %s (%s) returned 0x%08h, expected 0x%08h",
+                         access_name(cmd), placement, result.rdata, expected));
+    end
+  endtask
+
   // transfers issued back to back, each checked as it ends
   task automatic access_chain(input ahb_cmd_t cmds [$]);
     int tags [$];
     int tag;
     ahb_res_t result;
-    logic [31:0] expected;
-    string placement;
     foreach (cmds[i]) begin
       ahb_issue(cmds[i], tag);
       tags.push_back(tag);
     end
     foreach (cmds[i]) begin
       ahb_wait(tags[i], result);
-      if (!cmds[i].sel || !cmds[i].trans[1]) begin
-        continue;
-      end
-      if (!crosses(cmds[i])) begin
-        if (result.abandoned || !result.error || result.cycles != 2) begin
-          fail($sformatf("AHB: %s with hsize %0d answered %s after %0d cycles, expected a two-cycle ERROR",
-                         access_name(cmds[i]), cmds[i].size, answer_name(result), result.cycles));
-        end
-        continue;
-      end
-      check_crossing(cmds[i], result, placement);
-      if (!cmds[i].write && expected_read(cmds[i].addr, expected) && result.rdata !== expected) begin
-        mismatch($sformatf("AHB: %s (%s) returned 0x%08h, expected 0x%08h",
-                           access_name(cmds[i]), placement, result.rdata, expected));
-      end
+      check_result(cmds[i], result);
     end
   endtask
 
@@ -193,6 +205,53 @@
   // two to five IDLE cycles after the last data phase
   task automatic access_pause();
     fabric_cycles(rand_range(1, 4));
+  endtask
+
+  // next fabric edge at which a data phase would start beside a boundary still short of its count
+  function automatic longint guarded_edge(input longint from);
+    real phase;
+    for (longint edge_number = from; edge_number < from + GUARD_SEARCH_EDGES; edge_number++) begin
+      phase = access_phase(edge_number);
+      if ((guarded_quarter < GUARDED_LEAST && near_phase(phase, core_period / 4.0))
+          || (guarded_half < GUARDED_LEAST && near_phase(phase, core_period / 2.0))) begin
+        return edge_number;
+      end
+    end
+    return -1;
+  endfunction
+
+  // isolated writes and reads of them placed beside each boundary of the phase rule, which the
+  // clocks' drift brings a data phase start to only every 4500 fabric cycles or so
+  task automatic access_beside_boundaries();
+    longint address_edge;
+    ahb_cmd_t write;
+    ahb_cmd_t cmd;
+    ahb_res_t result;
+    int tag;
+    bit reading;
+    reading = 1'b0;
+    while (guarded_quarter < GUARDED_LEAST || guarded_half < GUARDED_LEAST) begin
+      address_edge = guarded_edge(fabric_edge_now() + 3);
+      if (address_edge < 0) begin
+        fail($sformatf("bench: no data phase starts within %0.0f ps of a boundary of the phase rule in %0d fabric cycles",
+                       PHASE_GUARD_NS * 1000.0, GUARD_SEARCH_EDGES));
+        return;
+      end
+      if (!reading) begin
+        pick_write(1'b0, write);
+      end
+      cmd = reading ? read_of(write) : write;
+      fabric_wait_edge(address_edge - 1);
+      ahb_issue(cmd, tag);
+      ahb_wait(tag, result);
+      if (result.accept_edge != address_edge) begin
+        fail($sformatf("bench: %s placed beside a boundary taken at fabric edge %0d, planned %0d",
+                       access_name(cmd), result.accept_edge, address_edge));
+        return;
+      end
+      check_result(cmd, result);
+      reading = !reading;
+    end
   endtask
 
   task automatic test_access();
@@ -257,12 +316,16 @@
       access_chain('{other, busy, read_of(write)});
     end
 
+    access_beside_boundaries();
+
     if (stray_rdata_idle != 0) begin
       mismatch($sformatf("AHB: HRDATA not zero in %0d cycles of an idle bus", stray_rdata_idle));
     end
-    $display("access latency: %0d isolated transfers held to the phase rule (%0d upper, %0d lower), %0d beside a coincident edge; %0d right behind, %0d after one IDLE cycle",
-             rule_upper + rule_lower, rule_upper, rule_lower, rule_guarded, access_count[ACCESS_BEHIND], access_count[ACCESS_AFTER_IDLE]);
+    $display("access latency: %0d isolated transfers held to the phase rule (%0d upper, %0d lower), %0d beside its quarter-period boundary and %0d beside its half-period boundary; %0d right behind, %0d after one IDLE cycle",
+             rule_upper + rule_lower, rule_upper, rule_lower, guarded_quarter, guarded_half, access_count[ACCESS_BEHIND],
+             access_count[ACCESS_AFTER_IDLE]);
     if (rule_upper < ACCESS_ROUNDS / 4 || rule_lower < ACCESS_ROUNDS
+        || guarded_quarter < GUARDED_LEAST || guarded_half < GUARDED_LEAST
         || access_count[ACCESS_BEHIND] != 2 * ACCESS_ROUNDS || access_count[ACCESS_AFTER_IDLE] != 3 * ACCESS_ROUNDS) begin
       fail("bench: the access run fell short of its planned cases");
     end

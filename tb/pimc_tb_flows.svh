@@ -309,10 +309,11 @@
     ahb_res_t result;
     ahb_cmd_t cmd;
     int frame;
-    // request one fabric cycle after the address phase, two synchronizer flops, the
-    // register stage of the configuration bus, the partition pin register, the write
+    // held words one fabric cycle after the address phase, request one cycle later, two
+    // synchronizer flops, the register stage of the configuration bus, the partition pin
+    // register, the write
     if (!$value$plusargs("event_lead_ns=%f", event_lead_ns)) begin
-      event_lead_ns = fabric_period + 4.5 * core_period;
+      event_lead_ns = 2.0 * fabric_period + 4.5 * core_period;
     end
     for (int i = 0; i < event_count; i++) begin
       frame = int'(case_events[i][59:44]);

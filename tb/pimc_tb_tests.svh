@@ -265,9 +265,11 @@
     logic [31:0] data;
     longint stop_at;
     switches = 0;
-    stop_at = rx_total + frames;
-    while (rx_total < stop_at) begin
-      for (int q = 0; q < 2; q++) begin
+    // W_I for some frames, then W_Q. A bank lasts 8 frames of 9 cycles, while reads of I and Q in
+    // turn would reach one field only every 40 cycles or more, so a bank could be seen once.
+    for (int q = 0; q < 2; q++) begin
+      stop_at = rx_total + frames;
+      while (rx_total < stop_at) begin
         read_ok(weight_addr(0, 0, 0, q[0]), data);
         if (data[31:17] != {15{data[17]}}) begin
           mismatch($sformatf("weight read 0x%08h during adaptation not sign-extended", data));
@@ -508,7 +510,7 @@
     weight_switch_reads(60, switches);
     if (switches < 2) begin
       read_ok(branch_addr(0, BRANCH_STATUS), data);
-      fail($sformatf("weight reads saw %0d bank switches in 60 frames of adaptation, W_0,0 of branch 0 reads 0x%08h, UPDATES %0d",
+      fail($sformatf("weight reads saw %0d bank switches in 60 frames of adaptation for each of W_I and W_Q, W_0,0 of branch 0 reads 0x%08h, UPDATES %0d",
                      switches, last_weight_read, data));
     end
 

@@ -87,11 +87,8 @@
     longint first;
     lead = access_phase(fabric_edge_number);
     first = longint'($floor((fabric_edge_time(fabric_edge_number) + lead - core_start) / core_period + 0.5));
-    margin = lead < core_period - lead ? lead : core_period - lead;
-    if ((lead > core_period / 4.0 ? lead - core_period / 4.0 : core_period / 4.0 - lead) < margin) begin
-      margin = lead > core_period / 4.0 ? lead - core_period / 4.0 : core_period / 4.0 - lead;
-    end
-    return first + (lead <= core_period / 4.0 ? 7 : 6);
+    margin = lead > core_period / 2.0 ? lead - core_period / 2.0 : core_period / 2.0 - lead;
+    return first + (lead <= core_period / 2.0 ? 9 : 8);
   endfunction
 
   // address phase of a write that takes its value at the target edge, or -1
@@ -99,7 +96,7 @@
     longint centre;
     longint best;
     real this_margin;
-    centre = longint'($floor((core_edge_time(target_edge) - 7.0 * core_period - fabric_start) / fabric_period));
+    centre = longint'($floor((core_edge_time(target_edge) - 9.0 * core_period - fabric_start) / fabric_period));
     best = -1;
     margin = -1.0;
     for (longint edge_number = centre - 3; edge_number <= centre + 3; edge_number++) begin
@@ -224,7 +221,7 @@
         fail($sformatf("bench: %s: timed DELTA write answered %s, address phase at fabric edge %0d, planned %0d",
                        what, answer_name(result), result.accept_edge, address_edge));
       end
-      $display("%s: DELTA of branch %0d written at fabric edge %0d, %0.0f ps from the latency rule's boundaries, to take its value at core edge %0d",
+      $display("%s: DELTA of branch %0d written at fabric edge %0d, %0.0f ps from the latency rule's boundary, to take its value at core edge %0d",
                what, timed_branch, address_edge, margin * 1000.0, base + 9 * gap + 5);
       known_timed++;
     end
