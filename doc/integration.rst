@@ -3,18 +3,17 @@ Goldfield-PIMC integration
 
 ``pimc_top`` is delivered as a hard block with four placed copies of the
 hardened partition ``pimc_branch`` and eight ``fakeram_256x64`` SRAMs inside
-it. Two designs are delivered: the frozen design and the ECO design, which adds
-the WEIGHT_LEAK field (doc/interface.rst). Both have the same outline, pins,
-abstract and constraints, and differ only inside the partitions. The ports,
-registers and reset behaviour are in the interface description, and the
-derivation of every budget below is in the specification.
+it. The ports, registers and reset behaviour are in the interface
+description, and the derivation of every budget below is in the
+specification. The late change that adds the WEIGHT_LEAK field is not part of
+this delivery.
 
 Views
 -----
 
-``make handoff`` writes the views of both designs to ``build/handoff/frozen``
-and ``build/handoff/eco``, one folder per level, and lists every file with its
-source in ``MANIFEST``. None of them is kept in the repository.
+``make handoff`` writes the views to ``build/handoff/frozen``, one folder per
+level, and lists every file with its source in ``MANIFEST``. None of them is
+kept in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -135,14 +134,19 @@ input behind 40 um of M5).
    * - ``clean_*`` outputs
      - 450 ps of 904.2 ps, minimum delay 0
      - 3 ns of 10 ns
-   * - ``ahb_*``, ``fabric_rst_n``
+   * - ``ahb_*``, the release of ``fabric_rst_n``
      - 1015 ps of 2034.5 ps, minimum delay 0
      - 3 ns of 10 ns
 
 ``tx_*`` and ``rx_*`` are also timed from a virtual clock that carries the
-neighbours' insertion, so the block's own tree being earlier or later than the
-neighbours' shows up in these budgets. The spread of the port registers' clock
-arrival is at most 45.2 ps (5% of the period) at SS.
+neighbours' insertion, and ``clean_*`` against it, so the block's own tree
+being earlier or later than the neighbours' shows up in these budgets. With
+the receiver clocked as above, every ``clean_*`` output changes at least
+10.0 ps after the receiving edge at FF (the 8 ps hold uncertainty and 2.0 ps
+of slack), 43.1 ps at TT and 79.8 ps at SS (sign-off of the top, closing
+run 4). The receiver's hold time and its input wire must fit in that. The
+spread of the port registers' clock arrival is at most 45.2 ps (5% of the
+period) at SS.
 
 Supply and power grid
 ---------------------
@@ -173,20 +177,19 @@ so a chain's output is inverted once for each flop in it.
      - scan flops
    * - ``scan_in[0]`` to ``scan_out[0]``
      - ``core_clk``
-     - 1,472 (spine)
+     - 1,625 (spine)
    * - ``scan_in[1]`` to ``scan_out[1]``
      - ``core_clk``
-     - 1,473 (spine)
+     - 1,625 (spine)
    * - ``scan_in[2]`` to ``scan_out[2]``
      - ``fabric_clk``
-     - 59 (spine)
+     - 60 (spine)
    * - ``scan_in[3+4k+c]`` to ``scan_out[3+4k+c]``
      - ``core_clk``
      - 3,066 each (partition k, chain c)
 
-The ECO design stitches its new registers into the partition chains beside
-their neighbours, so its partition chains are longer. Their lengths are given
-in the ECO's run record.
+The lengths are those that the scan shift check traced in closing run 4's
+final netlists.
 
 Resets
 ------

@@ -780,7 +780,7 @@ Timing budgets and port loads
    * - top clean_* outputs
      - 450 ps of 904.2
      - 3 ns of 10
-   * - top ahb_* and fabric_rst_n
+   * - top ahb_* and the release of fabric_rst_n
      - 1015 ps of 2034.5
      - 3 ns of 10
    * - partition inputs and outputs
@@ -792,7 +792,9 @@ Partition ports are registered at the pin edge, so each side starts with 40%
 of the period; these budgets are revised once from flat timing. TX and RX are
 also timed from a virtual clock with the front-end neighbours' insertion
 against the block's propagated arrival, so that a tree shorter than the
-neighbours' cannot hide a loss at the input.
+neighbours' cannot hide a loss at the input. The clean outputs are timed
+against the same clock, because a neighbour that samples them later than the
+block's own mean arrival takes that difference out of their hold margin.
 
 The neighbours are balanced at the insertion cap of 595 ps at SS. Their trees
 are built of the same cells, so at another corner their insertion scales as
@@ -817,8 +819,9 @@ With one fixed 595 ps, a neighbour at FF would launch about 220 ps later than
 it does, which gave every TX and RX input that much hold margin that the
 radio does not give. The 360 ps input budget stays counted from the mean
 arrival at the registers. The flow times both corners in one session with one
-SDC, so it takes the SS figure, and sign-off and flat timing take each
-corner's own.
+SDC, so it takes the SS figure for the launch of TX and RX, and captures the
+clean outputs on a clock of its own with the SS figure for setup and the FF
+figure for hold. Sign-off and flat timing take each corner's own.
 
 Every input is driven by a BUFx4 RVT cell, a mid-size driver such as a
 neighbour's output stage. A top output sees 7.4 fF, the input of such a
@@ -842,43 +845,33 @@ table gives each target against its run).
    * - item
      - status
    * - partition, every sign-off check
-     - closed: ``make signoff`` from an empty build folder gave SIGNOFF PASS on the partition
-       (closing run 2: setup +12.1 ps at SS, hold +9.4 ps at FF, clock-pin slew 53.6 ps, no
-       routing marker, DRC and LVS clean)
+     - closed: SIGNOFF PASS pimc_branch in closing run 4 (setup +12.1 ps at SS, hold +9.4 ps at
+       FF, clock-pin slew 53.6 ps, no routing marker, DRC and LVS clean), with every figure of
+       closing run 2
    * - partition input hold against the sign-off's extraction, register bus stages,
        radio-referenced TX and RX latency per corner, partition clock latency (revised split)
-     - closed on closing run 2's and rebuild 3's partition figures
-   * - top setup and hold, clock checks (port-register spread, clock-pin slew), electrical
-     - met on top run 5 (``make top-final`` on closing run 2's partition): setup +23.3 ps at SS,
-       hold +8.8 ps at FF, spread 37.3 ps against 45.2 ps; the spread came from 63.3 to 45.5 ps by
-       the tree buffered every 60 um with the leaf split kept to leaf nets, and within the limit
-       by the route repair's port step
+     - closed on closing run 2's and rebuild 3's partition figures, which closing run 4 repeats
+   * - top setup and hold, ``clean_*`` hold at the front end's capture clock, clock checks
+       (port-register spread, clock-pin slew), electrical
+     - met on top run 6 (closing run 4): setup +21.9 ps at SS, hold +2.0 ps at FF on
+       ``clean_data[25]`` at the front end's capture clock, spread 29.3 ps against 45.2 ps
    * - top routing, DRC, LVS, IR, levels
-     - passed on top run 5: no routing marker after the first mending round, DRC 0 violations,
-       LVS, IR (top 1.529%) and the levels check on closing run 2's partition
+     - passed on top run 6: no routing marker after the first mending round, DRC 0 violations,
+       LVS, IR (top 1.514%) and the levels check on closing run 4's partition
    * - top, every sign-off check
-     - closed on top run 5: SIGNOFF PASS pimc_top, 29 passed (run again after the removal of a pending row under which
-       nothing failed any more)
+     - closed on top run 6: SIGNOFF PASS pimc_top, 29 passed
    * - closing run (one ``make signoff`` from an empty build folder)
-     - open: the chain takes longer than six hours (partition 4 h 6 min to its views, top about
-       2 h, the top's sign-off 1 h 40 min). Closing run 3, started from an empty folder and
-       resumed from its stamps, built the partition to its views (byte-equal netlist, DEF, LEF and
-       timing models to closing run 2's); its top stopped in the global route with the router's
-       GRT-0228 on top run 5's placement and routed on the next try, byte-equal to top run 5
-       (make signoff now tries once more after it); the top's sign-off and own checks of the run
-       are still to come
+     - closed: closing run 4 built both levels from an empty build folder (the partition by
+       ``make branch-views``, then ``make signoff`` in the same folder) to both verdicts and the own
+       checks
    * - flat timing and insertion
-     - met on closing run 2's partition and top run 5: setup +14.1 ps at SS, hold +9.4 ps at FF,
-       insertion 536.2 ps at SS against 595 ps
+     - met on closing run 4: setup +18.5 ps at SS, hold +2.0 ps at FF, insertion 544.7 ps at SS
+       against 595 ps
    * - late change (ECO)
-     - specified, reviewed twice and written. The leaked weight is registered a cycle ahead of
-       the accumulator, since in its carry-save level the accumulator missed by 340.7 ps. The
-       stage places, clocks and isolates the new cells and routes globally without overflow, and
-       with the frozen extraction its repair reaches +15.0 ps at SS at placement
-       (runs/eco_stage_trials.rst). Its detailed route of the whole partition reached 0
-       violations (run 13); its repair held at -191.6 ps at SS on the floor registers' paths and
-       stopped on a pin swap at a held net, so the final database, sign-off, hand-off and release
-       are still to come
+     - open, outside ``make signoff`` and CI: its scripts run at commit 0c0d64a, where its
+       detailed route was clean and its repair on its own extraction held at -191.6 ps at SS on
+       the floor registers' paths (runs/eco_stage_trials.rst); its final database, sign-off,
+       hand-off and release are still to come
 
 Late change: weight leakage
 ---------------------------

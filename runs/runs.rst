@@ -273,3 +273,15 @@ Runs
      - 0 (second try)
      - partition 0 violations
      - partition byte-equal to closing run 2's, top to top run 5's
+   * - closing run 4 (make branch-views from an empty folder at 0c0d64a, then make signoff at
+       4e66ac0; top run 6 with the bridge's held words loaded ahead of the request and clean_*
+       timed at the front end's capture clock; runs/closing_run_4.rst)
+     - pimc_branch, pimc_top
+     - both levels to GDS, SIGNOFF PASS at both, every own check passed
+     - +12.1 ps partition, +21.9 ps top (signoff)
+     - 0
+     - +9.4 ps partition, +2.0 ps top at FF (signoff)
+     - 0 (global route)
+     - 0 routing markers after one mending round at each level; DRC 0 violations, LVS passes
+     - partition figures of closing run 2; top spread 29.3 ps, IR 1.514% (top's share); flat
+       insertion 544.7 ps at SS

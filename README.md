@@ -13,113 +13,70 @@ CORDIC pipelines with preconditioned LMS. Each branch cleans one sample every
 ![pimc_branch after its route repair, closing run 2](runs/pimc_branch_closing_run_2.png)
 
 The partition of closing run 2 (runs/closing_run_2.rst), cells by unit: adaptation engine west,
-SRAM column, datapath east beside the pin edge. The top of run 5 (runs/top_run_5.rst), its spine
-between the four partitions, is in runs/pimc_top_run_5.png.
+SRAM column, datapath east beside the pin edge. Closing run 4 rebuilt it with the same figures. The
+top of run 6 (runs/closing_run_4.rst), its spine between the four partitions, is in
+runs/pimc_top_run_6.png.
 
 ## Status
 
-Both levels have SIGNOFF PASS on one partition GDS: the partition in closing run 2 and the top in
-top run 5 (**SIGNOFF PASS pimc_top, 29 passed**). The design is still not signed off as a whole: the closing run from an
-empty build folder to both verdicts has not been completed, and the late change is open.
+The figures below come from closing run 4 (runs/closing_run_4.rst) at commit 4e66ac0, whose
+design, constraints and flow are those of this commit: the partition and the top built from an
+empty build folder (`make branch-views`, then `SIGNOFF_RECORD=1 make signoff` in the same folder),
+with **SIGNOFF PASS pimc_branch, 28 passed** and **SIGNOFF PASS pimc_top, 29 passed**, and every
+own check passed (10 of 10 steps). Closed and open items are listed in doc/plan.rst.
 
-- Top run 5 (runs/top_run_5.rst): `make top-final top-bumps` on closing run 2's partition (flow
-  of f5e9544, unchanged at the commit of these records). Its route repair balanced the port
-  registers' clock (431 registers, widest 45.5 ps from the mean before the port step) and held
-  the other nets' wiring; the first mending round cleared the 9 markers that trial 4r had kept,
-  and the second found none. `signoff run --record` on it passed every check of the design:
-  setup +23.3 ps at SS, hold +8.8 ps at FF, port-register spread 37.3 ps (limit 45.2 ps),
-  clock-pin slew 42.5 ps, electrical, no routing marker, DRC (0 violations), LVS, IR (1.529%),
-  levels, bench, gate-level simulation, mutants and coverage. It failed only on the pending row of
-  trial 4r's markers, under which nothing failed any more; the row is removed, and the same
-  configuration run again with the empty pending list (08:16 to 10:12) gave **SIGNOFF PASS pimc_top, 29 passed**.
-- Closing run 2 (`make signoff` from an empty build folder, started at 8036e50;
-  runs/closing_run_2.rst) ran the partition's whole chain of make for the first time and gave
-  **SIGNOFF PASS pimc_branch, 28 passed**: setup +12.1 ps at SS, hold +9.4 ps at FF, clock-pin
-  slew 53.6 ps at TT, port-register spread 31.9 ps, no routing marker, DRC and LVS clean. The top
-  of that run was stopped in its detailed route; top run 5 built it on the same partition.
-- The chain from an empty build folder to both verdicts (the partition 4 h 6 min to its views in
-  closing run 2, the top about 2 h to GDS in run 5 with its detailed route on 8 threads, and the
-  top's sign-off 1 h 40 min, most of it DRC) takes longer than six hours. Closing run 3 (`make
-  signoff` without the ECO, from an empty build folder, started at 838d356 at 06:34 and stopped in
-  the partition's detailed route) was resumed from its content stamps at 11:05 on 5de33ff, whose
-  partition inputs are the same. It built the partition to its views, with a netlist, DEF, LEF and
-  timing models byte-equal to closing run 2's. The top's flow then stopped in its global route with
-  GRT-0228 (an edge usage of 65534), on a placement and tree equal to top run 5's, whose global
-  route on the same 8 threads had passed; the crash is the router's, and `make signoff` now tries
-  the top's flow once more after it. Started again in the same folder, the top routed to a netlist
-  and DEF byte-equal to top run 5's (runs/closing_run_3.rst). The top's sign-off and the own checks
-  of this run have not run yet, so the run is not finished.
-- Top trials 3 and 4 (runs/top_trials_3_4.rst) found the cause of the port registers' clock
-  spread in the top's tree (upper nets up to 158 um on one buffer, cut and moved by the leaf
-  split): with buffers every 60 um along the branches and the split kept to leaf nets (572e3f4)
-  the spread before the port step fell from 63.3 to 45.5 ps. A placement estimate of the changed
-  clock nets in the route repair's hook left hold at -23.5 to -33.5 ps at FF after routing; it is
-  no longer made (8aa2bed).
-- Flat timing of the frozen design (own check) on closing run 2's partition and top run 5
-  (sign-off's netlists and extraction) passed in both modes at SS and FF: setup +14.1 ps at SS,
-  hold +9.4 ps at FF, insertion 536.2 ps at SS and 341.2 ps at FF, no unannotated net; the IR sum,
-  SLVT share, floorplan, scan shift and reset checks passed on the same netlists.
-- The own reset check proves, in two-state logic, the 16 flops that stay X in the four-state
-  simulation through the netlist's reconvergent hold paths; the mutation check catches 28 of 30 at
-  both levels.
-
-What stays open: the closing run (one `make signoff` from an empty build folder to both
-verdicts), the late change on the database, its sign-off, the hand-off views from it and the
-release. The late change (weight leakage at branch offset 0x014) is specified and reviewed twice,
-and its model, RTL and tests stand as patches in `eco/`. With the leak in the accumulator's
-carry-save level the accumulator missed by 340.7 ps, so the leaked weight is now registered a cycle
-ahead and the accumulator keeps the frozen add. Its stage on the routed database (`make eco`)
-copies 6,338 cells and 608 registers and gates into closing run 2's partition, spreads them with
-the global placer among the locked frozen cells, clocks them from two gates balanced to the weight
-gate's, puts buffers between frozen and new nets and copies the reset-and-clear gate for the new
-cones. Its global route has no overflow, and with the frozen extraction its repair reached +15.0
-ps at SS at placement (runs/eco_stage_trials.rst). A first detailed route of the whole partition was killed
-for memory beside the closing run; run 13 then routed it to 0 violations (1 h 56 min, peak 31.5
-GB). Its repair on its own extraction held at -191.6 ps at SS on the floor registers' paths
-(``finish_leak`` to 272 shifter selects through buffers in series) and then stopped on a pin swap
-at a held net (ODB-0372), so the ECO has no repaired database, views or sign-off yet. The
-ECO bench (12 runs) passes on the new RTL, and its coverage passes; its mutation check catches 22 of
-30 (73.3% against 85%), because the ECO bench keeps only 4 of the frozen runs beside its 8 leak runs
-and the survivors lie in frozen units (r_bank, givens_engine, weight_bank, recip_unit, the SRAM
-wrapper), so a better run set is open. The frozen bench on the new RTL passes 14 of 15 items, and
-the one left, its write of all ones to the reserved offset that the ECO makes WEIGHT_LEAK, stands
-in signoff/pending. Its sign-off configurations
-(`signoff/pimc_branch_eco.toml`, `signoff/pimc_top_eco.toml` and the frozen bench on the ECO
-design, `signoff/pimc_branch_frozen_bench.toml`) are written, and `make signoff` builds and judges
-the ECO design beside the frozen one; none of the ECO's sign-off runs has been made.
-`make handoff` writes the hand-off views, and doc/integration.rst describes the block for chip
-integration.
+- The bridge loads its held address, direction and write data at one `fabric_clk` edge and
+  raises the request only at the next, so an assertion of `fabric_rst_n` at any instant, which
+  AHB-Lite allows, never raises a request on partly loaded words. Each crossing access takes one
+  fabric cycle more than before (doc/interface.rst, Register access). The bridge's unit test
+  (tests/unit/bridge, in CI) lets every fabric flop and gate latch take either next value at the
+  assertion edge: the bridge starts no mixed or repeated access in 23,680 trials, and the bridge
+  that raises the request with the load, kept beside the test, fails it (7,040 mixed accesses in
+  20,160 trials).
+- `clean_*` is timed at the front end's capture clock as well as from the block's mean arrival,
+  with the front end's insertion at each corner. On top run 5's database this hold check fails by
+  49.2 ps at FF (all 129 outputs) and 33.6 ps at SS; top run 6 meets it with +2.0 ps at FF and
+  +71.8 ps at SS (sign-off).
+- The late change (weight leakage at branch offset 0x014) stands as an ECO outside `make signoff`,
+  the hand-off and CI: its patches (`eco/`), stage (`flow/eco.mk`, `flow/pimc_branch/eco_stage/`,
+  `flow/top_eco.mk`) and configurations (`signoff/pimc_branch_eco.toml`,
+  `signoff/pimc_top_eco.toml`, `signoff/pimc_branch_frozen_bench.toml`) run at commit 0c0d64a
+  (`make -f flow/eco.mk eco eco-except`) on the partition that closing run 2 built and closing run
+  4 rebuilt. At that commit its detailed route was clean and its repair on its own extraction
+  missed setup by 191.6 ps at SS (runs/eco_stage_trials.rst); it has no sign-off.
+- The chain from an empty build folder to both verdicts and the own checks took 4 h 44 min on
+  this machine (the partition 2 h 7 min to its views).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | clean sample interval | 9 cycles | 9 cycles | `signoff run --only bench`, workload run |
 | RX latency, rx_data to clean_data | at most 9 cycles | 6 cycles | same |
 | converged cancellation, workload case (rx over clean) | none | 34.8 dB (bench), 32.5 to 38.8 dB per branch (model) | same; tests/cases/README.rst |
-| mutants caught, all / control | 85% / 70% | partition 93.3% / 85% (28 of 30, 17 of 20); top 93.3% / 90% (28 of 30, 18 of 20); adapt_engine line 695 is not reached by any test (tb/README.rst) | `signoff run --only mutants` on 737f9e5, both levels |
+| mutants caught, all / control | 85% / 70% | partition 93.3% / 85% (28 of 30, 17 of 20); top 93.3% / 90% (28 of 30, 18 of 20); adapt_engine line 695 is not reached by any test (tb/README.rst) | sign-off of both levels in closing run 4 |
 | RTL coverage, lines / branches | 90% / 90% | partition 100% / 99.8%; top 100% / 99.6% | same |
 | partition cells | planned 100,000 at TAPS = 2 (first estimate 26,000, about 118,000 in all), signoff holds files.synth to 1.5 times it | 89,810 counted by signoff (97,722 synthesized); whole design about 374,000, because adders and multipliers map to simple cells (doc/plan.rst, Size and floorplan) | runs/pimc_branch_route_repair.rst |
 | spine cells (synthesized) | 42,000 (1.5 x 28,000) | 14,579 | runs/pimc_top_place.rst |
 | partition starting utilization | 54% | 53.97% | runs/pimc_branch_place.rst |
 | partition setup WNS at SS, placed | within about 45 ps | +18.2 ps | runs/pimc_branch_place.rst, fd70344 |
 | spine setup WNS at SS, placed | within about 45 ps | -14.3 ps between spine registers, -49.1 ps on the radio-referenced RX input before the tree | runs/pimc_top_place.rst |
-| partition setup and hold, func and shift, SS/TT/FF, extracted | met | met: setup +12.1 ps at SS, hold +9.4 ps at FF (closing run 2, as in rebuild 3) | runs/closing_run_2.rst, signoff slack |
+| partition setup and hold, func and shift, SS/TT/FF, extracted | met | met: setup +12.1 ps at SS, hold +9.4 ps at FF (closing run 4, as in closing run 2) | runs/closing_run_4.rst, signoff slack |
 | partition electrical (slew, ports) | met | met (the SRAM clock gates resized by the route repair) | runs/pimc_branch_route_repair.rst |
-| partition clock latency (plan share, revised once from the routed trees) | at most 370 ps (first 250 ps) | 339.65 ps at SS to the latest register (mean 307.03 ps) | runs/closing_run_2.rst, views |
-| partition clock-pin slew at TT | at most 60 ps | 53.6 ps (closing run 2; 61.9 ps in rebuild 2) | runs/closing_run_2.rst, signoff clocks |
+| partition clock latency (plan share, revised once from the routed trees) | at most 370 ps (first 250 ps) | 339.65 ps at SS to the latest register (mean 307.03 ps) | runs/closing_run_4.rst, views |
+| partition clock-pin slew at TT | at most 60 ps | 53.6 ps (closing run 4) | runs/closing_run_4.rst, signoff clocks |
 | top setup WNS at SS, placed on the routed partition | within about 45 ps | +20.8 ps (ideal top clocks) | runs/pimc_top_place.rst |
-| top setup and hold, func and shift, SS/TT/FF, extracted | met | met on top run 5 (closing run 2's partition): setup +23.3 ps at SS, hold +8.8 ps at FF | runs/top_run_5.rst, signoff slack |
-| top electrical | met | met on top run 5 (and rebuild 3, trials 2, 3, 4 and 4r) | runs/top_run_5.rst |
-| top port-register clock spread at SS | at most 45.2 ps (5%) | 37.3 ps on top run 5; 45.5 ps before the route repair's port step; 78.0 ps in trial 3 with the stock tree | runs/top_run_5.rst, signoff clocks |
+| top setup and hold, func and shift, SS/TT/FF, extracted | met | met on top run 6: setup +21.9 ps at SS, hold +2.0 ps at FF (`clean_data[25]` at the front end's capture clock) | runs/closing_run_4.rst, signoff slack |
+| top electrical | met | met on top run 6 | runs/closing_run_4.rst |
+| top port-register clock spread at SS | at most 45.2 ps (5%) | 29.3 ps on top run 6 (31.9 ps before the route repair, whose port step then moved nothing) | runs/closing_run_4.rst, signoff clocks |
 | top tree to the partition clock pins (plan share, revised) | at most 220 ps (first 300 ps) | 186.2 ps (flow final report, extracted) | runs/pimc_top_final.rst |
-| scan shift through every chain, both levels | passes | 4 partition chains of 3,066 flops; 3 spine chains (1,472, 1,473, 59) and 16 partition chains at the top | scripts/scan_shift/run.py on closing run 2's and top run 5's final netlists |
-| no control output unknown after the minimum reset | passes | passes: no port or register read unknown (156 reads), 16 reset flops X only through four-state pessimism and proved reset, 12 of 12 samples | scripts/reset_xcheck/run.py on closing run 2's and top run 5's synthesized netlists |
-| setup and hold flat, all modes, SS and FF, extracted | met | met on closing run 2's partition and top run 5: setup +14.1 ps at SS, +266.8 ps at FF; hold +34.9 ps at SS, +9.4 ps at FF; no unannotated net | runs/top_run_5.rst, scripts/flat_timing/run.py |
-| insertion delay, top port to every sink | at most 595 ps | 536.2 ps at SS, 341.2 ps at FF (same run) | runs/top_run_5.rst, scripts/flat_timing/run.py |
-| SLVT share of cells | at most 32% | 0% (RVT and LVT only; 417,535 cells flat) | scripts/check_slvt.py on closing run 2's partition and top run 5 |
+| scan shift through every chain, both levels | passes | 4 partition chains of 3,066 flops; 3 spine chains (1,625, 1,625, 60) and 16 partition chains at the top, 0 errors | scripts/scan_shift/run.py on closing run 4's final netlists |
+| no control output unknown after the minimum reset | passes | passes: no port or register read unknown (156 reads), 16 reset flops X only through four-state pessimism and proved reset, 12 of 12 samples | scripts/reset_xcheck/run.py on closing run 4's synthesized netlists |
+| setup and hold flat, all modes, SS and FF, extracted | met | met on closing run 4: setup +18.5 ps at SS, +240.1 ps at FF; hold +34.9 ps at SS, +2.0 ps at FF; no unannotated net | runs/closing_run_4.rst, scripts/flat_timing/run.py |
+| insertion delay, top port to every sink | at most 595 ps | 544.7 ps at SS, 348.0 ps at FF (same run) | runs/closing_run_4.rst, scripts/flat_timing/run.py |
+| SLVT share of cells | at most 32% | 0% (RVT and LVT only; 418,244 cells flat) | scripts/check_slvt.py on closing run 4 |
 | channel between partitions | at most 12 um | 4.1 um | runs/pimc_top_place.rst |
-| static IR drop per rail | at most 2.5% (0.5% partition, 2.0% top) | VDD 0.4431% + 1.4274% = 1.8705%, VSS 0.4561% + 1.5290% = 1.9851% (closing run 2's partition and top run 5 sign-off runs; top on the bump model) | runs/top_run_5.rst, scripts/check_ir_sum.py |
-| partition routing and DRC after the route repair | clean | closing run 2: no routing marker after one mending round, DRC and LVS pass | runs/closing_run_2.rst |
-| top routing and DRC | clean | top run 5: 9 markers after the held route, none after the first mending round; DRC 0 violations (273 of 1,365 windows), LVS passes | runs/top_run_5.rst, signoff routing, drc, lvs |
+| static IR drop per rail | at most 2.5% (0.5% partition, 2.0% top) | VDD 0.4426% + 1.4013% = 1.8439%, VSS 0.4554% + 1.5137% = 1.9691% (closing run 4's sign-off runs; top on the bump model) | runs/closing_run_4.rst, scripts/check_ir_sum.py |
+| partition routing and DRC after the route repair | clean | closing run 4: no routing marker after one mending round, DRC and LVS pass | runs/closing_run_4.rst |
+| top routing and DRC | clean | top run 6: 1 marker after the held route, none after the first mending round; DRC 0 violations (273 of 1,365 windows), LVS passes | runs/closing_run_4.rst, signoff routing, drc, lvs |
 | partition port budgets revised from flat timing | once | cfg_addr 460, cfg_wdata 495, cfg_write 420, cfg_rdata 665 ps; hold basis_data -60, rx_data -50, basis_valid and core_rst_n -25, scan_in -20, rx_valid -15 ps | runs/pimc_branch_route_repair.rst, scripts/port_budget/run.py |
 
 ## RTL freeze
@@ -130,7 +87,9 @@ after the freeze, each time for a reason from a report or a review: 89954fd
 (no input port reaches a clock-gate enable; the register bus registered
 beside each partition), 56d86d2 (the output stage on the free-running clock,
 for the port registers' clock spread) and aff3c21 (`rtl/port_capture.sv`,
-since the TX and RX strobes into 129 load enables missed setup). A change needs such a reason, named in its commit message. The
+since the TX and RX strobes into 129 load enables missed setup) and a98148c (the
+bridge's held words loaded one fabric edge before the request, for an
+asynchronous `fabric_rst_n` assertion). A change needs such a reason, named in its commit message. The
 coverage check (90% of lines and of branches at each level) runs in CI through
 `signoff run --only coverage`.
 
@@ -147,7 +106,7 @@ coverage check (90% of lines and of branches at each level) runs in CI through
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: installs what it needs, then `make ci` |
-| `make ci` | sign-off lock, design, bench, mutants and coverage at both levels, model checks, vector check, partition flow through global placement, early sign-off of both levels, floorplan check |
+| `make ci` | sign-off lock, design, bench, mutants and coverage at both levels, model checks, the bridge's fabric reset test, vector check, partition flow through global placement, early sign-off of both levels, floorplan check |
 | `make vectors` | regenerates tests/cases from the reference model |
 | `make model-checks` | the reference model's design-review checks |
 | `make bench` | every testbench run on the RTL, outside the sign-off tool |
