@@ -237,11 +237,12 @@ An ERROR response takes two cycles, ``ahb_hresp`` high with
 Core cycles are counted as ``core_clk`` edges after the first data-phase edge.
 The phase of an access is the time from that edge to the next ``core_clk``
 edge, more than 0 and at most 904.2 ps. In RTL both edges are taken at the
-clock ports. The held words are loaded at the start and the request is raised
-on the next ``fabric_clk`` edge, 4.5 core periods after the start. When the
-phase is at most half a core period (452.1 ps), the core edge that would
-sample the request comes at or just before it, so an isolated access takes the
-upper value of each core count. At a larger phase it takes the lower value.
+clock ports. The held words are loaded on the first ``fabric_clk`` edge after
+the start, 2.25 core periods after it, and the request is raised on the next,
+4.5 core periods after the start. When the phase is at most half a core
+period (452.1 ps), the core edge that would sample the request comes at or
+just before it, so an isolated access takes the upper value of each core
+count. At a larger phase it takes the lower value.
 The acknowledge is then raised 11 core periods plus the phase after the start,
 or 10 plus the phase at the larger phases. Nine core periods equal four fabric
 periods, so a ``fabric_clk`` edge falls at 11.25 core periods, and an isolated
